@@ -1,5 +1,5 @@
 module ddm_point #(
-  parameter int LAGS = 64
+  parameter int LAGS = ddm_pkg::LAGS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

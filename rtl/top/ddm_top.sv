@@ -24,7 +24,7 @@ module ddm_top (
 );
 
   // must equal the default of ddm_point, which is hardened without overrides
-  localparam int LAGS = 64;
+  localparam int LAGS = ddm_pkg::LAGS;
   localparam int RECORD_WORDS = 16 * LAGS + 5;
 
   logic             core_rst_sync_n;
