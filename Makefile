@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# sources as the design files list them
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+POINT_RTL := $(call design_files,designs/ddm_point.json)
+TOP_RTL := $(call design_files,design.json)
+
+BUILD = $(CURDIR)/build
+POINT_SYNTH = $(BUILD)/ddm_point/synth
+TOP_SYNTH = $(BUILD)/ddm_top/synth
+POINT_LIB = $(BUILD)/ddm_point/final/ddm_point_slow.lib
+
+include tools/tools.mk
+
+# physical flow
+# flow/flow.mk provides place-point, place-top, route-point, route-top and signoff.
+# It starts from the netlists and constraints below, and may point POINT_EARLY and
+# POINT_EQUIV_NETLIST at the placed partition.
+POINT_NETLIST = $(POINT_SYNTH)/ddm_point.v
+POINT_SDC = $(POINT_SYNTH)/ddm_point.sdc
+TOP_NETLIST = $(TOP_SYNTH)/ddm_top.v
+TOP_SDC = $(TOP_SYNTH)/ddm_top.sdc
+-include flow/flow.mk
+
+POINT_EARLY ?= $(if $(wildcard flow/flow.mk),$(BUILD)/ddm_point/place/3_place.def,$(POINT_NETLIST))
+TOP_EARLY ?= $(TOP_NETLIST)
+POINT_EQUIV_NETLIST ?= $(POINT_NETLIST)
+
+.PHONY: all synth-point synth-top eqcheck-point bench bench-point early early-point early-top test-model ci
+
+all: synth-point synth-top
+
+# synthesis
+synth-point: $(POINT_NETLIST) $(POINT_SDC)
+
+$(POINT_NETLIST): $(POINT_RTL) flow/constraints/ddm_point_flow.sdc tools/synth.tcl
+	$(call synthesize,ddm_point,flow/constraints/ddm_point_flow.sdc,$(POINT_RTL))
+
+$(POINT_SDC): flow/constraints/ddm_point_flow.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+synth-top: $(TOP_NETLIST) $(TOP_SDC)
+
+# the partition is a black box here, timed by its own view once that exists
+$(TOP_NETLIST): $(TOP_RTL) $(wildcard $(POINT_LIB)) flow/constraints/ddm_top_flow.sdc tools/synth.tcl
+	$(call synthesize,ddm_top,flow/constraints/ddm_top_flow.sdc,$(TOP_RTL),ddm_point,$(wildcard $(POINT_LIB)))
+
+$(TOP_SDC): flow/constraints/ddm_top_flow.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# equivalence of the partition netlist with its RTL
+POINT_EQUIV = $(BUILD)/ddm_point/eqcheck
+
+eqcheck-point: $(POINT_EQUIV_NETLIST)
+	rm -rf $(POINT_EQUIV)
+	mkdir -p $(POINT_EQUIV)/netlist
+	$(call write_reference,ddm_point,$(POINT_RTL),$(POINT_EQUIV)/reference/ddm_point.ref.v)
+	cp $(POINT_EQUIV_NETLIST) $(POINT_EQUIV)/netlist/ddm_point.v
+	cp -r $(POINT_SYNTH)/stages $(POINT_EQUIV)/netlist/stages
+	$(call write_job,ddm_point,'core_clk',on,$(POINT_EQUIV))
+	$(call prove_equivalent,$(POINT_EQUIV))
+
+# sign-off, restricted to what the sources alone decide
+# SIGNOFF_OUT moves the reports out of build/signoff, for runs beside others
+signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
+
+bench:
+	signoff run signoff/ddm_top.toml --only lock,design,bench $(call signoff_out,ddm_top.bench)
+
+bench-point:
+	signoff run signoff/ddm_point.toml --only lock,design,bench $(call signoff_out,ddm_point.bench)
+
+# constraints of each level before routing
+early: early-point early-top
+
+early-point: $(POINT_EARLY)
+	signoff run signoff/ddm_point.toml --early $(POINT_EARLY) $(call signoff_out,ddm_point.early)
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/ddm_top.toml --early $(TOP_EARLY) $(call signoff_out,ddm_top.early)
+
+# reference model
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# continuous integration
+CI_STEPS = test-model bench bench-point synth-point place-point check-floorplan eqcheck-point synth-top early-point early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,97 @@
+# clocks, all at the shift rate
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name samp_clk -period 40.0 [get_ports samp_clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# shift mode: every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# shift mode: reset ports bypass their synchronizers and are held inactive
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+# a load of 0.055 pF is 300 um of routing at 0.173 fF/um and one sg13g2_buf_4 input
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.055 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set samp [at_mean_arrival samp_clk]
+set reg [at_mean_arrival reg_clk]
+
+# functional ports, with their func budgets
+# sample bus
+set_input_delay {*}$samp -max 10.0 [get_ports {samp_valid samp_data*}]
+set_input_delay {*}$samp -min 0.0 [get_ports {samp_valid samp_data*}]
+
+# register port
+set_input_delay {*}$reg -max 16.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$reg -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$reg -max 16.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata*}]
+
+# records
+set_output_delay {*}$core -max 3.9 [get_ports {rec_valid rec_last rec_data*}]
+set_output_delay {*}$core -min 0.0 [get_ports {rec_valid rec_last rec_data*}]
+set_input_delay {*}$core -max 4.3 [get_ports rec_ready]
+set_input_delay {*}$core -min 0.0 [get_ports rec_ready]
+
+# scan chains
+# The tester drives the three clocks in phase while shifting, so every scan port
+# is timed against core_clk whichever clock its chain has. The tester and the
+# chip's pads take 16 ns of the 40 ns cycle on each side.
+set_input_delay {*}$core -max 16.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# resets
+# Each reset port is asynchronous. Assertion clears its domain at once and
+# release is retimed by the domain's synchronizer, so only a bound applies.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n samp_rst_n reg_rst_n}]
+# no hold relation with any clock
+set_false_path -hold -from [get_ports {core_rst_n samp_rst_n reg_rst_n}]
+
+# crossings
+# Every path between two of the clocks ends in a synchronizer or is held still by
+# one. Each is bounded to 8 ns, under one core period, from the launching clock
+# pin, so that Gray pointer bits arrive within one read or write cycle of each
+# other and held data settles before its synchronized qualifier.
+
+# samp_clk to core_clk: the fifo write pointer, its words, the overflow flag and
+# the sample reset
+set samp_to_core [get_cells {u_input_fifo.write_gray* u_input_fifo.g_word*.word* u_input_fifo.overflow_samp* u_samp_reset_sync.stage*}]
+set_max_delay 8.0 -ignore_clock_latency -from $samp_to_core -to [get_clocks core_clk]
+# no hold relation between unrelated clocks
+set_false_path -hold -from $samp_to_core -to [get_clocks core_clk]
+
+# core_clk to samp_clk: the fifo read pointer and the core reset
+set core_to_samp [get_cells {u_input_fifo.read_gray* u_core_reset_sync.stage*}]
+set_max_delay 8.0 -ignore_clock_latency -from $core_to_samp -to [get_clocks samp_clk]
+# no hold relation between unrelated clocks
+set_false_path -hold -from $core_to_samp -to [get_clocks samp_clk]
+
+# reg_clk to core_clk: the request level, the access it holds still and the
+# register reset
+set reg_to_core [get_cells {u_reg_port.request* u_reg_port.access_* u_reg_reset_sync.stage*}]
+set_max_delay 8.0 -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
+# no hold relation between unrelated clocks
+set_false_path -hold -from $reg_to_core -to [get_clocks core_clk]
+
+# core_clk to reg_clk: the acknowledge level, the read data it holds still and
+# the core reset
+set core_to_reg [get_cells {u_reg_port.acknowledge* u_registers.read_data* u_core_reset_sync.stage*}]
+set_max_delay 8.0 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
+# no hold relation between unrelated clocks
+set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
