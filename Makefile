@@ -16,7 +16,7 @@ POINT_LIB = $(BUILD)/ddm_point/final/ddm_point_slow.lib
 include tools/tools.mk
 
 # physical flow
-# flow/flow.mk provides place-point, place-top, route-point, route-top and signoff.
+# flow/flow.mk provides place-point, place-top, abstract-point, pictures and the floorplan checks.
 # It starts from the netlists and constraints below, and may point POINT_EARLY and
 # POINT_EQUIV_NETLIST at the placed partition.
 POINT_NETLIST = $(POINT_SYNTH)/ddm_point.v
@@ -29,7 +29,7 @@ POINT_EARLY ?= $(if $(wildcard flow/flow.mk),$(BUILD)/ddm_point/place/3_place.de
 TOP_EARLY ?= $(TOP_NETLIST)
 POINT_EQUIV_NETLIST ?= $(POINT_NETLIST)
 
-.PHONY: all synth-point synth-top eqcheck-point bench bench-point early early-point early-top test-model ci
+.PHONY: all synth-point synth-top equiv-point bench bench-point early early-point early-top test-model ci
 
 all: synth-point synth-top
 
@@ -54,9 +54,9 @@ $(TOP_SDC): flow/constraints/ddm_top_flow.sdc
 	cp $< $@
 
 # equivalence of the partition netlist with its RTL
-POINT_EQUIV = $(BUILD)/ddm_point/eqcheck
+POINT_EQUIV = $(BUILD)/ddm_point/equiv
 
-eqcheck-point: $(POINT_EQUIV_NETLIST)
+equiv-point: $(POINT_EQUIV_NETLIST)
 	rm -rf $(POINT_EQUIV)
 	mkdir -p $(POINT_EQUIV)/netlist
 	$(call write_reference,ddm_point,$(POINT_RTL),$(POINT_EQUIV)/reference/ddm_point.ref.v)
@@ -89,7 +89,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 # continuous integration
-CI_STEPS = test-model bench bench-point synth-point place-point check-floorplan eqcheck-point synth-top early-point early-top
+CI_STEPS = test-model bench bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,398 @@
+Floorplan, power grid and clock tree
+====================================
+
+The top level ``ddm_top`` is a rectangle of about 1.7:1 that holds four copies
+of the partition ``ddm_point`` in two rows. The north row (``u_point0``,
+``u_point1``) is placed upright (R0) and the south row (``u_point2``,
+``u_point3``) mirrored about the x axis (MX), so that the pin edge of every copy
+faces the east-west spine between the rows. The spine holds the top's own
+logic, with the input FIFO beside the sample bus pins at its west end and the
+two top SRAMs, the readout and the register port beside the other pins at its
+east end. A plain vertical channel separates the west and east copies of each
+row.
+
+All sizes are derived by ``flow/scripts/floorplan.py`` from the synthesized
+netlists in every run, so they follow the RTL until it is frozen. The figures
+below are those of the current netlists.
+
+Grids
+-----
+
+====================== ================================================
+item                   value
+====================== ================================================
+placement site         0.48 um by 3.78 um
+tracks, Metal1-Metal5  0.48 um in x and 0.42 um in y, from the die origin
+tracks, TopMetal1      2.28 um
+reserved Metal5 tracks every fourth, at y = 1.68 k um from the die origin
+signal layers          Metal2 to Metal5
+supply layers          Metal1, Metal4, Metal5 and TopMetal1
+====================== ================================================
+
+A cell row is nine Metal5 tracks high. TopMetal2 and TopVia2 carry nothing at
+either level.
+
+Reserved tracks and the partition height
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fourth Metal5 track is kept empty for the chip's own routes by a routing
+blockage as wide as a Metal5 wire (0.20 um) across the whole die. The period is
+4 x 0.42 = 1.68 um, and the phase is 0, so the tracks lie at y = 1.68 k at both
+levels.
+
+A copy placed upright at origin Y keeps its tracks on the top's when Y is a
+multiple of 1.68 um. A copy mirrored about the x axis at origin Y with height H
+takes a partition track at y = p + 1.68 k to Y + H - p - 1.68 k, which is one of
+the top's tracks p + 1.68 j for every k only if Y + H - 2p is a multiple of
+1.68 um. With the phase p = 0, Y and H must both be multiples of 1.68 um. H must
+also be a whole number of rows, so it is a multiple of the least common
+multiple of 1.68 um and 3.78 um, which is 15.12 um. A height of 870 um, for
+example, would put the mirrored copies' tracks 0.18 um off the top's. Every
+partition origin therefore lies on the 1.68 um period and the partition height
+is rounded to 15.12 um.
+
+Partition
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's width comes from the top's aspect ratio and its height from
+the area that the cells need at 52%.
+
+================================== ============== =====================================================
+quantity                           value          derivation
+================================== ============== =====================================================
+cells, synthesized                 20,746         4,334 of them flip-flops
+cell area, synthesized             367,583 um2
+cell area with scan flip-flops     430,492 um2    each flip-flop replaced by its scan twin
+placed cell area, estimate         452,016 um2    x 1.05, the growth measured on the last placement
+free core area at 52%              869,262 um2
+SRAM area                          459,645 um2    2 x 784.48 x 191.34 + 2 x 416.64 x 191.34
+core area                          1,328,907 um2  free area plus SRAMs
+die width                          1,622.40 um    top at 1.7:1 with the spine at its floor, on the site
+die height                         831.60 um      55 x 15.12 um, the nearest to the core area
+core inset, x and y                4.80, 3.78 um
+placed utilization                 52.5%          456,389 um2 of cells over 869,367 um2
+================================== ============== =====================================================
+
+The width W solves (2W + c) / (2H + S) = 1.7, where H is the height that the
+core area gives at that width, c is 20 um and S is the spine floor of 257.04 um
+(see the top below). It must be at least the map SRAM pair with the core inset
+and side halos, 1,590.56 um.
+
+SRAMs
+~~~~~
+
+================ ===================================== ===== ================== ===============
+instance         macro                                 place lower left (um)    pins face
+================ ===================================== ===== ================== ===============
+``u_map_ram0``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   R0    4.80, 635.04       south, the core
+``u_map_ram1``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   R0    832.80, 635.04     south, the core
+``u_dump_ram0``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   MX    4.80, 5.04         north, the core
+``u_dump_ram1``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   MX    1,200.96, 5.04     north, the core
+================ ===================================== ===== ================== ===============
+
+The map pair lies against the core's north edge, away from the spine, and the
+dump pair at the two ends of the spine edge. The SRAMs' pins are all on one long
+edge, which faces the core. Their y origins lie on the 1.68 um period, so that
+their own grids keep the die's Metal5 phase. The 43.5 um between the map SRAMs
+holds logic. The correlator fills the middle band, and the Doppler stage and
+map accumulator settle between it and the map SRAMs.
+
+Each SRAM has a halo of 12 um on its pin side and 6 um on the others. The halo
+is written as the instance's halo and as a hard placement blockage, and the rows
+are cut 6 um around each SRAM.
+
+The SRAMs' clock-to-output at the slow corner is 5.0 to 7.0 ns, so every
+register whose D input is an SRAM output must sit at the pins. After global
+placement each one is moved to the row just beyond the pin-side halo, under its
+own pin, and the buffers that timing-driven placement put on its net are taken
+out. Left to the placer, map capture registers ended up to 620 um from their
+pins with 0.41 ns of slack. Moved, they lie within 30 um.
+
+Pins
+~~~~
+
+All signal pins lie on the south edge, the spine edge, between the dump SRAMs
+and their side halos. They are on Metal4, at least two tracks apart. Distances
+are from the partition's west corner.
+
+=============================== ================== =========================================
+ports                           x (um)             reason
+=============================== ================== =========================================
+``smp_*``, ``str_*``, ``cfg_*`` 427.68 to 801.12   fed from the spine's west and middle
+``core_clk``                    811.20, fixed      the middle, facing the branch point
+``core_rst_n``                  816.00, fixed      beside the clock, to halve the reset tree
+``map_*``, ``scan_*``,          821.28 to 1,194.72 read out toward the spine's east end
+``test_mode``
+=============================== ================== =========================================
+
+Top
+---
+
+Top outline
+~~~~~~~~~~~
+
+========================= ========================================= =================
+quantity                  derivation                                value
+========================= ========================================= =================
+channel                   W + c a whole number of strap pitches     24.96 um
+width                     2 x 1,622.40 + 24.96                      3,269.76 um
+spine                     readout SRAM, halo and pin channel        257.04 um
+height                    2 x 831.60 + 257.04                       1,920.24 um
+aspect ratio                                                        1.703
+========================= ========================================= =================
+
+The channel is chosen between 10 and 30 um so that the partition width plus the
+channel is a whole number of TopMetal1 strap pitches near 75.6 um, with the
+pitch a multiple of 0.08 um. Here 1,622.40 + 24.96 = 22 x 74.88 um, so the east
+copies see the same strap phase as the west ones.
+
+The spine must hold the readout SRAM, 219.77 um high, a 6 um halo above it and
+a 30 um channel below its pins. That channel holds the SRAM's capture
+registers and hold buffers behind a 10 um halo. The sum, 255.77 um, is rounded
+up to the 1.68 um period. A halo over the whole channel sent the capture
+registers 430 to 770 um away, and the read path kept only 0.11 ns. With the
+channel open and the registers moved to their pins, they lie within 50 um and
+the read path keeps 1.19 ns.
+
+================ =================================== ===== =================== ==================
+instance         cell                                place lower left (um)     pins face
+================ =================================== ===== =================== ==================
+``u_point0``     ``ddm_point``                       R0    0, 1,088.64         south, the spine
+``u_point1``     ``ddm_point``                       R0    1,647.36, 1,088.64  south, the spine
+``u_point2``     ``ddm_point``                       MX    0, 0                north, the spine
+``u_point3``     ``ddm_point``                       MX    1,647.36, 0         north, the spine
+``u_steer_ram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R0    1,667.04, 962.64    south, spine logic
+``u_rec_ram``    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` R0    2,463.84, 861.84    south, pin channel
+================ =================================== ===== =================== ==================
+
+The readout SRAM ends 120 um short of the east edge, which leaves a column for
+the record and register logic beside their pins. The steering SRAM lies west
+of it against the spine's north side, so that its pins face the spine's widest
+band of logic. The capture registers of both are moved to their pins as in the
+partition.
+
+The sample bus pins (``samp_*``) lie on the west edge and all others on the east
+edge, each within the spine (y from 833.28 to 1,086.96 um), on Metal3.
+
+Utilization
+~~~~~~~~~~~
+
+The top's placed cells cover 192,755 um2 of 638,142 um2 of free core, 30.2%
+against the target of 54%. The spine floor that the readout SRAM sets leaves
+about 0.64 mm2 free whatever the top's logic, so 54% needs about 0.345 mm2 of
+placed cells, 1.8 times what the top has. This is the case of finding R13 of
+the design review, and the arrangement or the top's share of the logic must be
+settled before the RTL is frozen. Until then the floorplan check fails the top
+on utilization.
+
+Power grid
+----------
+
+================ ========================= ======== ===================== =================================================
+layer            shape                     width    pitch, one net        place
+================ ========================= ======== ===================== =================================================
+Metal1           rails along the rows      0.44 um  3.78 um               the cell rows
+Metal4           vertical straps           1.20 um  P; P/4 at the top     under the TopMetal1 straps, VSS half a pitch on
+Metal5           horizontal straps         0.96 um  30.24 um              VDD centres at 7.56 + 30.24 k um, VSS 15.12 um up
+TopMetal1        vertical straps, pins     2.20 um  P = 74.88 um          VDD centres at 6.24 + k P um, VSS P/2 on
+================ ========================= ======== ===================== =================================================
+
+Vias join Metal1 to Metal4 at every rail crossing, and Metal4 to Metal5 and
+Metal5 to TopMetal1 where the straps cross. The first VDD strap lies 6.24 um
+from the partition's west edge, the offset that spreads the straps of both nets
+evenly over its width, so no rail at either edge runs more than 39 um to a
+strap of its net. With the straps at P/4 and 3P/4 instead, the VSS rails at the
+east edge ran 64 um and the estimated drop on VSS reached 1.94%. TopMetal1
+offsets count from each level's own origin, and the partition origins lie on
+the pitch P, so the top's straps and the partitions' straps share one set of
+positions.
+
+Metal5 straps
+~~~~~~~~~~~~~
+
+A wire of the chip on a reserved track is 0.20 um wide. A supply strap wider than
+0.39 um that runs beside it needs 0.24 um of space, so its edges must stay
+0.34 um from the track centre on either side. The free band between two reserved
+tracks therefore allows a strap of at most 1.68 - 2 x 0.34 = 1.00 um, centred
+0.84 um above a reserved track. The straps are 0.96 um wide, which leaves
+0.02 um on each side and still lands a TopVia1, which needs 0.62 um of Metal5.
+Their centres, 7.56 + 15.12 j um, are all 0.84 um above a reserved track.
+
+Rails and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rail at y = 3.78 n um lies 0.42 x (9n mod 4) um above a reserved track: on it
+for n = 4m, one track above it for 4m + 1, in the middle of the free band for
+4m + 2 and one track below the next for 4m + 3. A via stack needs at least
+0.62 um of Metal5 centred on its rail, so only one rail in four could take one.
+No rail therefore has a via to Metal5. Every rail climbs to the Metal4 straps,
+which run upright to the Metal5 straps in the free bands. This is the jog on
+Metal4 to a landing in the free band that finding R5 of the design review asks
+for, applied to every rail. The grid step stops the run if any supply shape
+touches a reserved track, and stops it if a supply net is in more than one
+piece.
+
+SRAM grids
+~~~~~~~~~~
+
+Each SRAM has a grid of its own with Metal5 straps at the same die-relative
+positions as the core's. They cross its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps above. The grid's
+halo is 2 um, inside the placement halo, so that the core's Metal4 straps reach
+every rail that the cut rows leave beside a macro.
+
+Straps over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid stops at each partition, so a full-height TopMetal1 strap of the
+top is laid over each supply strap of every copy, at the same place and width.
+These straps join the partitions to the spine's straps and are supply pins of
+the top, on which the chip's TopMetal2 lands. The partition's only shapes on
+TopMetal1 are its supply pins, so its abstract carries no TopMetal1
+obstruction. The top's channels are narrower than half the pitch, so its
+Metal4 straps repeat every P/4 to give the rows of each channel both nets.
+
+The drop limit is shared as 2.0% inside a partition and 1.0% at the top. An
+estimate on the placed partition, with the typical library, the flow's default
+activity (42 mW) and every TopMetal1 strap as a feed, gives a worst static drop
+of 0.83% on VDD and 0.90% on VSS. The top's drop and the electromigration
+limits have not been analysed yet.
+
+Clock tree
+----------
+
+``core_clk`` enters on the top's east edge inside the spine. Each copy's clock
+pin sits at the middle of its spine edge, 811.20 um from its west corner, so the
+four pins lie at x = 811.20 um and 2,458.56 um on the two edges of the spine,
+and the branch point midway between them is the die centre (1,634.88 um,
+960.12 um). The partition's tree reaches its four SRAMs and all its flops.
+``samp_clk`` and ``reg_clk`` enter at the west and east ends of the spine.
+
+The clock tree has not been built yet. Its insertion delay (at most 5.1 ns to
+every flop and SRAM through both levels) and skew (0.7 ns) are therefore not
+measured, and the restriction of the trunks to Metal4 and Metal5 is not yet in
+the flow.
+
+Manufacturability rules
+-----------------------
+
+The rules are applied at build time to a run-time copy of the platform
+(``flow/scripts/platform.py``) and by the flow's hooks.
+
+==================================== ============================================================ ======================================
+rule                                 implementation                                               status
+==================================== ============================================================ ======================================
+clock trunks on Metal4 and Metal5    layer restriction of the trunk nets at the clock tree        not yet in the flow
+one site of padding                  ``set_placement_padding`` by master before every placement,  26 masters, no short gap among
+                                     resize, tree and route step; every core cell with five or    15,242 padded neighbours at the
+                                     more signal pins or a setup check (flops, latches, clock     two placed levels
+                                     gates), listed from the libraries
+one Metal5 track in four empty       blockages on every track at y = 1.68 k um after the grid,    held by the floorplan check
+                                     supply straps only in the free bands
+TopMetal2 belongs to the chip        grid up to TopMetal1, signals up to Metal5                   held by the floorplan check
+==================================== ============================================================ ======================================
+
+Scan chains
+-----------
+
+The flow replaces every flip-flop by its scan twin after the floorplan and before
+the grid, and stitches the chains after a first global placement. Each clock
+gets one chain, and each further chain goes to the clock whose chains are
+longest. Within a clock the flops are cut into strips of equal count, and each
+chain runs as a serpentine over bands of two rows in its strip. The first
+stage of a synchronizer never ends a chain, because the last other flop of the
+strip is moved to the end instead. The repair gives ``scan_en`` a buffer tree.
+
+============ ======== ======================================= ========================
+level        chains   flops a chain                           ports
+============ ======== ======================================= ========================
+partition    8        541 or 542 (``core_clk``)               ``scan_in[7:0]``, ``scan_out[7:0]``
+top          6        497, 497, 496 (``core_clk``), 274, 273  bits 0 to 5; bits 6 to 37
+                      (``samp_clk``), 82 (``reg_clk``)        pass to the partitions
+============ ======== ======================================= ========================
+
+Flow
+----
+
+The flow runs the stock flow with the project's settings in
+``flow/point/config.mk`` and ``flow/top/config.mk`` and the hooks in
+``flow/scripts``. The partition is placed first, its LEF and timing views are
+written from the placed database, one corner a session and without the driving
+cell on the inputs, and the top is then placed with the partition as a block.
+
+============================== ===========================================================
+target                         action
+============================== ===========================================================
+``make place-point``           synthesis if needed, floorplan to detailed placement, slow
+                               corner report, DEF and picture of the partition
+``make place-top``             the partition's views, then the same for the top
+``make pictures``              pictures of both placed levels
+``make floorplan-check``       the floorplan check on every placed level
+``make point-stage STAGE=..``  one stage of the partition again from the saved databases
+``make top-stage STAGE=..``    the same for the top
+============================== ===========================================================
+
+On 4 threads the partition's run from its netlist to the placed DEF takes
+about 20 s and the top's, with the partition's views, about 30 s.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``flow/scripts/check_floorplan.py`` reads a placed or routed DEF with the
+run's ``floorplan.json`` and the level's ``config.mk``, and fails on any of
+these:
+
+* utilization more than 2 points from 52% (partition) or 54% (top),
+* an SRAM without a halo, with its widest halo away from its pins, or without a
+  placement blockage over the halo,
+* an SRAM whose pins face away from the logic, or a partition SRAM off the
+  core's north or south edge,
+* at the top, a partition height that is not a multiple of 15.12 um, an
+  origin off the 1.68 um period, a north copy not R0 or a south copy not MX,
+  a channel wider than 30 um, or an outline more than 5% from 1.7:1,
+* a signal pin off its edge or range, or ``core_clk`` off the middle,
+* a flop without scan, a chain that does not run from ``scan_in[i]`` to
+  ``scan_out[i]``, a scan flop in no chain, a chain count other than 8 or 6,
+  or a partition chain port of the top that does not reach its copy,
+* a signal layer, pin or supply shape on TopMetal2 or TopVia2,
+* a reserved Metal5 track without a blockage across the die, or a supply or
+  signal wire on one.
+
+A copy of the placed partition DEF with ``u_map_ram0`` turned to MX and three
+reserved-track blockages deleted fails three checks (keep-outs, macro
+orientation and reserved tracks) and exits with 1. A missing or cut-short DEF
+fails with a message naming the file.
+
+Placed results
+--------------
+
+Both levels are timed at the slow corner (1.08 V, 125 C) with 5% OCV, 0.26 ns
+of setup uncertainty, ideal clocks and placement parasitics. The top is timed
+with the partition's view from its placed database, so its figures are
+estimates.
+
+=========== ================================ =========== ========= ========= ===================================================
+level       cells                            utilization WNS       TNS       worst path
+=========== ================================ =========== ========= ========= ===================================================
+partition   24,438 and 4 SRAMs               52.5%       +0.03 ns  0         ``core_rst_n`` to the Doppler stage's reset pins
+top         8,606, 2 SRAMs and 4 partitions  30.2%       +0.48 ns  0         ``test_mode`` to ``u_point0/core_rst_n``, 8 ns bound
+=========== ================================ =========== ========= ========= ===================================================
+
+The partition's worst path is the reset's recovery check. Of the period,
+4.5 ns lie outside the port and 3.6 ns go to a tree of 15 buffers that reaches
+4,334 flops, which leaves 0.03 ns before the clock tree. The tree is built by
+the fanout repair alone, since no timing repair runs before the clock tree. The
+worst register path, from ``u_dump_ram0`` to its capture register, keeps
+0.56 ns.
+
+The top's worst path runs from the ``test_mode`` port on the east edge through
+the core reset synchronizer's bypass to each copy's ``core_rst_n``. The bound
+of 8 ns leaves 4.02 ns after the partition's own reset tree, and the top
+spends 3.54 ns, 2.11 ns of it to the bypass. The top's core reset net also
+reaches its own 1,491 core flops. Buffered for fanout alone it put the
+partition pins behind some 25 buffers, and the path from ``core_rst_n`` missed
+by 0.63 ns. A branch of its own for the partition pins (hook
+``partition_inputs.tcl``) gives that path 1.01 ns.

@@ -1,0 +1,135 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+# PNR_EXE, the place and route engine, comes from tools/tools.mk, which the
+# top Makefile includes first; every DEF reader and the pictures use openroad
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+PNR_EXE ?= openroad
+VIEWER_EXE ?= openroad
+
+POINT_NETLIST ?= $(BUILD_DIR)/ddm_point/synth/ddm_point.v
+POINT_SDC ?= $(BUILD_DIR)/ddm_point/synth/ddm_point.sdc
+TOP_NETLIST ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.v
+TOP_SDC ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.sdc
+
+# placed cell area over the scan netlist's, measured on the last placement
+POINT_GROWTH ?= 1.05
+TOP_GROWTH ?= 1.2
+
+PLATFORM_COPY = $(BUILD_DIR)/platform/ihp-sg13g2
+FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+HOOKS = $(wildcard $(FLOW_SCRIPTS)/*.tcl)
+
+POINT_DIR = $(BUILD_DIR)/ddm_point
+POINT_RESULTS = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base
+TOP_DIR = $(BUILD_DIR)/ddm_top
+TOP_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/base
+ABSTRACT_DIR = $(POINT_DIR)/abstract
+
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_COPY)/lef/$(sram).lef)
+CELL_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef
+SLOW = slow_1p08V_125C
+POINT_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib \
+  $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SLOW).lib
+TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib $(ABSTRACT_DIR)/ddm_point_slow.lib \
+  $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(SLOW).lib
+
+# pictures from the placed DEF: $(1) folder, $(2) LEFs, $(3) picture
+PICTURE = cd $(1) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(2)" PICTURE_DEF=3_place.def PICTURE=$(3) \
+  $(VIEWER_EXE) -exit -no_init $(FLOW_SCRIPTS)/picture.tcl > picture.log 2>&1
+
+# $(1) level folder under flow/, $(2) level build folder
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(2)/orfs \
+  FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+
+.PHONY: place-point place-top pictures floorplan-check abstract-point point-stage top-stage
+
+# one stage of a level again from the databases of the last run, such as
+# make point-stage STAGE=do-3_3_place_gp
+point-stage:
+	$(call ORFS,point,$(POINT_DIR)) $(STAGE)
+
+top-stage:
+	$(call ORFS,top,$(TOP_DIR)) $(STAGE)
+
+$(PLATFORM_COPY)/.copied: $(FLOW_SCRIPTS)/platform.py
+	$(PYTHON) $< --flow-home $(FLOW_HOME) --out $(PLATFORM_COPY)
+	touch $@
+
+# partition
+$(POINT_DIR)/floorplan/floorplan.json: $(POINT_NETLIST) $(FLOW_SCRIPTS)/floorplan.py $(PLATFORM_COPY)/.copied
+	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py point --netlist $(POINT_NETLIST) --design ddm_point \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(POINT_GROWTH) --out $(POINT_DIR)/floorplan
+
+place-point: $(POINT_DIR)/place/3_place.def
+
+$(POINT_DIR)/place/3_place.def: $(POINT_DIR)/floorplan/floorplan.json $(POINT_SDC) $(FLOW_DIR)/point/config.mk $(HOOKS)
+	rm -rf $(POINT_DIR)/orfs
+	mkdir -p $(POINT_RESULTS) $(POINT_DIR)/place
+	cp $(POINT_NETLIST) $(POINT_RESULTS)/1_2_yosys.v
+	cp $(POINT_SDC) $(POINT_RESULTS)/1_2_yosys.sdc
+	$(call ORFS,point,$(POINT_DIR)) -o $(POINT_RESULTS)/1_2_yosys.v -o $(POINT_RESULTS)/1_2_yosys.sdc place
+	cp $(POINT_RESULTS)/3_place.odb $(POINT_RESULTS)/3_place.sdc $(POINT_DIR)/place/
+	cd $(POINT_DIR)/place && PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(POINT_SLOW_LIBS)" \
+	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/place_report.tcl | tee place_report.log
+	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),ddm_point_place.png)
+
+# partition views for the top, one corner a session
+abstract-point: $(ABSTRACT_DIR)/ddm_point.lef
+
+$(ABSTRACT_DIR)/ddm_point.lef: $(POINT_DIR)/place/3_place.def
+	rm -rf $(ABSTRACT_DIR)/orfs
+	mkdir -p $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base
+	cp $(POINT_DIR)/place/3_place.odb $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/
+	grep -v '^ *set_driving_cell' $(POINT_DIR)/place/3_place.sdc > $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/3_place.sdc
+	for corner in slow fast; do \
+	  $(call ORFS,point,$(ABSTRACT_DIR)) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/ddm_point.lef $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/ddm_point_*.lib $(ABSTRACT_DIR)/
+	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $(ABSTRACT_DIR)/ddm_point.lef
+
+# top
+$(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(POINT_DIR)/floorplan/floorplan.json $(FLOW_SCRIPTS)/floorplan.py
+	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) --design ddm_top \
+	  --partition $(POINT_DIR)/floorplan/floorplan.json \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(TOP_GROWTH) --out $(TOP_DIR)/floorplan
+
+place-top: $(TOP_DIR)/place/3_place.def
+
+$(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_DIR)/ddm_point.lef $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(HOOKS)
+	rm -rf $(TOP_DIR)/orfs
+	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/place
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call ORFS,top,$(TOP_DIR)) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/place/
+	cd $(TOP_DIR)/place && PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
+	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/place_report.tcl | tee place_report.log
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef,ddm_top_place.png)
+
+.PHONY: picture-point picture-top
+picture-point:
+	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),ddm_point_place.png)
+
+picture-top:
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef,ddm_top_place.png)
+
+pictures: picture-point $(if $(wildcard $(TOP_DIR)/place/3_place.def),picture-top)
+
+.PHONY: floorplan-check-point floorplan-check-top
+floorplan-check: floorplan-check-point floorplan-check-top
+
+floorplan-check-point:
+	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(POINT_DIR)/place/3_place.def \
+	  --floorplan $(POINT_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/point/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+floorplan-check-top:
+	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(TOP_DIR)/place/3_place.def \
+	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef

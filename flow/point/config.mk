@@ -1,0 +1,53 @@
+export DESIGN_NAME = ddm_point
+export DESIGN_NICKNAME = ddm_point
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(BUILD_DIR)/platform/ihp-sg13g2
+
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export FLOORPLAN_TCL = $(BUILD_DIR)/ddm_point/floorplan/floorplan.tcl
+
+# libraries, macros last
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+include $(BUILD_DIR)/ddm_point/floorplan/floorplan.mk
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+# the macro hook draws the halos, so the macro placer adds no soft blockages
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+# global placement pads every cell, so that the padded legalization moves cells little
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export SCAN_CHAINS = 8
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,81 @@
+# supply grid of both levels
+#
+# Metal1 rails climb to Metal4 straps and never to Metal5, because three
+# rails in four sit on or beside a reserved Metal5 track. Metal4 joins the
+# Metal5 straps, which lie only in the middle of the free bands (centre
+# 0.84 um above a reserved track, 0.96 um wide), and those join the TopMetal1
+# straps that are the block's supply pins. The SRAMs' Metal4 supply pins are
+# crossed by the same Metal5 straps. TopMetal2 is left to the chip.
+
+source $::env(FLOORPLAN_TCL)
+
+set core [dict get $::floorplan core]
+lassign $core core_x core_y
+set pitch [dict get $::floorplan strap_pitch]
+set first [dict get $::floorplan strap_offset]
+
+set top_width 2.2
+set m4_width 1.2
+set m4_pitch $pitch
+
+# The top's channels are narrower than half the strap pitch, so its Metal4
+# straps repeat four times as often to give the rows of every channel both nets.
+if { [dict get $::floorplan level] == "top" } {
+  set m4_pitch [expr {$pitch / 4}]
+}
+
+set m5_width 0.96
+set m5_pitch 30.24
+set m5_first 7.56
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# offsets count from the core corner to a strap's centre
+proc centre_offset { centre origin pitch } {
+  set offset [expr {$centre - $origin}]
+  while { $offset < 0 } {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [expr {round(fmod($offset, $pitch) * 1000) / 1000.0}]
+}
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $m4_pitch \
+  -offset [centre_offset $first $core_x $m4_pitch] -spacing [expr {$m4_pitch / 2 - $m4_width}]
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch \
+  -offset [centre_offset $m5_first $core_y $m5_pitch] -spacing [expr {$m5_pitch / 2 - $m5_width}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $pitch \
+  -offset [centre_offset $first $core_x $pitch] -spacing [expr {$pitch / 2 - $top_width}] \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# srams: a grid each, so that its Metal5 straps keep the die's phase
+#
+# The grid's halo is kept at 2 um, well inside the placement halo, so that the
+# core's Metal4 straps reach every rail that the cut rows leave beside a macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name sram_[$inst getName]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  define_pdn_grid -macro -name $name -instances "^[string map {. \\.} [$inst getName]]\$" \
+    -voltage_domains CORE -starts_with POWER -grid_over_boundary -halo 2
+  add_pdn_stripe -grid $name -layer Metal5 -width $m5_width -pitch $m5_pitch \
+    -offset [centre_offset $m5_first $y $m5_pitch] -spacing [expr {$m5_pitch / 2 - $m5_width}]
+  add_pdn_connect -grid $name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}

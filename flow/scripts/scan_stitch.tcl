@@ -1,0 +1,170 @@
+# stitch the scan chains by location after the first global placement
+#
+# Flops are split by clock and each clock gets its share of the chains.
+# Within a clock the flops are cut into vertical strips of equal count, one
+# for each chain, and each chain runs as a serpentine over bands of two rows
+# in its strip. No chain may end on the first stage of a synchronizer, so
+# the last flop that is not one is moved to the end of the chain.
+
+set block [ord::get_db_block]
+set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
+set band [expr {round(2 * 3.78 * [$block getDbUnitsPerMicron])}]
+set end_exclude [expr {[info exists ::env(SCAN_END_EXCLUDE)] ? $::env(SCAN_END_EXCLUDE) : {*stage\[0\]*}}]
+
+proc clock_of { inst } {
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] == 0 } {
+    return "none"
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+proc serpentine { insts band } {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc excluded_end { inst patterns } {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# flops by clock
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SCE] == "NULL" || [$inst findITerm SCD] == "NULL" } {
+    continue
+  }
+  dict lappend domains [clock_of $inst] $inst
+}
+set total 0
+dict for {clock insts} $domains {
+  incr total [llength $insts]
+}
+if { $total == 0 } {
+  utl::error FLW 902 "scan stitch: no scan flops"
+}
+
+# chains per clock: one each, then each further chain to the clock whose
+# chains are longest, which keeps the longest chain as short as it can be
+set shares [dict create]
+dict for {clock insts} $domains {
+  dict set shares $clock 1
+}
+set given [dict size $domains]
+if { $given > $chains } {
+  utl::error FLW 903 "scan stitch: [dict size $domains] clocks need more than $chains chains"
+}
+while { $given < $chains } {
+  set best ""
+  set best_load 0
+  dict for {clock insts} $domains {
+    set load [expr {[llength $insts] / double([dict get $shares $clock])}]
+    if { $load > $best_load } {
+      set best $clock
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr given
+}
+
+# cut each clock into strips and order each strip
+set chain_lists {}
+dict for {clock insts} $domains {
+  set count [dict get $shares $clock]
+  set by_x {}
+  foreach inst $insts {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set size [llength $by_x]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $size / $count}]
+    set last [expr {($i + 1) * $size / $count - 1}]
+    set strip {}
+    foreach item [lrange $by_x $first $last] {
+      lappend strip [lindex $item 1]
+    }
+    set ordered [serpentine $strip $band]
+    set index [expr {[llength $ordered] - 1}]
+    while { $index > 0 && [excluded_end [lindex $ordered $index] $end_exclude] } {
+      incr index -1
+    }
+    if { $index < [llength $ordered] - 1 } {
+      set tail [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+      lappend ordered $tail
+    }
+    lappend chain_lists [list $clock $ordered]
+  }
+}
+
+# connect scan_in, the flops and scan_out of each chain
+set report {}
+set number 0
+foreach entry $chain_lists {
+  lassign $entry clock ordered
+  set input [$block findBTerm "scan_in\[$number\]"]
+  set output [$block findBTerm "scan_out\[$number\]"]
+  if { $input == "NULL" || $output == "NULL" } {
+    utl::error FLW 904 "scan stitch: scan_in\[$number\] or scan_out\[$number\] is missing"
+  }
+  set previous [$input getNet]
+  foreach inst $ordered {
+    set scd [$inst findITerm SCD]
+    if { [$scd getNet] != "NULL" } {
+      $scd disconnect
+    }
+    $scd connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
+      $q connect $previous
+    }
+  }
+
+  # scan_out drops its tie and takes the last flop's output
+  set old [$output getNet]
+  $output disconnect
+  $output connect $previous
+  if { $old != "NULL" && [llength [$old getBTerms]] == 0 } {
+    set loads 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  lappend report "chain $number clock $clock flops [llength $ordered] last [[lindex $ordered end] getName]"
+  incr number
+}
+foreach line $report {
+  puts "scan stitch: $line"
+}
