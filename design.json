@@ -76,7 +76,9 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,7 +55,9 @@
     ],
     "instance": "dut.u_point0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

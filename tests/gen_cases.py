@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+"""Stimulus tables and expected records of the ddm_top testbench, in tests/cases/."""
+
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model.ddm_model import DdmModel, crc32c, encode_steering  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+# value of LAGS in the design since the first synthesis
+LAGS = 48
+EPOCH = 40920
+SUB_INTERVAL = 5115
+PREFETCH = 20460
+SAMPLE_RATE = 40.92e6
+BIN_RATE = round(500 * 2**32 / SAMPLE_RATE)
+MASK32 = 0xFFFFFFFF
+NONE = MASK32
+
+STIM_FORMAT = 0xDD5C0001
+RECORD_FORMAT = 0xDD5E0001
+STIM_WORDS = 4096
+EVENT_BASE = 128
+EVENT_WORDS = 8
+
+# sample pacing of the testbench
+PACE_NOMINAL = 0
+PACE_BURST = 1
+PACE_SLOW = 2
+NS_PER_SAMPLE = {PACE_NOMINAL: 24.437, PACE_BURST: 25 * 5.0 / 12, PACE_SLOW: 25.0}
+
+# rec_ready patterns
+READY_RANDOM = 1
+READY_LOW = 2
+READY_STRETCHED = 3
+
+# event kinds
+EV_WRITE = 1
+EV_STEER = 2
+EV_READY = 3
+EV_SAMP_RESET = 4
+EV_REG_RESET = 5
+EV_PACE = 6
+EV_CORE_RESET = 7
+EV_CHECK = 8
+
+REGISTERS = {"CONTROL": 0x01, "LENGTH": 0x02, "SCALE": 0x03, "STATUS": 0x04,
+             "OVERRUNS": 0x0B, "RECORDS": 0x0C}
+
+COS = np.array([8, 7, 6, 3, 0, -3, -6, -7, -8, -7, -6, -3, 0, 3, 6, 7], dtype=np.int64)
+SIN = np.array([0, 3, 6, 7, 8, 7, 6, 3, 0, -3, -6, -7, -8, -7, -6, -3], dtype=np.int64)
+CODE_VALUE = np.array([1, 3, -1, -3], dtype=np.int64)
+
+
+def rate_units(hertz):
+    return round(hertz * 2**32 / SAMPLE_RATE) & MASK32
+
+
+def mix(value):
+    x = np.asarray(value, dtype=np.uint32)
+    x = x ^ (x >> np.uint32(16))
+    x = x * np.uint32(0x85EBCA6B)
+    x = x ^ (x >> np.uint32(13))
+    x = x * np.uint32(0xC2B2AE35)
+    x = x ^ (x >> np.uint32(16))
+    return x
+
+
+def beam_hash(seed, index, beam):
+    index = np.asarray(index, dtype=np.uint64)
+    return mix(((seed + (index << np.uint64(3)) + beam) & MASK32).astype(np.uint32))
+
+
+def quantize(value):
+    return np.where(value < 0, 2, 0) | np.where(np.abs(value) >= 16, 1, 0)
+
+
+def sample_words(generator, start, count):
+    """Sample words start to start+count-1, as the testbench drives them."""
+    seed = generator["seed"]
+    index = np.arange(start, start + count, dtype=np.uint64)
+    levels = np.asarray(generator["levels"], dtype=np.int64)[(index // EPOCH) % 64]
+    words = np.zeros(count, dtype=np.int64)
+    for point in range(4):
+        level = (levels >> (2 * point)) & 3
+        weak = level == 0
+        direct = beam_hash(seed, index, 2 * point).astype(np.int64) & 0xF
+        ahead_index = (index + generator["lag"][point]) & MASK32
+        ahead = beam_hash(seed, ahead_index, 2 * point).astype(np.int64) & 0xF
+        direct = np.where(weak, direct & 0b1010, direct)
+        ahead = np.where(weak, ahead & 0b1010, ahead)
+        noise = beam_hash(seed, index, 2 * point + 1).astype(np.int64)
+
+        phase = (generator["phase"][point] + generator["rate"][point] * index.astype(np.int64)) & MASK32
+        step = phase >> 28
+        ahead_i = CODE_VALUE[ahead >> 2]
+        ahead_q = CODE_VALUE[ahead & 3]
+        rotated_i = ahead_i * COS[step] - ahead_q * SIN[step]
+        rotated_q = ahead_q * COS[step] + ahead_i * SIN[step]
+        noise_i = np.select([level == 0, level == 1], [(noise & 63) - 32, (noise & 31) - 16], 0)
+        noise_q = np.select([level == 0, level == 1], [((noise >> 8) & 63) - 32, ((noise >> 8) & 31) - 16], 0)
+        reflected = (quantize(rotated_i + noise_i) << 2) | quantize(rotated_q + noise_q)
+        reflected = np.where(level == 3, (noise >> 16) & 0xF, reflected)
+        words |= (direct | (reflected << 4)) << (8 * point)
+    return words.astype(np.uint32)
+
+
+class Scenario:
+    def __init__(self, name, samples, pace, seed, ready):
+        self.name = name
+        self.samples = samples
+        self.pace = pace
+        self.ready = ready
+        self.random = random.Random(seed)
+        self.generator = {
+            "seed": seed,
+            "lag": [60, 61, 62, 63],
+            "rate": [rate_units(hz) for hz in (1700, -2300, 900, 3100)],
+            "phase": [self.random.getrandbits(32) for _ in range(4)],
+            "levels": [0x55] * 64,
+        }
+        self.events = []
+        self.discards = set()
+        self.final_count = samples
+        self.figure = (NONE, NONE)
+        self.minimum_checks = 0
+        self.cut_word = None
+        self.cut_records = 0
+        self.final_records = None
+        self.final_overruns = None
+
+    def levels(self, first_epoch, last_epoch, per_point):
+        value = sum(level << (2 * point) for point, level in enumerate(per_point))
+        for epoch in range(first_epoch, last_epoch + 1):
+            self.generator["levels"][epoch % 64] = value
+
+    def event(self, kind, start, hold=NONE, *args):
+        arguments = list(args) + [0] * (EVENT_WORDS - 3 - len(args))
+        self.events.append([kind, start, hold] + [value & MASK32 for value in arguments])
+
+    def write(self, start, name, value, hold=NONE):
+        self.event(EV_WRITE, start, hold, REGISTERS[name], value)
+
+    def check(self, start, name, value):
+        self.event(EV_CHECK, start, NONE, REGISTERS[name], value)
+
+    def steering_word(self, epoch, point):
+        """Steering of one epoch: the peak sits at lag 60+point-D and bin (rate-f)/500 Hz."""
+        target_lag = 8 + (epoch * 7 + point * 13) % 48
+        target_bin = (epoch * 3 + point) % 11 - 5
+        rate = self.generator["rate"][point] + target_bin * BIN_RATE + self.random.randint(-3000, 3000)
+        return encode_steering(self.generator["lag"][point] - target_lag, self.random.getrandbits(24), rate)
+
+    def commit(self, start, epoch, point, word=None, hold=NONE, reference=NONE, delay_ns=0):
+        if word is None:
+            word = self.steering_word(epoch, point)
+        slot = 4 * (epoch % 64) + point
+        self.event(EV_STEER, start, hold, slot, word & MASK32, word >> 32, reference, delay_ns)
+        return word
+
+    def steer_every_epoch(self, last_epoch):
+        """Epoch 1 before the stream, epoch e+1 early in epoch e."""
+        for point in range(4):
+            self.commit(0, 1, point, hold=0)
+        for epoch in range(1, last_epoch):
+            for point in range(4):
+                self.commit(epoch * EPOCH + 1000 + 400 * point, epoch + 1, point)
+
+    def model_inputs(self):
+        commits = []
+        writes = []
+        for kind, start, hold, *arguments in self.events:
+            when = start if hold == NONE else hold
+            if kind == EV_STEER:
+                commits.append((when, arguments[0], arguments[1] | (arguments[2] << 32)))
+            elif kind == EV_WRITE:
+                name = next(key for key, value in REGISTERS.items() if value == arguments[0])
+                writes.append((when, name, arguments[1]))
+        return commits, writes
+
+    def validate(self):
+        """Every write that is not held must land far from the sample that it races."""
+        for kind, start, hold, *arguments in self.events:
+            if hold != NONE:
+                assert start <= hold, (self.name, start, hold)
+                continue
+            if kind == EV_WRITE and start > 0:
+                assert EPOCH - start % EPOCH > 4000, (self.name, "write near a marker", start)
+            if kind == EV_STEER and start > 0:
+                epoch = arguments[0] // 4
+                prefetch = (epoch - 1) * EPOCH + PREFETCH
+                assert not prefetch - 4000 < start <= prefetch, (self.name, "commit near its prefetch", start)
+
+    def stim_words(self, model_result, record_count):
+        self.validate()
+        words = [0] * EVENT_BASE
+        if self.cut_word is None:
+            minimum_words = record_count * (5 + 16 * LAGS)
+            minimum_records = record_count
+        else:
+            minimum_words = self.cut_word
+            minimum_records = self.cut_records
+        final_records = record_count if self.final_records is None else self.final_records
+        final_overruns = model_result.overruns if self.final_overruns is None else self.final_overruns
+        header = {
+            0: STIM_FORMAT,
+            1: self.samples,
+            2: self.pace,
+            3: self.generator["seed"],
+            4: self.ready,
+            5: -(-self.final_count // EPOCH),
+            6: final_records,
+            7: final_overruns,
+            8: len(self.events),
+            9: minimum_words,
+            10: minimum_records,
+            11: int(self.samples * NS_PER_SAMPLE[self.pace] * 1.5 / 1000) + 3000,
+            12: self.final_count,
+            13: self.figure[0],
+            14: self.figure[1],
+            15: self.minimum_checks,
+        }
+        for position, value in header.items():
+            words[position] = value & MASK32
+        for point in range(4):
+            words[16 + point] = self.generator["lag"][point]
+            words[20 + point] = self.generator["rate"][point]
+            words[24 + point] = self.generator["phase"][point]
+        words[32:96] = self.generator["levels"]
+        for event in sorted(self.events, key=lambda item: item[1]):
+            words.extend(event)
+        assert len(words) <= STIM_WORDS
+        return words
+
+
+def workload():
+    """Nominal 40.92 Msps, one 10 ms integration, steering new every epoch."""
+    scenario = Scenario("workload", 10 * EPOCH + 128, PACE_NOMINAL, 0x5EED0001, READY_RANDOM)
+    scenario.levels(0, 63, (1, 2, 0, 1))
+    scenario.write(0, "CONTROL", 1, hold=0)
+    scenario.write(0, "LENGTH", 10, hold=0)
+    scenario.write(0, "SCALE", 5, hold=0)
+    scenario.steer_every_epoch(10)
+    scenario.figure = (0, 10 * EPOCH - 1)
+    return scenario
+
+
+def traffic():
+    """Bursts over three integrations, the second discarded under back-pressure."""
+    scenario = Scenario("traffic", 31 * EPOCH + 128, PACE_BURST, 0x5EED0002, READY_LOW)
+    second = 11 * EPOCH
+    third = 21 * EPOCH
+    scenario.levels(0, 10, (2, 2, 1, 1))
+    scenario.levels(11, 20, (1, 1, 1, 1))
+    scenario.levels(21, 63, (0, 3, 1, 0))
+    scenario.write(0, "CONTROL", 1, hold=0)
+    scenario.write(0, "LENGTH", 11, hold=0)
+    scenario.write(0, "SCALE", 6, hold=0)
+
+    # settings in mid-integration take effect at the next marker only
+    scenario.write(3 * EPOCH + 8000, "LENGTH", 10)
+    scenario.write(5 * EPOCH + 8000, "SCALE", 2)
+    scenario.write(6 * EPOCH + 8000, "CONTROL", 0)
+    scenario.write(8 * EPOCH + 8000, "CONTROL", 1)
+    scenario.write(15 * EPOCH + 9000, "SCALE", 7)
+
+    # settings just before and just after the marker of the third integration
+    scenario.write(third - 40, "SCALE", 4, hold=third)
+    scenario.write(third + 16, "SCALE", 9)
+    scenario.write(third + 16, "LENGTH", 500)
+
+    # steering commits on both sides of the prefetch: the slot already holds a
+    # word, the commit before the prefetch replaces it and the one after does not
+    scenario.steer_every_epoch(31)
+    for epoch, early, late in ((4, 1, 2), (24, 3, 0)):
+        prefetch = epoch * EPOCH + PREFETCH
+        scenario.commit(prefetch - 40, epoch + 1, early, hold=prefetch)
+        scenario.commit(prefetch + 1, epoch + 1, late, reference=prefetch, delay_ns=600)
+
+    # back-pressure through the second integration
+    scenario.check(second + 30000, "STATUS", 0b010)
+    scenario.check(second + 31000, "RECORDS", 0)
+    scenario.check(third + 18000, "OVERRUNS", 4)
+    scenario.check(third + 19000, "STATUS", 0b010)
+    scenario.event(EV_READY, third + 20000, NONE, READY_STRETCHED)
+    scenario.discards = {(point, 1) for point in range(4)}
+
+    # sample resets swept over the transfer of the last word before them
+    places = [EPOCH, EPOCH + PREFETCH, 2 * EPOCH + SUB_INTERVAL, 3 * EPOCH - 1, 3 * EPOCH + 300,
+              third + 300, third + PREFETCH + 7, 25 * EPOCH - 1]
+    places += [4 * EPOCH + 3500 + 14011 * step for step in range(8)]
+    places += [22 * EPOCH + 3500 + 14011 * step for step in range(8)]
+    places.sort()
+    assert min(later - earlier for earlier, later in zip(places, places[1:])) > 200
+    for step, sample in enumerate(places):
+        scenario.event(EV_PACE, sample - 64, NONE, PACE_SLOW)
+        scenario.event(EV_SAMP_RESET, sample, NONE, 250 + 1700 * step, 400)
+        scenario.event(EV_PACE, sample + 64, NONE, PACE_BURST)
+
+    # register resets swept over a read handshake, host holding or dropping req
+    for step in range(16):
+        sample = EPOCH + 12000 + 55017 * step
+        scenario.event(EV_REG_RESET, sample, NONE, 1100 + 27000 * step, step % 2, 400)
+
+    record = 5 + 16 * LAGS
+    scenario.cut_word = 7 * record + 300
+    scenario.cut_records = 7
+    scenario.final_records = 0
+    scenario.final_overruns = 0
+    scenario.event(EV_CORE_RESET, scenario.samples, NONE, scenario.cut_word, 3300, 2000, 7, 4)
+    scenario.final_count = 2000
+    return scenario
+
+
+def reset_sweep():
+    """No stream: the sweep itself is coded in the testbench."""
+    scenario = Scenario("reset_sweep", 0, PACE_SLOW, 0x5EED0005, READY_RANDOM)
+    scenario.minimum_checks = 600
+    scenario.final_count = 0
+    scenario.final_records = 0
+    scenario.final_overruns = 0
+    return scenario
+
+
+def write_hex(path, words, comment):
+    lines = [f"// generated by tests/gen_cases.py: {comment}"]
+    lines += [f"{int(word) & MASK32:08x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    model = DdmModel(lags=LAGS)
+    for build in (workload, traffic, reset_sweep):
+        scenario = build()
+        samples = sample_words(scenario.generator, 0, scenario.samples)
+        commits, writes = scenario.model_inputs()
+        result = model.run(samples, commits=commits, writes=writes, discards=scenario.discards)
+
+        records = result.records
+        words = [word for record in records for word in record]
+        for record in records:
+            assert record[-1] == crc32c(record[:-1])
+        write_hex(CASES / f"{scenario.name}.rec",
+                  [RECORD_FORMAT, len(records), LAGS, len(words)] + words,
+                  f"{scenario.name}: expected records")
+        write_hex(CASES / f"{scenario.name}.stim", scenario.stim_words(result, len(records)),
+                  f"{scenario.name}: stimulus table")
+        tags = sorted({record.tag for record in records})
+        print(f"{scenario.name}: {scenario.samples} samples, {len(records)} records, tags {tags}, "
+              f"overruns {result.overruns}")
+
+
+if __name__ == "__main__":
+    main()
