@@ -139,9 +139,9 @@ The port is a four-phase level handshake on ``reg_clk``, idle with
    host may raise ``reg_req`` again only after ``reg_ack`` is 0.
 
 Every request performs exactly one access and receives exactly one
-acknowledge. A request takes about 3 ``reg_clk`` cycles and 4 core cycles from
-``reg_req`` rising to ``reg_ack`` rising. ``reg_rdata`` is 0 while ``reg_ack``
-is 0.
+acknowledge. A request takes 3 to 4 ``reg_clk`` cycles from ``reg_req``
+rising to ``reg_ack`` rising. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and
+0 for a write.
 
 Registers
 ~~~~~~~~~
@@ -155,7 +155,7 @@ address name            type reset        content
 ======= =============== ==== ============ ==================================================================
 0x00    ``ID``          RO   0xDD300001   block identification
 0x01    ``CONTROL``     RW   0            [0] enable
-0x02    ``LENGTH``      RW   10           [9:0] integration length in epochs; a write outside 10 to 1,000 is clamped to that range
+0x02    ``LENGTH``      RW   10           [9:0] integration length in epochs; the whole written word is clamped to 10 to 1,000
 0x03    ``SCALE``       RW   0            [3:0] power scaling, a right shift of 0 to 15
 0x04    ``STATUS``      RO   0            [0] overflow (sticky), [1] a record is being sent, [2] the record FIFO is empty
 0x05    ``STEER_ADDR``  RW   0            [7:0] steering slot
@@ -381,7 +381,7 @@ port                        dir   function
 ``str_word[63:0]``          in    steering word
 ``map_ready``               out   a finished map is held for the readout
 ``map_rd``                  in    read request
-``map_addr[9:0]``           in    0 to 511: map word; 512: time tag; 513: header word 3 in bits 31:0
+``map_addr[9:0]``           in    0 to 511: map word; 512: time tag; 513: header word 3 in bits 31:0; others read 0
 ``map_rdata[63:0]``         out   read data
 ``map_rvalid``              out   ``map_rdata`` holds the data of a read
 ``map_release``             in    the readout has read the whole map
@@ -411,13 +411,16 @@ the reset that clears it, so that the clear always acts first.
 ============== ========== ====================================================================================
 reset          minimum    effect when asserted alone
 ============== ========== ====================================================================================
-``core_rst_n`` 400 ns     Every core register and both partitions' pipelines are cleared: settings, counts,
+``core_rst_n`` 400 ns     Every core register and every partition's pipeline are cleared: settings, counts,
                           maps, the record FIFO and the steering pending registers. The steering SRAM keeps its
                           contents. The input FIFO is held empty and refuses writes. ``rec_valid`` is 0 and a
-                          record in progress ends without its CRC word. ``reg_ack`` stays 0 and requests wait.
+                          record in progress ends without its CRC word. From the fourth ``reg_clk`` cycle of
+                          the reset ``reg_ack`` is 0 and requests wait. An access acknowledged in the first
+                          three may be lost with the reset.
 ``samp_rst_n`` 400 ns     The input FIFO is held empty and refuses writes. Words written before the reset and
-                          not yet popped (at most the last three) are dropped. The core keeps running, and the
-                          sample count continues from where it was with the next sample after the reset.
+                          not yet popped (at most the last three) are dropped, and so are words offered in the
+                          first two ``samp_clk`` cycles after the reset ends. The core keeps running, and the
+                          sample count continues from where it was with the next sample taken.
 ``reg_rst_n``  400 ns     ``reg_ack`` and ``reg_rdata`` are 0 and requests are not taken. A request in flight
                           may or may not take effect, and is not acknowledged. Core registers keep their values.
 ============== ========== ====================================================================================

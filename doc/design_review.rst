@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was worked through case by case for ordinary operation, for limits,
+errors and mode changes, and for budgets. Each finding below has a failing
+case, and the specification now carries the fix. Findings R16 to R20 came from
+a second reading of the plan. The last column names the testbench run,
+assertion or flow run that covers the finding. The runs are described in the
+verification chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 38 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - The eighth sum of epoch n closes during the first ``LAGS`` samples of
+       epoch n+1. Written to the current epoch's buffer, it lands in the next
+       epoch's transform, 1 ms late and under the old steering. A pass started
+       at the epoch marker also reads a dump buffer that lags are still writing.
+     - Each dump word carries the epoch parity and sum index of its
+       sub-interval. A buffer is read only after lag ``LAGS``-1 has written sum 7.
+     - ``workload`` (steering new every epoch) and ``traffic`` (one pair per
+       core cycle), records compared with the model; assertion in
+       ``ddm_point_dump`` that no dump SRAM sees a read and a write in one cycle.
+   * - R2
+     - high
+     - Maps are only added to, so a new integration lands on the previous
+       finished map, and the first map after power-up adds onto random SRAM
+       contents.
+     - The first epoch of an integration writes its power, later epochs add.
+     - ``traffic``: three integrations at different input levels, the third
+       accumulated over the map that the discarded second one left, and the
+       first over the SRAM's initial contents. Gate-level runs from random
+       SRAM contents are part of the sign-off run and have not run yet.
+   * - R3
+     - high
+     - ``samp_rst_n`` alone in mid-traffic clears only the write pointer, and
+       the core reads phantom words that shift every later time tag.
+       ``core_rst_n`` alone lets the FIFO fill and replay stale words.
+     - The FIFO is held empty, both pointers at zero and writes refused, while
+       either domain is in reset. Each domain sees the other's reset through
+       its own synchronizer.
+     - ``traffic``: 24 sample resets in mid-traffic at 400 ns, swept over a
+       sample transfer, records and tags compared with the model;
+       ``reset_sweep``: sample, core and all resets swept over a transfer.
+   * - R4
+     - high
+     - A toggle handshake loses parity when one side resets: a core reset after
+       an odd number of accesses replays the last write and gives a spurious
+       acknowledge.
+     - Four-phase level handshake, idle at zero. Each half is held idle while
+       the other domain's reset is asserted, and ``reg_ack`` is never given
+       while the core is in reset.
+     - ``traffic`` and ``reset_sweep``: register and core resets swept over a
+       handshake, accesses in the first cycle after each reset; assertion
+       ``one_ack_per_request`` in ``ddm_top_reg_port``.
+   * - R5
+     - high
+     - Metal1 rails and Metal5 straps both run east-west and a row is nine
+       Metal5 tracks high, so some rails lie under a reserved Metal5 track, and
+       a via stack there needs a Metal5 pad on that track.
+     - Via stacks of those rails jog on Metal4 to a Metal5 landing in the free
+       band.
+     - Rule count on the routed partition (reserved tracks at zero); grid,
+       drop and LVS checks of the sign-off run.
+   * - R6
+     - high
+     - With the south row mirrored, a partition height that is not matched to
+       the 1.68 um reserved-track period puts ordinary tracks on the top's
+       reserved tracks (0.18 um off at a height of 870 um).
+     - Partition height a multiple of 15.12 um (the least common multiple of
+       the track period and the row height) with the reserved phase at zero.
+     - Rule count on the top with all four instances flattened.
+   * - R7
+     - medium
+     - Back-pressure on ``rec_ready`` longer than an integration swaps the maps
+       under a half-read map, and a record then mixes two maps under a valid CRC.
+     - Maps never swap onto an unreleased map. The finished integration is
+       discarded and counted as an overrun in the next header.
+     - ``traffic``: ``rec_ready`` low through the second integration, records,
+       OVERRUNS and the header's overrun count compared with the model.
+   * - R8
+     - medium
+     - Settings written in mid-integration take effect at once and give maps
+       with mixed length or scaling under a wrong header.
+     - Settings are shadowed and applied together, in the top and all
+       partitions, at the next integration marker.
+     - ``traffic``: LENGTH, SCALE and CONTROL written in mid-integration,
+       headers and bins compared with the model.
+   * - R9
+     - medium
+     - With ``LAGS`` below 64, a fixed 1,024-bin record carries map words that
+       were never written.
+     - The record holds 16 x ``LAGS`` bins, and ``LAGS`` is in the header.
+     - Every run checks the record length and the ``rec_last`` position
+       against ``LAGS`` in word 0 (``LAGS`` = 48).
+   * - R10
+     - medium
+     - A 48-bit tag wraps after about 80 days in orbit, and a single tag
+       register already holds the next integration's start when a header is
+       built.
+     - 64-bit sample count, and one tag kept with each map buffer.
+     - ``workload`` and ``traffic``: header tags compared with the model.
+   * - R11
+     - medium
+     - Map reads in flight are not covered when reads stop only on a full
+       FIFO, so bins are lost when ``rec_ready`` falls mid-record.
+     - Reads are issued against a credit count of free FIFO space.
+     - ``workload`` and ``traffic``: random ``rec_ready`` with low stretches of
+       up to 4,159 cycles; assertion ``credit_never_negative`` in
+       ``ddm_top_readout``.
+   * - R12
+     - medium
+     - A steering write just after its epoch's prefetch is used 64 epochs
+       later, and with the prefetch at the epoch tick the order is undefined.
+     - Prefetch at a fixed mid-epoch sample into pending registers, applied at
+       the next epoch. The interface chapter states which epoch a write lands in.
+     - ``traffic``: commits acknowledged before the prefetch sample and
+       requested 600 ns after it, checked by the epoch that uses each word.
+   * - R13
+     - medium
+     - A spine no lower than the readout SRAM leaves the top at least about
+       0.55 mm2 of free area, so 54% needs at least 0.30 mm2 of routed top
+       cells, which an estimate of 11,000 cells may not reach.
+     - Outlines derived from the measured cell area at the first synthesis and
+       again at RTL freeze.
+     - Floorplan check on the placed levels. The partition reaches 52.5%; the
+       top reaches 30.2% against 54% and is listed as open (run 002).
+   * - R14
+     - low
+     - Unstated widths overflow in the obvious choice: transform bin 1 reaches
+       329,390, and an NCO advanced every core cycle runs 2.8 times too fast.
+     - Widths stated: 20-bit transform, NCO advanced per valid sample.
+     - Model tests at saturation; ``workload`` with a sample in every 2.8
+       core cycles and ``traffic`` at level 2, which saturates the dump sums.
+   * - R15
+     - low
+     - Throughput measured from time zero includes reset and pipeline fill and
+       can never show one pair per core cycle.
+     - Measured between the first and last integrated sample. A separate burst
+       run takes one pair per core cycle.
+     - ``workload`` prints ``FIGURE input_msps`` (40.922); ``traffic`` takes
+       one pair per core cycle, compared with the model.
+   * - R16
+     - high
+     - The last epoch of an integration finishes 63 to 180 cycles after the next
+       integration's marker, so its Doppler pass ran with the next
+       integration's scaling or enable, and its header took the next length
+       and tag.
+     - The settings set and time tag are captured per epoch, travel with it
+       through the Doppler pass, and are attached to a map only at the swap or
+       discard decision.
+     - ``traffic``: SCALE written in epoch 5, before the first integration's
+       last pass, which must still use the old value; records compared with
+       the model. A change of enable at that point is not tested.
+   * - R17
+     - high
+     - A sample or register reset alone reaches the core through separate
+       synchronizers for the pointer and the reset, so a changed pointer can
+       arrive first and pop a stale word. A request level cleared by a reset
+       can look like a new request.
+     - The core uses the other domain's synchronized reset as a synchronous
+       clear that blocks pops and requests, and the incoming Gray pointer and
+       request level pass two more stages than that reset.
+     - ``traffic`` and ``reset_sweep``: resets swept over a sample transfer and
+       a register handshake, records and counts compared with the model.
+   * - R18
+     - medium
+     - The 2-bit sample code and the I/Q bit order were undefined. A wrong
+       reading conjugates every product, mirrors the Doppler axis and turns the
+       rotator the wrong way, while RTL, model and testbench still agree.
+     - The interface chapter fixes a sign-magnitude code and I in the upper
+       bits of each nibble, with the conjugated operand and the sign of the
+       rotation. It must still be confirmed against the beamformer's interface.
+     - Open until the beamformer's interface is confirmed. The model and
+       testbench follow the stated reading.
+   * - R19
+     - medium
+     - A configuration write one cycle after an integration marker reaches the
+       partitions, which sample their settings two stages later, but not the
+       top, so maps end at the wrong epoch or carry wrong headers.
+     - Only the top latches the settings, at the marker, and sends that copy
+       through the same register stages as the marker.
+     - ``traffic``: SCALE acknowledged before the third integration's marker
+       and SCALE and LENGTH written 16 samples after it, headers and bins
+       compared with the model.
+   * - R20
+     - medium
+     - With every sum at -32,768, bin 0 has I = Q = -2^18 and a power of 2^37,
+       which wraps to zero in 37 bits.
+     - Power is 38 bits wide up to the shift and saturation.
+     - Model test with all eight sums at -32,768. The RTL is not yet driven
+       into that case by the testbench.
