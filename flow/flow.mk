@@ -28,6 +28,8 @@ POINT_RESULTS = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base
 TOP_DIR = $(BUILD_DIR)/ddm_top
 TOP_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/base
 ABSTRACT_DIR = $(POINT_DIR)/abstract
+# the partition's views at the top; ABSTRACT_DIR lets the top be placed before the partition is routed
+POINT_VIEWS ?= $(POINT_DIR)/final
 
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -36,7 +38,7 @@ CELL_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_std
 SLOW = slow_1p08V_125C
 POINT_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib \
   $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SLOW).lib
-TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib $(ABSTRACT_DIR)/ddm_point_slow.lib \
+TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib $(POINT_VIEWS)/ddm_point_slow.lib \
   $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(SLOW).lib
 
 # pictures from the placed DEF: $(1) folder, $(2) LEFs, $(3) picture
@@ -47,9 +49,10 @@ PICTURE = cd $(1) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(2)" PICTURE_DEF=3
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(2)/orfs \
   FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) POINT_VIEWS=$(POINT_VIEWS)
 
 .PHONY: place-point place-top pictures floorplan-check abstract-point point-stage top-stage
+.PHONY: route-point route-top point-from top-from views-point views-top handoff
 
 # one stage of a level again from the databases of the last run, such as
 # make point-stage STAGE=do-3_3_place_gp
@@ -103,7 +106,7 @@ $(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(POINT_DIR)/floorplan/floor
 
 place-top: $(TOP_DIR)/place/3_place.def
 
-$(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_DIR)/ddm_point.lef $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(HOOKS)
+$(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(POINT_VIEWS)/ddm_point.lef $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(HOOKS)
 	rm -rf $(TOP_DIR)/orfs
 	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/place
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -112,14 +115,14 @@ $(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_DIR
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/place/
 	cd $(TOP_DIR)/place && PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/place_report.tcl | tee place_report.log
-	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef,ddm_top_place.png)
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef,ddm_top_place.png)
 
 .PHONY: picture-point picture-top
 picture-point:
 	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),ddm_point_place.png)
 
 picture-top:
-	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef,ddm_top_place.png)
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef,ddm_top_place.png)
 
 pictures: picture-point $(if $(wildcard $(TOP_DIR)/place/3_place.def),picture-top)
 
@@ -132,4 +135,112 @@ floorplan-check-point:
 
 floorplan-check-top:
 	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(TOP_DIR)/place/3_place.def \
-	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(ABSTRACT_DIR)/ddm_point.lef
+	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef
+
+# routing, both levels
+#
+# Each level runs on from its placed database through the tree, routing, fill
+# and the final report to the GDS. A level can be run again from one stage on
+# with the databases of the last run, such as make point-from FROM=grt.
+STAGES_FROM_finish = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+STAGES_FROM_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(STAGES_FROM_finish)
+STAGES_FROM_grt = do-5_1_grt $(STAGES_FROM_route)
+STAGES_FROM_cts = do-4_1_cts do-4_cts $(STAGES_FROM_grt)
+FROM ?= cts
+
+POINT_FINAL = $(POINT_DIR)/final
+TOP_FINAL = $(TOP_DIR)/final
+POINT_KEEP = -o $(POINT_RESULTS)/1_2_yosys.v -o $(POINT_RESULTS)/1_2_yosys.sdc
+TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+FINAL_FILES = 6_final.def 6_final.gds 6_final.odb 6_final.v 6_final.sdc 6_final.spef
+
+# $(1) results, $(2) final folder, $(3) LEFs, $(4) design
+define collect
+mkdir -p $(2)
+cd $(1) && cp $(FINAL_FILES) $(2)/
+cd $(2) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(3)" PICTURE_DEF=6_final.def PICTURE=$(4).png \
+  $(VIEWER_EXE) -exit -no_init $(FLOW_SCRIPTS)/picture.tcl > picture.log 2>&1
+endef
+
+route-point: $(POINT_FINAL)/6_final.gds views-point rules-point
+
+$(POINT_FINAL)/6_final.gds: $(POINT_DIR)/place/3_place.def $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
+	$(call ORFS,point,$(POINT_DIR)) $(POINT_KEEP) finish
+	$(call collect,$(POINT_RESULTS),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+
+point-from:
+	$(call ORFS,point,$(POINT_DIR)) $(STAGES_FROM_$(FROM))
+	$(call collect,$(POINT_RESULTS),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+
+TOP_PICTURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef
+
+route-top: $(TOP_FINAL)/6_final.gds views-top rules-top
+
+$(TOP_FINAL)/6_final.gds: $(TOP_DIR)/place/3_place.def $(POINT_FINAL)/6_final.gds $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
+	$(call ORFS,top,$(TOP_DIR)) $(TOP_KEEP) finish
+	$(call collect,$(TOP_RESULTS),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+
+top-from:
+	$(call ORFS,top,$(TOP_DIR)) $(STAGES_FROM_$(FROM))
+	$(call collect,$(TOP_RESULTS),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+
+# hand-off views of a routed level, one corner a session
+#
+# With several corners loaded, every view takes the slow corner's clock to
+# output. The driving cell on the inputs would be counted into every arc of
+# the views, so the SDC is read without it.
+# $(1) level under flow/, $(2) final folder, $(3) design
+define write_views
+rm -rf $(2)/orfs
+mkdir -p $(2)/orfs/results/ihp-sg13g2/$(3)/base
+cd $(2) && cp 6_final.odb 6_final.spef orfs/results/ihp-sg13g2/$(3)/base/
+grep -v '^ *set_driving_cell' $(2)/6_final.sdc > $(2)/orfs/results/ihp-sg13g2/$(3)/base/6_final.sdc
+for corner in slow typ fast; do \
+  $(call ORFS,$(1),$(2)) CORNERS=$$corner do-generate_abstract > $(2)/views_$$corner.log 2>&1 \
+    || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+done
+cd $(2)/orfs/results/ihp-sg13g2/$(3)/base && cp $(3).lef $(3)_slow.lib $(3)_typ.lib $(3)_fast.lib $(2)/
+endef
+
+views-point: $(POINT_FINAL)/ddm_point.lef
+
+$(POINT_FINAL)/ddm_point.lef: $(POINT_FINAL)/6_final.gds
+	$(call write_views,point,$(POINT_FINAL),ddm_point)
+	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $@
+
+# manufacturability rule counts on the routed DEF
+.PHONY: rules-point rules-top
+RULES = set -o pipefail; $(VIEWER_EXE) -python -exit $(FLOW_SCRIPTS)/rule_report.py
+
+rules-point:
+	$(RULES) --clocks core_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(POINT_FINAL)/6_final.def \
+	  --places $(POINT_FINAL)/rule_places.txt 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(POINT_FINAL)/rule_report.txt
+
+views-top: $(TOP_FINAL)/ddm_top.lef
+
+$(TOP_FINAL)/ddm_top.lef: $(TOP_FINAL)/6_final.gds
+	$(call write_views,top,$(TOP_FINAL),ddm_top)
+
+rules-top:
+	$(RULES) --clocks core_clk samp_clk reg_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(TOP_FINAL)/6_final.def \
+	  --partition ddm_point --partition-lef $(POINT_VIEWS)/ddm_point.lef --partition-def $(POINT_FINAL)/6_final.def \
+	  --partition-clocks core_clk --places $(TOP_FINAL)/rule_places.txt 2>&1 \
+	  | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(TOP_FINAL)/rule_report.txt
+
+# hand-off, both levels
+HANDOFF = $(BUILD_DIR)/handoff
+
+handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in ddm_point ddm_top; do \
+	  final=$(BUILD_DIR)/$$level/final; \
+	  cp $$final/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$final/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$final/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $$final/6_final.sdc $(HANDOFF)/$$level.sdc; \
+	  cp $$final/$$level.lef $$final/$${level}_slow.lib $$final/$${level}_typ.lib $$final/$${level}_fast.lib $(HANDOFF)/; \
+	  cp $(FLOW_DIR)/constraints/$${level}_func.sdc $(FLOW_DIR)/constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	  cp $$final/rule_report.txt $(HANDOFF)/$${level}_rules.txt; \
+	done
+	ls -l $(HANDOFF)

@@ -46,6 +46,8 @@ TOP = {
     "halo_side": 6.0,
     "pin_channel": 30.0,
     "east_column": 120.0,
+    "north_channel": 48.0,
+    "south_channel": 78.0,
 }
 
 
@@ -292,9 +294,16 @@ def top(args, sizes):
     spine_floor = top_spine_floor(sizes)
 
     # spine from the top's own area; the channels count as free area too
+    #
+    # The readout SRAM lies under the pins of the east copies on both sides of
+    # the spine, so it keeps a channel above it for the north copy's pins and a
+    # wider one below for the south copy's pins, its own pins and its capture
+    # registers. The spine stays a whole number of 15.12 um stacks, so that the
+    # north copies keep the rows and the reserved tracks.
     free_needed = placed / TOP["utilization"] + sram_area
     spine = (free_needed - 2 * channel * height_p) / width
-    spine = snap(max(spine, spine_floor), RESERVED, "up")
+    routed_floor = record_h + TOP["north_channel"] + TOP["south_channel"]
+    spine = snap(max(spine, spine_floor, routed_floor), STACK, "up")
     height = round(2 * height_p + spine, 4)
     free = width * height - 4 * width_p * height_p - sram_area
     utilization = placed / free
@@ -312,9 +321,14 @@ def top(args, sizes):
     spine_low = height_p
     spine_high = height_p + spine
     record_x = snap(width - TOP["east_column"] - record_w, SITE, "down")
-    sram_y = snap(spine_high - TOP["halo_side"] - record_h, RESERVED, "down")
-    steer_x = snap(record_x - 2 * TOP["halo_side"] - steer_w, SITE, "down")
-    steer_y = snap(spine_high - TOP["halo_side"] - steer_h, RESERVED, "down")
+    sram_y = snap(spine_high - TOP["north_channel"] - record_h, RESERVED, "down")
+
+    # the steering SRAM faces no copy's pins: it is centred between the pin
+    # ranges of the west and the east copies, below the same north channel
+    west_end = point["pins"]["east"][1]
+    east_start = east_x + point["pins"]["west"][0]
+    steer_x = snap((west_end + east_start - steer_w) / 2, SITE, "down")
+    steer_y = snap(spine_high - TOP["north_channel"] - steer_h, RESERVED, "down")
     macros = {
         "record": {"master": RECORD_SRAM, "orient": "R0", "places": [[record_x, sram_y]], "halo_pin_side": "S"},
         "steer": {"master": STEER_SRAM, "orient": "R0", "places": [[steer_x, steer_y]], "halo_pin_side": "S"},

@@ -5,17 +5,21 @@ export PLATFORM_DIR = $(BUILD_DIR)/platform/ihp-sg13g2
 
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 export FLOORPLAN_TCL = $(BUILD_DIR)/ddm_top/floorplan/floorplan.tcl
-PARTITION = $(BUILD_DIR)/ddm_point/abstract
+# the routed partition's views; the placed ones (build/ddm_point/abstract) serve an early top
+POINT_VIEWS ?= $(BUILD_DIR)/ddm_point/final
+PARTITION = $(POINT_VIEWS)
 
-# libraries, the partition's placed views and the macros last
+# libraries, the partition's views and the macros last
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(PARTITION)/ddm_point.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(BUILD_DIR)/ddm_point/final/6_final.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION)/ddm_point_slow.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION)/ddm_point_fast.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION)/ddm_point_typ.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -44,12 +48,27 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SCAN_CHAINS = 6
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# clock tree and repair
+include $(PROJECT_DIR)/tools/layout.mk
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
+export CLOCK_DELAY_PINS = u_point*/core_clk u_*_ram.u_macro/A_CLK u_rec_ram.u_macro/B_CLK
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+export SETUP_SLACK_MARGIN = 0.05
+# the SRAMs' hold checks at the fast corner need this margin to pass sign-off
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
+
+# finish, with plain fill cells, since decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

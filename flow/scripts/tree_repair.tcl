@@ -1,0 +1,38 @@
+# timing repair behind the tree
+#
+# The port delays count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the level's own constraints are read again
+# before the repair. The flow's copy of the SDC has lost that link.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# later clocks at chosen sinks
+#
+# The tree clocks macro pins early: the SRAMs by about 0.15 ns against the
+# partition's flops, and at the top the partitions, whose models give their
+# latest insertion, against the top's flops. One buffer in front of each of
+# these pins moves them toward the mean of the level, which keeps the skew
+# through both levels within the specification's limit.
+if { [info exists ::env(CLOCK_DELAY_PINS)] } {
+  set delayed 0
+  foreach pin [get_pins $::env(CLOCK_DELAY_PINS)] {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
+      -buffer_name clock_delay -net_name clock_delay]
+    set_dont_touch $buffer
+    incr delayed
+  }
+  puts "clock delays: $delayed sinks behind a $::env(CLOCK_DELAY_CELL)"
+}
+
+source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
+estimate_parasitics -placement
+repair_timing_helper
+source $::env(FLOW_SCRIPTS)/trunk_access.tcl
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
