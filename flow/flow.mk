@@ -141,7 +141,8 @@ floorplan-check-top:
 #
 # Each level runs on from its placed database through the tree, routing, fill
 # and the final report to the GDS. A level can be run again from one stage on
-# with the databases of the last run, such as make point-from FROM=grt.
+# with the databases of the last run, such as make point-from FROM=grt, or
+# only the hold repair on the routed database with FROM=eco.
 STAGES_FROM_finish = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 STAGES_FROM_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(STAGES_FROM_finish)
 STAGES_FROM_grt = do-5_1_grt $(STAGES_FROM_route)
@@ -150,6 +151,8 @@ FROM ?= cts
 
 POINT_FINAL = $(POINT_DIR)/final
 TOP_FINAL = $(TOP_DIR)/final
+POINT_ECO = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/eco
+TOP_ECO = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/eco
 POINT_KEEP = -o $(POINT_RESULTS)/1_2_yosys.v -o $(POINT_RESULTS)/1_2_yosys.sdc
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 FINAL_FILES = 6_final.def 6_final.gds 6_final.odb 6_final.v 6_final.sdc 6_final.spef
@@ -162,15 +165,37 @@ cd $(2) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(3)" PICTURE_DEF=6_final.def
   $(VIEWER_EXE) -exit -no_init $(FLOW_SCRIPTS)/picture.tcl > picture.log 2>&1
 endef
 
+# hold repair on the routed database, a flow variant of its own
+#
+# The routed level is copied into the variant, repaired and routed again
+# where it changed, and the final report and GDS are made there. The engine's
+# run target hides its exit status, so the variant is emptied first and the
+# report then fails unless the repair wrote its database.
+ECO_HOLD_MARGIN ?= 0.08
+ECO_INPUTS = 6_final.odb 6_final.sdc 6_final.spef
+
+# $(1) level under flow/, $(2) level folder, $(3) base results, $(4) variant results
+define eco
+rm -rf $(4)
+mkdir -p $(4)
+cd $(3) && cp $(ECO_INPUTS) $(4)/
+$(call ORFS,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco run > $(2)/eco.log 2>&1
+test -f $(4)/6_1_fill.odb || { tail -20 $(2)/eco.log; exit 1; }
+$(call ORFS,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
 route-point: $(POINT_FINAL)/6_final.gds views-point rules-point
 
 $(POINT_FINAL)/6_final.gds: $(POINT_DIR)/place/3_place.def $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
 	$(call ORFS,point,$(POINT_DIR)) $(POINT_KEEP) finish
-	$(call collect,$(POINT_RESULTS),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+	$(call eco,point,$(POINT_DIR),$(POINT_RESULTS),$(POINT_ECO))
+	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
 
 point-from:
-	$(call ORFS,point,$(POINT_DIR)) $(STAGES_FROM_$(FROM))
-	$(call collect,$(POINT_RESULTS),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+	$(if $(filter eco,$(FROM)),,$(call ORFS,point,$(POINT_DIR)) $(STAGES_FROM_$(FROM)))
+	$(call eco,point,$(POINT_DIR),$(POINT_RESULTS),$(POINT_ECO))
+	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
 
 TOP_PICTURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef
 
@@ -178,11 +203,13 @@ route-top: $(TOP_FINAL)/6_final.gds views-top rules-top
 
 $(TOP_FINAL)/6_final.gds: $(TOP_DIR)/place/3_place.def $(POINT_FINAL)/6_final.gds $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
 	$(call ORFS,top,$(TOP_DIR)) $(TOP_KEEP) finish
-	$(call collect,$(TOP_RESULTS),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+	$(call eco,top,$(TOP_DIR),$(TOP_RESULTS),$(TOP_ECO))
+	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
 
 top-from:
-	$(call ORFS,top,$(TOP_DIR)) $(STAGES_FROM_$(FROM))
-	$(call collect,$(TOP_RESULTS),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+	$(if $(filter eco,$(FROM)),,$(call ORFS,top,$(TOP_DIR)) $(STAGES_FROM_$(FROM)))
+	$(call eco,top,$(TOP_DIR),$(TOP_RESULTS),$(TOP_ECO))
+	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
 
 # hand-off views of a routed level, one corner a session
 #

@@ -48,13 +48,21 @@ set_input_delay {*}$core -max 4.3 [get_ports rec_ready]
 set_input_delay {*}$core -min 0.0 [get_ports rec_ready]
 
 # scan chains
-# The tester drives the three clocks in phase while shifting, so every scan port
-# is timed against core_clk whichever clock its chain has. The tester and the
-# chip's pads take 16 ns of the 40 ns cycle on each side.
-set_input_delay {*}$core -max 16.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 16.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The tester drives the three clocks in phase while shifting, and each chain's
+# ports are timed against the chain's own clock. The top's chains are stitched
+# by clock in the order the clocks are created: 0 to 2 on core_clk, 3 and 4 on
+# samp_clk and 5 on reg_clk. Chains 6 to 37 are the partitions', on core_clk.
+# The tester and the chip's pads take 16 ns of the 40 ns cycle on each side.
+set chain_clocks {core core core samp samp reg}
+for {set chain 0} {$chain < 38} {incr chain} {
+  set budget [set [expr {$chain < 6 ? [lindex $chain_clocks $chain] : "core"}]]
+  set scan_input [get_ports [format {scan_in[%d]} $chain]]
+  set scan_output [get_ports [format {scan_out[%d]} $chain]]
+  set_input_delay {*}$budget -max 16.0 $scan_input
+  set_input_delay {*}$budget -min 0.0 $scan_input
+  set_output_delay {*}$budget -max 16.0 $scan_output
+  set_output_delay {*}$budget -min 0.0 $scan_output
+}
 
 # resets
 # Each reset port is asynchronous. Assertion clears its domain at once and

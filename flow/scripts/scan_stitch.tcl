@@ -85,9 +85,22 @@ while { $given < $chains } {
   incr given
 }
 
-# cut each clock into strips and order each strip
-set chain_lists {}
+# cut each clock into strips and order each strip, clock by clock in the
+# order the constraints create them, which the shift constraints rely on
+set clock_order {}
+foreach clock [all_clocks] {
+  if { [dict exists $domains [get_name $clock]] } {
+    lappend clock_order [get_name $clock]
+  }
+}
 dict for {clock insts} $domains {
+  if { [lsearch -exact $clock_order $clock] < 0 } {
+    lappend clock_order $clock
+  }
+}
+set chain_lists {}
+foreach clock $clock_order {
+  set insts [dict get $domains $clock]
   set count [dict get $shares $clock]
   set by_x {}
   foreach inst $insts {

@@ -28,6 +28,13 @@ if { [info exists ::env(CLOCK_DELAY_PINS)] } {
 source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
 estimate_parasitics -placement
+
+# The tree builder moves clock gates next to their registers, which at the top
+# left a gate's enable net 450 um long and over the slew limit after routing,
+# so design rules are repaired again there before timing.
+if { [info exists ::env(TREE_REPAIR_DESIGN)] && $::env(TREE_REPAIR_DESIGN) } {
+  repair_design_helper
+}
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/trunk_access.tcl
 detailed_placement

@@ -60,6 +60,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
 export CLOCK_DELAY_PINS = u_point*/core_clk u_*_ram.u_macro/A_CLK u_rec_ram.u_macro/B_CLK
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+# estimates after the tree read long nets 30% under their extracted slew
+export TREE_REPAIR_DESIGN = 1
+export SLEW_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAMs' hold checks at the fast corner need this margin to pass sign-off
 export HOLD_SLACK_MARGIN = 0.1
