@@ -366,6 +366,34 @@ reserved-track blockages deleted fails three checks (keep-outs, macro
 orientation and reserved tracks) and exits with 1. A missing or cut-short DEF
 fails with a message naming the file.
 
+Rule report
+~~~~~~~~~~~
+
+``flow/scripts/rule_report.py`` counts the violations of the manufacturability
+rules on a routed DEF, and ``make rules-point`` and ``make rules-top`` write
+them to ``rule_report.txt`` beside the level's final files. At the top each
+of the four partition copies is read from the partition's routed DEF and
+moved to its place and orientation, so that its shapes are counted against
+the top's reserved tracks too. Every count must be zero.
+
+============================== ==============================================================
+count                          what is counted
+============================== ==============================================================
+clock trunks off Metal4/5      wire of a clock net from the root to the last buffer level on
+                               another layer, more than 1.5 um from a pin of the net
+padded cells closer than a     a cell with five or more signal pins, or a flop or clock gate,
+site                           less than one site from its neighbour in the row
+reserved Metal5 tracks         a shape on Metal5 that touches one of the tracks at
+                               y = 1.68 k um (every fourth Metal5 track)
+TopMetal2 or TopVia2           any shape on those layers
+============================== ==============================================================
+
+The report exits with 1 when any count is above zero or when a file can't be
+read. Three copies of the routed partition DEF were each seen to fail: one
+with a trunk segment moved to Metal3 and another to TopMetal2 (counts 2 and
+1), one with a Metal5 signal wire moved onto a reserved track (count 1), and
+one with a scan flop placed against another (count 3).
+
 Placed results
 --------------
 
