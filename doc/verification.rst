@@ -21,7 +21,9 @@ held at 0.
 Every run starts with the three resets released, asserts them together
 100 ns later for exactly 400 ns, and judges no output before that reset has
 ended. Starting released gives every reset synchronizer output a falling
-edge, which a two-state simulation would otherwise miss.
+edge, which a two-state simulation would otherwise miss. The design's
+assertions are turned off (``$assertoff``) until that first reset ends, so
+that they never judge the random start state of a gate-level run.
 
 Inputs are driven on the falling edge of their clock and outputs are sampled
 on the rising edge.

@@ -1134,11 +1134,15 @@ module ddm_tb;
     // The resets start released so that every reset synchronizer output
     // falls when they are asserted. A reset held from time zero gives no
     // edge in a two-state simulation, and flops behind closed clock gates
-    // would keep their initial values.
+    // would keep their initial values. The design's assertions stay off
+    // until the first reset has acted, since a gate-level run starts from
+    // random states.
+    $assertoff;
     #100;
     assert_resets(RESET_SAMP | RESET_CORE | RESET_REG);
     #400;
     release_resets(RESET_SAMP | RESET_CORE | RESET_REG);
+    $asserton;
     outputs_live = 1'b1;
     #200;
 
