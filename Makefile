@@ -24,6 +24,7 @@ POINT_SDC = $(POINT_SYNTH)/ddm_point.sdc
 TOP_NETLIST = $(TOP_SYNTH)/ddm_top.v
 TOP_SDC = $(TOP_SYNTH)/ddm_top.sdc
 -include flow/flow.mk
+-include scripts/checks.mk
 
 POINT_EARLY ?= $(if $(wildcard flow/flow.mk),$(BUILD)/ddm_point/place/3_place.def,$(POINT_NETLIST))
 TOP_EARLY ?= $(TOP_NETLIST)
@@ -83,6 +84,20 @@ early-point: $(POINT_EARLY)
 
 early-top: $(TOP_EARLY)
 	signoff run signoff/ddm_top.toml --early $(TOP_EARLY) $(call signoff_out,ddm_top.early)
+
+# sign-off of both levels from the sources: layout to GDS, the partition's
+# whole run before the top's, which needs it, then the project's own checks
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-point signoff-top
+
+signoff: signoff-point signoff-top
+	$(MAKE) --no-print-directory rules-point rules-top checks
+
+signoff-point: route-point
+	signoff run signoff/ddm_point.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: route-top signoff-point
+	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS)
 
 # reference model
 test-model:

@@ -1,0 +1,298 @@
+Design checks
+=============
+
+The sign-off command judges each level on its own. The checks here cover what
+only shows with both levels together: timing through the hierarchy, the core
+clock tree from the top's port to every sink in the partitions, the top's
+arrangement of the partitions, the sum of the two grids' static drop, the scan
+chains through the partitions, and the unknown states that the resets leave at
+the top's ports. Each check prints a line for each item with its value, its limit
+and ``pass`` or ``FAIL``, and a last line with the verdict. It exits with 1 on
+any failure.
+
+A check that cannot run fails. A missing file, a tool that is not installed,
+a crash, a time-out, a report without the expected lines or a check that
+measured nothing gives ``FAIL`` with the reason, never a pass.
+
+Running
+-------
+
+Every check is a target of the top Makefile (``scripts/checks.mk``), and
+``make checks`` runs all of them in turn. They read the routed databases in
+``build/ddm_point/final/`` and ``build/ddm_top/final/`` and write only under
+``build/checks/``.
+
+================ ======================================================================
+variable         use
+================ ======================================================================
+``CHECK_STAGE``  ``final`` (default) or ``placed``, which reads the placed DEFs and
+                 estimates their parasitics, for trying a check before routing
+``CHECK_ARGS``   options for one check, such as a tighter limit or a substitute input
+``CHECK_WORK``   the output folder of one run, to keep a run on a bad input apart from
+                 ``build/checks/STAGE/``
+``CHECK_SEED``   seed of the simulations (1)
+================ ======================================================================
+
+The timing sessions run in OpenSTA (``sta``), the grid analysis and the
+parasitic estimates in OpenROAD (``openroad``), the cell models of the scan
+shift are written by Yosys, and the simulations run in the project's
+four-state simulator. The commands come from ``tools/checks_tools.mk``. No
+check uses more than four threads.
+
+The ``placed`` stage was tried once, for ``flat-timing`` in ``func`` at the slow
+corner on the placed databases of both levels (1 min 29 s). It ran to the end
+and failed on hold (-0.584 ns), as expected before the flow's hold repair.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels in one OpenSTA session for each mode
+(``func``, ``shift``) and corner (slow, fast), four sessions side by side. Each
+reads the standard cell and SRAM Liberty of its corner, both final netlists
+and the mode's constraints (``flow/constraints/ddm_top_{func,shift}.sdc``) with
+propagated clocks. The partition's netlist serves all four copies, and its
+parasitics are read with ``read_spef -path`` once for each copy.
+
+OpenSTA keeps one parasitic network for a net, under its highest net. A port
+net of the partition read with ``-path`` is therefore dropped in favour of the
+top's half of the same net, and the wire inside the partition would go untimed.
+``scripts/stitch_spef.py`` avoids this: it writes the top's SPEF with each of
+the 1,024 crossing nets (256 ports on four copies) joined into one network at
+the partition pin, and the partition's other nets into a file of their own,
+which is the one read with ``-path``. The flow extracts one SPEF for each
+level, which serves both corners.
+
+The flow's netlists leave out the antenna diodes that the layouts hold. Their
+pins in the SPEF are counted and dropped (1,076 in the run below), and any other
+pin or node that the session cannot find fails the check. So does a driver
+without parasitics.
+
+======================== ==========================================================
+item                     limit
+======================== ==========================================================
+setup and hold worst     0 ns or more, register to register over both levels
+into and out of a copy   0 ns or more, at the first leaf pins past each copy's edge,
+                         every path through them
+worst with ports         shown only, see below
+======================== ==========================================================
+
+Paths that start or end at the top's ports are shown but not judged. Their
+budgets count from the mean clock arrival at the top's registers, which the
+per-level sign-off measures, while a flat session averages over the
+partitions' registers too. Options: ``--margin NS`` raises the least slack
+that passes, and ``--modes`` and ``--corners`` run a subset. The worst paths
+go to ``build/checks/final/flat_timing/MODE_CORNER.paths``.
+
+Core clock latency
+------------------
+
+``make clock-latency`` reads the design as above in the ``func`` mode, at the
+slow and fast corners, and takes the late arrival of the rising ``core_clk``
+edge, with the constraints' derates, at every flop and SRAM clock pin that the
+clock reaches through both levels. Clock gates are not sinks. The check needs
+every sink to have an arrival, all 19 SRAM clock pins (the two-port SRAM has
+two) and every clocked pin of each copy. The insertion delay is the latest
+arrival (5.1 ns at most), and the skew is the latest less the earliest (0.7 ns
+at most). Options: ``--insertion NS``, ``--skew NS`` and ``--corners``. Every
+sink's arrival is written to ``build/checks/final/clock_latency/CORNER.sinks``.
+
+Utilization and outline
+-----------------------
+
+``make utilization`` reads both routed DEFs with the kit's cell and SRAM LEF
+and the partition's abstract. Utilization is the placed standard cell area,
+fill and decap excluded, over the core (the extent of the rows) less the
+footprints of the SRAMs and partitions inside it. It must lie within 2 points
+of 52% (partition) and 54% (top). The channel between the two copies of each
+row must be wider than 0 and at most 30 um, and the top's outline within 5% of
+1.7:1, as the floorplan check has it. Options: ``--def LEVEL=DEF`` reads
+another DEF for one level, and ``--tolerance``, ``--channel-max``, ``--aspect``
+and ``--aspect-tolerance`` change the limits.
+
+Combined static IR drop
+-----------------------
+
+``make ir-drop`` runs the OpenROAD grid analysis twice at the typical corner
+(1.2 V). The partition is analysed alone, fed along its TopMetal1 pins, with
+its own power from an input activity of 0.1 propagated through the design
+(scan inputs held). The top is then analysed with each copy drawing that
+power, fed from a TopMetal2 strap pattern of 160 um pitch, because the chip
+lands TopMetal2 on the top's straps and its own pitch is not known yet. The
+combined drop at a copy is the partition's worst drop plus the top's worst drop
+at that copy's pins, for ``VDD`` and ``VSS``, and must stay within 3% of 1.2 V.
+The shares of the levels are shown, since the sign-off command judges each
+against its budget.
+
+The current of every grid segment and via of both levels is held against the
+``DCCURRENTDENSITY AVERAGE`` limits of the kit's technology LEF, in mA/um of
+width for the metals and in mA a cut for the vias. A segment that matches no
+supply shape fails the check. Option: ``--limit PERCENT`` for the combined drop.
+
+Scan shift
+----------
+
+``make scan-shift`` traces every chain through the final netlists
+(``scripts/netlist.py``) through buffers, inverters and delay cells: the 8
+chains of the partition, and the 38 of the top, of which bits 6 to 37 run
+through the copies. It fails on a chain that does not run from ``scan_in[i]``
+to ``scan_out[i]``, or on a scan flop in no chain. Each level is then
+simulated in four states with ``scan_en`` and ``test_mode`` at 1 and every
+clock in phase at 40 ns, from an unknown start. Each chain is given alternating
+bits, a walking one and a walking zero, one cycle later than the chain before
+so that crossed chains show, and every bit that leaves ``scan_out`` once the
+chain is full is compared with what went in. The cells are modelled from their
+Liberty functions, the clock gate ``sg13g2_slgcp_1`` (described by a state
+table) by ``scripts/cells/sg13g2_slgcp_1.v``, and the SRAMs as empty shells.
+Option: ``--netlist LEVEL=NETLIST`` for a substitute netlist.
+
+Unknown states after reset
+--------------------------
+
+``make reset-xcheck`` simulates the RTL of ``ddm_top`` in four states
+(``scripts/reset_xcheck_tb.sv``) with the SRAMs' functional models, from an
+unknown start. All three resets are asserted together and released apart, and
+register accesses, samples in every cycle at a 9 ns sample clock and records
+with random stalls follow. A core reset in the middle of the first record and
+then each other reset alone follow, each with traffic. Once all three resets
+have been released, ``rec_valid``, ``rec_last`` and ``reg_ack`` must never be
+unknown, nor ``rec_data`` while ``rec_valid`` is 1, ``reg_rdata`` while
+``reg_ack`` is 1, or each copy's ``map_ready``, ``map_rvalid`` and
+``map_overrun``. A bench that
+does not finish within 6 ms fails. Option: ``--replace SOURCE=COPY`` simulates
+a copy of one design file in its place.
+
+Results
+-------
+
+``make checks`` ran on 23 December 2026 from 06:11 to 06:19 UTC (8 min 3 s,
+17 min of processor time) on the partition routed at 05:40 and the top routed
+at 05:52 (``build/ddm_point/final/``, ``build/ddm_top/final/``), with the
+constraints of commit ``86906e3``. Five checks passed and utilization failed.
+The wall times are those of each check run alone on the same databases.
+
+=============== ========= ============================================================
+check           wall time result
+=============== ========= ============================================================
+flat timing     3 min 36  pass, 124 items
+clock latency   1 min 50  pass, 24 items
+utilization     3 s       FAIL, partition 54.5% and top 21.7%
+IR drop         2 min 56  pass, 26 items
+scan shift      9 s       pass, 46 chains
+reset x-check   13 s      pass, 311 record words taken
+=============== ========= ============================================================
+
+Worst slack in ns, register to register and at the copies' edges (worst of the
+four copies):
+
+====== ====== ====== ====== ============ ============ =========== ==========
+mode   corner setup  hold   setup, edge  hold, edge   setup, with hold, with
+                                                      ports       ports
+====== ====== ====== ====== ============ ============ =========== ==========
+func   slow   0.791  0.065  2.383        0.644        0.791       0.065
+func   fast   5.213  0.013  5.919        0.224        3.127       0.013
+shift  slow   2.883  0.065  2.312        0.465        2.141       -0.003
+shift  fast   5.952  0.013  5.631        0.126        5.564       -0.049
+====== ====== ====== ====== ============ ============ =========== ==========
+
+The worst setup path at the slow corner in ``func`` lies inside a copy, from
+``u_point0/u_doppler.product_number[0]`` to the Doppler accumulator, and the
+worst hold paths end at the partitions' SRAM data inputs. The worst path at a
+copy's edge is the core reset from the top's synchronizer into
+``u_point3/u_correlator``. In ``shift`` the worst hold path with ports runs
+from ``scan_in[2]`` to the first flop of the top's chain 2,
+``u_readout.map_release[3]`` (-0.049 ns at the fast corner, -0.003 ns at the
+slow). Its input delay counts from the register nearest the mean core arrival.
+Over both levels that mean is 1.156 ns at the fast corner (late arrivals),
+against 1.222 ns over the top's 1,493 sinks alone, since the 17,352 partition
+sinks arrive earlier. The sign-off command judges the path against the top's
+own mean.
+
+======================== ============ ============
+clock latency            slow         fast
+======================== ============ ============
+sinks                    18,845       18,845
+earliest arrival         2.426 ns     1.082 ns
+latest arrival           2.846 ns     1.279 ns
+skew                     0.420 ns     0.197 ns
+======================== ============ ============
+
+Each copy has 4,338 sinks (4,334 flops and four SRAM clock pins). The latest
+arrivals are the top's record FIFO data registers, and the earliest the
+partitions' dump stage and, at the fast corner, their SRAMs.
+
+================================ ============ ======================================
+item                             value        limit
+================================ ============ ======================================
+partition utilization            54.5%        52% +/- 2 (473,644 um2 of cells)
+top utilization                  21.7%        54% +/- 2 (203,140 um2 of cells)
+channels, north and south        24.96 um     30 um at most
+top outline                      1.626:1      1.7:1 +/- 5% (3,269.76 x 2,010.96 um)
+================================ ============ ======================================
+
+The placed partition has 52.5% (456,398 um2). The clock tree and routing add
+17,246 um2 of cells (9,368 um2 of inverters, the clock tree's among them,
+5,407 um2 of hold delay cells and 2,286 um2 of buffers) and take it 0.5 points
+over the limit. The top's shortfall is finding R13 of the design review.
+
+IR drop at the typical corner, with a partition power of 36.5 mW and 19.2 mW
+for the top's own cells (165 mW in all):
+
+=================== =========== =========== ==================
+net                 partition   top, worst  combined, worst
+=================== =========== =========== ==================
+``VDD``             0.158%      0.008%      0.166% (``u_point2``, ``u_point3``)
+``VSS``             0.154%      0.008%      0.162% (``u_point2``, ``u_point3``)
+=================== =========== =========== ==================
+
+The highest current against its limit is 56% of the Metal1 limit at the top
+(0.146 mA in a 0.26 um wide Metal1 shape at 2,348.52, 963.60 um) and 15% in the
+partition. Every segment matched a supply shape.
+
+The scan chains of the partition hold 541 or 542 flops (chains 0 and 4 have
+541). The top's own chains hold 496, 497 and 497 (``core_clk``), 273 and 274
+(``samp_clk``) and 82 (``reg_clk``) flops, and bits 6 to 37 pass through the
+copies with 541 or 542 flops each and no flop of the top. No chain inverts,
+and every bit came out as it went in.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input, with ``CHECK_WORK`` under
+``build/checks/bad/``, against the same databases unless stated.
+
+============== ============================================= ===================================================
+check          bad input                                     what it printed
+============== ============================================= ===================================================
+flat timing    ``--modes func --corners slow --margin 1.0``  ``setup worst 0.791 >= 1.0 FAIL`` and eight hold
+                                                             items, ``FAIL, 9 of 31 items failed``
+clock latency  ``--corners slow --skew 0.3``                 ``slow skew 0.420 <= 0.3 FAIL``,
+                                                             ``FAIL, 1 of 12 items failed``
+utilization    top DEF with ``u_point1`` moved 20.16 um east ``north channel 45.12 um 0 < w <= 30 FAIL``
+                                                             (and the two utilization failures)
+IR drop        ``--limit 0.1``                               ``VDD u_point0 combined 0.163% <= 0.1% FAIL`` and
+                                                             seven more, ``FAIL, 8 of 26 items failed``
+scan shift     partition netlist with ``SCE`` of             ``ddm_point chain 5 of 542 flops 53 wrong FAIL``,
+               ``closing_enable`` tied to 0                  and the four top chains through it, first wrong bit
+                                                             at cycle 542 to 553
+scan shift     partition netlist with the ``SCD`` of         ``FAIL, ddm_point chain 5: after 183 flops from
+               ``closing_enable`` tied to 0                  scan_in[5], 0 next stages (none)``
+reset x-check  ``rtl/top/ddm_top_record_fifo.sv`` with the   ``rec_valid 689918 unknown FAIL``, also ``rec_last``,
+               reset of ``rec_valid`` removed                ``reg_rdata`` and ``u_point0.map_rvalid``,
+                                                             ``rec_data`` never sampled, and the bench stopped at
+                                                             its 6 ms watchdog with no record
+============== ============================================= ===================================================
+
+A missing netlist or DEF (``CHECK_INPUTS`` pointing at an empty folder) fails
+every check with the file's name, and a timer or simulator that is not
+installed fails with ``... is not installed``.
+
+Not covered
+-----------
+
+The flat sessions time both corners with the one SPEF that the flow extracts
+for each level, and leave out the antenna diodes' pins. Paths at the top's
+ports are not judged. The IR drop is static, from a propagated input activity
+of 0.1 rather than a simulated workload, and the chip's TopMetal2 is modelled
+by the analysis's own strap pattern. The scan shift simulation has no delays,
+so it proves the connections of the chains and leaves their timing to the
+``shift`` sessions. The reset check runs on the RTL, not on the netlists.

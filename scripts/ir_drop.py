@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+from collections import defaultdict
+from pathlib import Path
+
+import checklib
+from checklib import CheckError, Results
+
+ACTIVITY = 0.1
+CORNER = "typ"
+SUPPLY = 1.2
+COMBINED_PCT = 3.0
+TOP_SHARE_PCT = 1.0
+POINT_SHARE_PCT = 2.0
+SDC = {"ddm_point": "ddm_point_func.sdc", "ddm_top": "ddm_top_func.sdc"}
+
+# the partition is fed along its TopMetal1 pins, the top from a TopMetal2 strap pattern
+FEED = {"ddm_point": "FULL", "ddm_top": "STRAPS"}
+BUCKET = 10.0
+VIA_REACH = 3.0
+
+# TopMetal2 straps of the chip every 40 tracks of 4 um (160 um), until the
+# chip's own pitch is known
+STRAP_TRACKS = 40
+
+
+def session(stage, level, instance_power):
+    out = stage.work / "ir_drop" / level
+    out.mkdir(parents=True, exist_ok=True)
+    libs = [checklib.std_lib(CORNER)] + checklib.sram_libs(CORNER, [level])
+    if level == "ddm_top":
+        libs.append(stage.view_lib(CORNER))
+    sdc = checklib.ROOT / "flow" / "constraints" / SDC[level]
+    spef = stage.parasitics(level, CORNER) if stage.name == "final" else ""
+    checklib.need(stage.layout[level], sdc, *libs, *stage.lefs(level))
+    env = {"CHECK_LEFS": " ".join(map(str, stage.lefs(level))), "CHECK_LIBS": " ".join(map(str, libs)),
+           "CHECK_DEF": str(stage.layout[level]), "CHECK_SDC": str(sdc), "CHECK_SPEF": str(spef),
+           "CHECK_ACTIVITY": str(ACTIVITY), "CHECK_FEED": FEED[level], "CHECK_STRAP_TRACKS": str(STRAP_TRACKS), "CHECK_OUT": str(out),
+           "CHECK_INSTANCE_POWER": " ".join(f"{name} {power}" for name, power in instance_power.items()),
+           "PLATFORM_DIR": str(checklib.PLATFORM)}
+    log = out / "session.log"
+    status = checklib.run([checklib.OPENROAD, "-no_init", "-exit", checklib.ROOT / "scripts" / "ir_drop.tcl"],
+                          log, 1800, env)
+    power = re.findall(r"^POWER (\S+)", log.read_text(), re.M)
+    files = [out / f"{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
+    if status != 0 or not power or not all(path.is_file() for path in files + [out / "shapes.csv"]):
+        raise CheckError(f"the {level} grid analysis stopped (exit {status}), see {log}")
+    return float(power[-1]), out
+
+
+def drops(path, net):
+    """Worst drop in volts at the instance pins, by instance."""
+    worst = defaultdict(float)
+    with open(path) as text:
+        for row in csv.DictReader(text):
+            voltage = float(row["Voltage"])
+            drop = SUPPLY - voltage if net == "VDD" else voltage
+            worst[row["Instance"]] = max(worst[row["Instance"]], drop)
+    if not worst:
+        raise CheckError(f"{path} holds no pin voltages")
+    return worst
+
+
+def read_limits(path):
+    """DCCURRENTDENSITY AVERAGE of each layer in mA/um or mA a cut, and the cut layer between each pair."""
+    limits = {}
+    order = []
+    layer = kind = None
+    widths = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            layer, kind, widths = words[1], None, None
+        elif layer and words[0] == "TYPE":
+            kind = words[1]
+            order.append((layer, kind))
+        elif layer and words[0] == "DCCURRENTDENSITY" and words[1] == "AVERAGE":
+            if len(words) > 2 and words[2] == "WIDTH":
+                widths = [float(value) for value in words[3:]]
+            else:
+                limits[layer] = [(0.0, float(words[2]))]
+        elif layer and widths and words[0] == "TABLEENTRIES":
+            limits[layer] = list(zip(widths, [float(value) for value in words[1:]]))
+        elif layer and words[0] == "END" and words[1:2] == [layer]:
+            layer = None
+    cuts = {}
+    for index in range(1, len(order) - 1):
+        if order[index][1] == "CUT" and order[index - 1][1] == order[index + 1][1] == "ROUTING":
+            cuts[(order[index - 1][0], order[index + 1][0])] = order[index][0]
+    return limits, cuts
+
+
+def limit_of(table, width):
+    value = table[0][1]
+    for least, entry in table:
+        if width >= least:
+            value = entry
+    return value
+
+
+def read_shapes(path):
+    index = defaultdict(list)
+    with open(path) as text:
+        for row in csv.DictReader(text):
+            box = [float(row[key]) for key in ("xmin", "ymin", "xmax", "ymax")]
+            shape = (row["kind"], box, float(row["value"]))
+            for i in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for j in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    index[(row["net"], row["layer"], i, j)].append(shape)
+    return index
+
+
+def distance(box, x, y):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def inside(box, x, y, margin):
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def densities(level, net, currents, shapes, limits, cuts):
+    """Worst current against its limit, and the segments that no shape explains."""
+    worst = (0.0, "")
+    unmatched = []
+    with open(currents) as text:
+        for row in csv.DictReader(text):
+            lower, upper = row["Node0 Layer"], row["Node1 Layer"]
+            x0, y0 = float(row["Node0 X location"]), float(row["Node0 Y location"])
+            x1, y1 = float(row["Node1 X location"]), float(row["Node1 Y location"])
+            current = abs(float(row["Current"])) * 1e3
+            if lower == upper:
+                layer = lower
+                # a segment into a cell's own pin shape is held to the rail that it leaves
+                found = []
+                for x, y in (((x0 + x1) / 2, (y0 + y1) / 2), (x0, y0), (x1, y1)):
+                    found = [value for kind, box, value in
+                             shapes.get((net, layer, int(x // BUCKET), int(y // BUCKET)), [])
+                             if kind != "via" and inside(box, x, y, 0.005)]
+                    if found:
+                        break
+                if not found:
+                    unmatched.append(f"{layer} ({x:.2f}, {y:.2f})")
+                    continue
+                width = max(found)
+                allowed = limit_of(limits[layer], width) * width
+                where = f"{layer} {width:.2f} um wide at ({x:.2f}, {y:.2f})"
+            else:
+                # the solver's nodes of a via can lie up to a few um off its cuts
+                layer = cuts.get((lower, upper)) or cuts.get((upper, lower))
+                nearest = None
+                for x, y in ((x0, y0), (x1, y1)):
+                    for i in range(int((x - VIA_REACH) // BUCKET), int((x + VIA_REACH) // BUCKET) + 1):
+                        for j in range(int((y - VIA_REACH) // BUCKET), int((y + VIA_REACH) // BUCKET) + 1):
+                            for kind, box, value in shapes.get((net, layer, i, j), []):
+                                gap = distance(box, x, y)
+                                if kind == "via" and gap <= VIA_REACH and (nearest is None or gap < nearest[0]):
+                                    nearest = (gap, value)
+                if not layer or nearest is None:
+                    unmatched.append(f"{lower}-{upper} ({x0:.2f}, {y0:.2f})")
+                    continue
+                count = nearest[1]
+                allowed = limit_of(limits[layer], 0.0) * count
+                where = f"{layer}, {count:.0f} cuts at ({x0:.2f}, {y0:.2f})"
+            ratio = current / allowed
+            if ratio > worst[0]:
+                worst = (ratio, f"{current:.3f} mA, {where}")
+    return worst, unmatched
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", default="final")
+    parser.add_argument("--limit", type=float, default=COMBINED_PCT, help="combined drop, percent of the supply")
+    args = parser.parse_args()
+
+    results = Results("ir-drop")
+    tech = checklib.KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
+    try:
+        stage = checklib.Stage(args.stage)
+        checklib.need(tech)
+        limits, cuts = read_limits(tech)
+        point_power, point_out = session(stage, "ddm_point", {})
+        top_power, top_out = session(stage, "ddm_top", {name: point_power for name in checklib.PARTITIONS})
+    except CheckError as error:
+        checklib.stop("ir-drop", str(error))
+    print(f"ir-drop: estimate at the typical corner ({SUPPLY} V), input activity {ACTIVITY} propagated, "
+          f"scan held, {stage.parasitics_note()}")
+    print(f"ir-drop: partition {1e3 * point_power:.1f} mW fed along its TopMetal1 pins, top {1e3 * top_power:.1f} mW "
+          f"with the four copies, fed from the solver's TopMetal2 strap pattern")
+
+    # the partition's own drop plus the top's at its pins
+    for net in ("VDD", "VSS"):
+        try:
+            own = max(drops(point_out / f"{net}.voltage.csv", net).values())
+            top = drops(top_out / f"{net}.voltage.csv", net)
+        except CheckError as error:
+            results.item(f"{net} voltages", "unread", "", False, str(error))
+            continue
+        own_pct = 100 * own / SUPPLY
+        results.item(f"{net} partition share", f"{own_pct:.3f}%", f"info", True,
+                     f"budget {POINT_SHARE_PCT}%, judged by sign-off")
+        for name in checklib.PARTITIONS:
+            if name not in top:
+                results.item(f"{net} {name} top share", "no pins", "pins", False)
+                continue
+            share = 100 * top[name] / SUPPLY
+            results.item(f"{net} {name} top share", f"{share:.3f}%", "info", True,
+                         f"budget {TOP_SHARE_PCT}%, judged by sign-off")
+            results.item(f"{net} {name} combined", f"{own_pct + share:.3f}%", f"<= {args.limit:g}%",
+                         own_pct + share <= args.limit)
+
+    # current in every grid segment and via against the technology's limits
+    for level, out in (("ddm_point", point_out), ("ddm_top", top_out)):
+        shapes = read_shapes(out / "shapes.csv")
+        for net in ("VDD", "VSS"):
+            (ratio, where), unmatched = densities(level, net, out / f"{net}.current.csv", shapes, limits, cuts)
+            results.item(f"{level} {net} worst current", f"{100 * ratio:.1f}%", "<= 100% of limit", ratio <= 1.0, where)
+            results.item(f"{level} {net} segments without a shape", str(len(unmatched)), "0", not unmatched,
+                         ", ".join(unmatched[:3]))
+    results.finish()
+
+
+if __name__ == "__main__":
+    main()

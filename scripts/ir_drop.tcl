@@ -1,0 +1,99 @@
+set out $::env(CHECK_OUT)
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+read_sdc $::env(CHECK_SDC)
+
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# stated activity, propagated from the inputs
+set_power_activity -input -activity $::env(CHECK_ACTIVITY)
+set_power_activity -input_ports [get_ports {scan_en test_mode scan_in*}] -activity 0
+
+# each partition's own power, which its abstract leaves out
+set block [ord::get_db_block]
+foreach {instance power} $::env(CHECK_INSTANCE_POWER) {
+  set_pdnsim_inst_power -inst $instance -power $power
+}
+
+with_output_to_variable report {report_power}
+foreach line [split $report "\n"] {
+  if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
+    puts "POWER $total"
+  }
+}
+
+# The chip lands TopMetal2 on the top's straps, so the top is fed from the
+# solver's TopMetal2 strap pattern rather than along the whole of its pins.
+if {$::env(CHECK_FEED) eq "STRAPS"} {
+  set_pdnsim_source_settings -strap_track_pitch $::env(CHECK_STRAP_TRACKS)
+  foreach name {VDD VSS} {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
+
+foreach name {VDD VSS} {
+  analyze_power_grid -net $name -source_type $::env(CHECK_FEED) -voltage_file $out/$name.voltage.csv \
+    -enable_em -em_outfile $out/$name.current.csv
+}
+
+# supply shapes, for the current density of each segment
+set shapes [open $out/shapes.csv w]
+puts $shapes "net,kind,layer,xmin,ymin,xmax,ymax,value"
+set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set rect [lmap value $rect {expr {$value * $scale}}]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set cuts 0
+        set layer ""
+        if {[$via hasParams]} {
+          set params [$via getViaParams]
+          set cuts [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+          set layer [[$params getCutLayer] getName]
+        } else {
+          foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getType] eq "CUT"} {
+              incr cuts
+              set layer [[$shape getTechLayer] getName]
+            }
+          }
+        }
+        puts $shapes "$name,via,$layer,[join $rect ,],$cuts"
+      } else {
+        set width [expr {min([$box getDX], [$box getDY]) * $scale}]
+        puts $shapes "$name,wire,[[$box getTechLayer] getName],[join $rect ,],$width"
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value * $scale}}]
+      set width [expr {min([$box dx], [$box dy]) * $scale}]
+      puts $shapes "$name,pin,[$layer getName],[join $rect ,],$width"
+    }
+  }
+}
+close $shapes
