@@ -54,3 +54,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# registers that the comparison with the RTL can't pair
+[[retimed]]
+registers = ["u_correlator.*"]
+reason = "synthesis restructures the correlator's split accumulators and dump sums, whose next states the register-by-register comparison reads as different; the equivalence check (make equiv-point) proves the netlist equal to the RTL with registers free, and the gate-level runs compare every map"
