@@ -15,8 +15,13 @@ POINT_SDC ?= $(BUILD_DIR)/ddm_point/synth/ddm_point.sdc
 TOP_NETLIST ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.v
 TOP_SDC ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.sdc
 
-# placed cell area over the scan netlist's, measured on the last placement
-POINT_GROWTH ?= 1.05
+# cell area over the scan netlist's, measured on the last run
+#
+# The partition is sized for its routed area, since the tree, the repairs
+# and the hold buffers added 3.8% after placement and took a die sized for
+# placement from 52.5% to 54.5%. The top's outline is set by the partitions
+# and the spine, not by its area.
+POINT_GROWTH ?= 1.10
 TOP_GROWTH ?= 1.2
 
 PLATFORM_COPY = $(BUILD_DIR)/platform/ihp-sg13g2
@@ -67,7 +72,8 @@ $(PLATFORM_COPY)/.copied: $(FLOW_SCRIPTS)/platform.py
 	touch $@
 
 # partition
-$(POINT_DIR)/floorplan/floorplan.json: $(POINT_NETLIST) $(FLOW_SCRIPTS)/floorplan.py $(PLATFORM_COPY)/.copied
+# the growth figures above are inputs of the floorplans too
+$(POINT_DIR)/floorplan/floorplan.json: $(POINT_NETLIST) $(FLOW_SCRIPTS)/floorplan.py $(PLATFORM_COPY)/.copied $(FLOW_DIR)/flow.mk
 	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py point --netlist $(POINT_NETLIST) --design ddm_point \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(POINT_GROWTH) --out $(POINT_DIR)/floorplan
 
