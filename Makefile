@@ -30,7 +30,7 @@ POINT_EARLY ?= $(if $(wildcard flow/flow.mk),$(BUILD)/ddm_point/place/3_place.de
 TOP_EARLY ?= $(TOP_NETLIST)
 POINT_EQUIV_NETLIST ?= $(POINT_NETLIST)
 
-.PHONY: all synth-point synth-top equiv-point bench bench-point early early-point early-top test-model ci
+.PHONY: all synth-point synth-top equiv-point bench bench-point func early early-point early-top test-model ci
 
 all: synth-point synth-top
 
@@ -76,6 +76,11 @@ bench:
 bench-point:
 	signoff run signoff/ddm_point.toml --only lock,design,bench $(call signoff_out,ddm_point.bench)
 
+# the bench with coverage and mutants, which repeat it many times
+FUNC_JOBS ?= 8
+func:
+	signoff run signoff/ddm_top.toml --only lock,design,bench,coverage,mutants -j $(FUNC_JOBS) $(call signoff_out,ddm_top.func)
+
 # constraints of each level before routing
 early: early-point early-top
 
@@ -104,7 +109,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 # continuous integration
-CI_STEPS = test-model bench bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top
+CI_STEPS = test-model func bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top
 
 ci:
 	@passed=0; failed=0; \
