@@ -4,8 +4,8 @@
 # own parasitics, which leaves hold paths into the SRAMs up to 0.035 ns worse
 # there than in the final report. The routed level is loaded with its own
 # parasitics, hold is repaired to ECO_HOLD_MARGIN, and only the new and
-# changed nets are routed again. Every cell that was placed before stays
-# where it is.
+# changed nets and those of the cells that legalization moved are routed
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -30,36 +30,47 @@ proc net_pins { block } {
 
 remove_fillers
 set before [net_pins $block]
-set placed {}
+set locations [dict create]
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
+  dict set locations [$inst getName] [$inst getLocation]
 }
 
+# Legalization keeps the padding of every cell, so it may move a neighbour
+# of a new buffer as well.
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
 
-# wires of the nets whose pins changed are routed again
-set rerouted 0
-set after [net_pins $block]
-dict for {name pins} $after {
+# nets whose pins changed or moved are routed again
+set touched [dict create]
+dict for {name pins} [net_pins $block] {
   if { [dict exists $before $name] && [dict get $before $name] != $pins } {
-    set net [$block findNet $name]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+    dict set touched $name 1
   }
 }
-puts "eco: $rerouted nets with changed pins routed again"
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $locations $name] || [dict get $locations $name] == [$inst getLocation] } {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $moved cells moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -69,7 +80,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

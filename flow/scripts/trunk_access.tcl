@@ -3,7 +3,8 @@
 # A trunk pin under a Metal4 supply strap has no room for its via to Metal4,
 # and the router then runs a Metal3 jog of a few microns out from under the
 # strap. Each such cell is moved off the strap by the fewest whole sites that
-# clear all of its trunk pins, before the cells are legalized.
+# clear all of its trunk pins, and is made firm, so that legalization moves
+# its neighbours rather than putting it back.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,6 +58,7 @@ dict for {name boxes} $pins {
       set inst [$block findInst $name]
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + $steps * $site}] $y
+      $inst setPlacementStatus FIRM
       incr moved
       break
     }
