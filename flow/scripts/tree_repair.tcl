@@ -38,6 +38,9 @@ if { [info exists ::env(TREE_REPAIR_DESIGN)] && $::env(TREE_REPAIR_DESIGN) } {
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/trunk_access.tcl
 detailed_placement
+foreach inst $::firm {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 report_worst_slack -max

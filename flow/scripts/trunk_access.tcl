@@ -3,12 +3,15 @@
 # A trunk pin under a Metal4 supply strap has no room for its via to Metal4,
 # and the router then runs a Metal3 jog of a few microns out from under the
 # strap. Each such cell is moved off the strap by the fewest whole sites that
-# clear all of its trunk pins, and is made firm, so that legalization moves
-# its neighbours rather than putting it back.
+# clear all of its trunk pins and land it in free sites of its own row, a
+# site away from any other cell. It is firm while the cells are legalized,
+# since legalization otherwise tends to put it back. A cell with no such room
+# nearby is moved off the strap all the same and left to legalization.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.48 * $dbu)}]
+set ::trunk_site $site
 set clearance [expr {round(0.48 * $dbu)}]
 
 set ::metal4_straps {}
@@ -48,20 +51,90 @@ foreach name $::clock_trunks {
   }
 }
 
+# cells and rows by the y of their lower edge
+set ::occupied [dict create]
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] || [[$inst getMaster] getType] != "CORE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set ::rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at { inst shift } {
+  set site $::trunk_site
+  set box [$inst getBBox]
+  if { ![dict exists $::rows [$box yMin]] || ![dict exists $::occupied [$box yMin]] } {
+    return 0
+  }
+  set x1 [expr {[$box xMin] + $shift}]
+  set x2 [expr {[$box xMax] + $shift}]
+  set inside 0
+  foreach row [dict get $::rows [$box yMin]] {
+    lassign $row row_x1 row_x2
+    if { $x1 >= $row_x1 && $x2 <= $row_x2 } {
+      set inside 1
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  foreach other [dict get $::occupied [$box yMin]] {
+    lassign $other other_x1 other_x2 other_name
+    if { $other_name != [$inst getName] && $x1 - $site < $other_x2 && $x2 + $site > $other_x1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set moved 0
+set stuck 0
+set ::firm {}
 dict for {name boxes} $pins {
   if { ![under_strap $boxes 0] } {
     continue
   }
+  set inst [$block findInst $name]
+  set done 0
+  foreach steps {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set shift [expr {$steps * $site}]
+    if { [under_strap $boxes $shift] || ![free_at $inst $shift] } {
+      continue
+    }
+    set y_row [[$inst getBBox] yMin]
+    set kept {}
+    foreach other [dict get $::occupied $y_row] {
+      if { [lindex $other 2] != $name } {
+        lappend kept $other
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    lappend ::firm $inst
+    set box [$inst getBBox]
+    lappend kept [list [$box xMin] [$box xMax] $name]
+    dict set ::occupied $y_row $kept
+    incr moved
+    set done 1
+    break
+  }
+  if { $done } {
+    continue
+  }
   foreach steps {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     if { ![under_strap $boxes [expr {$steps * $site}]] } {
-      set inst [$block findInst $name]
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + $steps * $site}] $y
-      $inst setPlacementStatus FIRM
-      incr moved
+      incr stuck
       break
     }
   }
 }
-puts "trunk access: $moved clock cells moved off the Metal4 straps"
+puts "trunk access: $moved clock cells moved off the Metal4 straps into free sites, $stuck left to legalization"
