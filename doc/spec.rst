@@ -4,7 +4,7 @@ DDM processor specification
 The DDM processor turns the beamformer's sample stream into delay-Doppler maps
 for the four specular points tracked by a spaceborne interferometric
 GNSS-reflectometry receiver. For each point it correlates the reflected beam
-against the direct beam over 64 lags, transforms each lag's eight 125 us sums
+against the direct beam over ``LAGS`` lags (48 in this build), transforms each lag's eight 125 us sums
 into 16 Doppler bins of 500 Hz, accumulates power over 10 to 1,000 ms, and
 sends each finished map as a record protected by a CRC-32C.
 
@@ -124,7 +124,8 @@ Sizing parameter
 ``LAGS`` is a parameter of ``ddm_point`` from 48 to 64, planned at 64. It is
 set once after the first synthesis, to bring the partition nearest 18,000
 cells, and the top instantiates the partition with no override. The record
-length and header follow it.
+length and header follow it. It is 48 (``ddm_pkg::LAGS``), which still gives
+20,746 synthesized cells, as the first synthesis run records.
 
 Clock gating and scan
 ---------------------
