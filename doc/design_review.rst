@@ -157,8 +157,9 @@ verification chapter.
        through the Doppler pass, and are attached to a map only at the swap or
        discard decision.
      - ``traffic``: SCALE written in epoch 5, before the first integration's
-       last pass, which must still use the old value; records compared with
-       the model. A change of enable at that point is not tested.
+       last pass, which must still use the old value, and the enable turned
+       off at the next marker, where that pass must still run and the disabled
+       epoch must give no map; records and OVERRUNS compared with the model.
    * - R17
      - high
      - A sample or register reset alone reaches the core through separate
@@ -195,5 +196,8 @@ verification chapter.
      - With every sum at -32,768, bin 0 has I = Q = -2^18 and a power of 2^37,
        which wraps to zero in 37 bits.
      - Power is 38 bits wide up to the shift and saturation.
-     - Model test with all eight sums at -32,768. The RTL is not yet driven
-       into that case by the testbench.
+     - Model tests with all eight sums at -32,768. ``workload`` (point 2,
+       epoch 6, SCALE 5, bin 0 saturated) and ``traffic`` (point 3, epoch 9,
+       SCALE 6, 2^31 in bin 0) drive every sum of one epoch to -32,768, and
+       their records are compared with the model. Both runs fail with a
+       37-bit power path.

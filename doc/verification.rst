@@ -15,8 +15,8 @@ Testbench
 The three clocks run with independent periods and phase offsets. The core
 period comes from the ``+period_ns`` plusarg (8.695 ns by default), the
 register clock runs at 40 ns, and the sample clock at 24.437 ns for nominal
-traffic or 5 ns for bursts. ``scan_en``, ``test_mode`` and ``scan_in`` are
-held at 0.
+traffic, at 0.92 of the core period for bursts, or at 5 ns around resets.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
 Every run starts with the three resets released, asserts them together
 100 ns later for exactly 400 ns, and judges no output before that reset has
@@ -31,8 +31,9 @@ on the rising edge.
 ====================== ==============================================================
 interface              driver
 ====================== ==============================================================
-sample bus             one word a cycle (nominal), bursts of 12 words at 5 ns, or one
-                       word in five cycles at 5 ns around resets
+sample bus             one word a cycle (nominal), 11 words in every 12 cycles at 0.92
+                       of the core period (bursts), or one word in five cycles at 5 ns
+                       around resets
 register port          four-phase handshake: ``reg_we``, ``reg_addr`` and
                        ``reg_wdata`` are set one cycle before ``reg_req`` rises, and
                        the next request waits for ``reg_ack`` to fall
@@ -41,10 +42,12 @@ register port          four-phase handshake: ``reg_we``, ``reg_addr`` and
                        probability of 1/256 in each cycle
 ====================== ==============================================================
 
-A burst at 5 ns keeps the input FIFO within 10 words, below the 15-word limit
-of the interface, and the core pops a word in every cycle while the burst
-lasts. Bursts start at least 14 core cycles apart, a spacing that the
-testbench derives from the core period.
+In bursts a word arrives every 8.73 ns on average, a little slower than the
+core pops it, so the core takes a sample pair in almost every cycle and the
+input FIFO holds only a few words. The sample clock stays close to the core
+period because every sample clock edge is a simulator time step of its own. A
+5 ns clock, with bursts of 12 words in 25 cycles, made the traffic run about a
+fifth slower for the same samples.
 
 Checks
 ~~~~~~
@@ -64,7 +67,8 @@ record outputs          ``rec_valid``, ``rec_data`` and ``rec_last`` change only
                         ``core_clk`` edge or a core reset, so they cannot follow
                         ``rec_ready`` (driven on the falling edge) combinationally, and
                         ``rec_valid`` is 0 in a core reset
-surplus                 no record word after the expected ones, watched for 20 us at the end
+surplus                 ``rec_valid`` stays 0 once every expected word has been taken, and
+                        is watched for 20 us after the last one
 register handshake      one ``reg_ack`` rise per request and none without one;
                         ``reg_rdata`` is 0 while ``reg_ack`` is 0; ``reg_ack`` is 0 in a
                         register reset and from the fourth ``reg_clk`` cycle of a core reset
@@ -122,30 +126,56 @@ L_p - D and at bin (ρ - f_p) / 500 Hz. The cases use L_p = 60 + p and rates of
 offset. Levels 0 to 2 raise the correlation step by step, and level 2 drives
 the correlator sums into their 16-bit saturation.
 
+An epoch can also be marked for the strongest negative correlation on one
+point. The direct nibble is then 0101 (3+3j), and the reflected nibble is 1110
+(-3-1j) at even n and 1100 (-3+1j) at odd n. The steering word of that epoch
+has phase 0 and rate 0, so the rotator passes the reflected samples unchanged.
+Every product is -12-6j or -6-12j, and because the direct sample is constant,
+all eight sums of every lag saturate at I = Q = -32,768. Bin 0 then has
+I = Q = -2^18 and a power of 2^37, which wraps to 0 in a 37-bit power path.
+
+=========== ============= ======= ==================================================
+run         point, epoch  SCALE   bin 0 of every lag in the record
+=========== ============= ======= ==================================================
+workload    2, 6          5       2^37 / 2^5 = 2^32, saturated to 0xFFFFFFFF
+traffic     3, 9          6       2^31 from that epoch, added to the other ten
+=========== ============= ======= ==================================================
+
+``gen_cases.py`` asserts that the model gives these sums and this power, and
+the model test checks the bins of both records. With the power path cut to 37
+bits in a scratch copy of the RTL, the workload run fails at record 2 word 4
+(00029f3b, expected ffffffff) and the traffic run at record 3 word 4
+(0007bd6a, expected 8007bd6a).
+
 Runs
 ----
 
 ======================= ======================= ===================================================
 plusargs                review findings         what the run does
 ======================= ======================= ===================================================
-``+test=workload``      R1, R9, R10, R14, R15   Nominal traffic: one word in every 24.437 ns
-                                                cycle for 409,328 samples, with enable 1,
+``+test=workload``      R1, R9, R10, R14, R15,  Nominal traffic: one word in every 24.437 ns
+                        R20                     cycle for 409,328 samples, with enable 1,
                                                 LENGTH 10 and SCALE 5. Steering changes in
                                                 every epoch and is written one epoch ahead while
-                                                samples flow. The 10 ms integration is read with
-                                                random ``rec_ready`` and its four records are
-                                                compared. Prints ``FIGURE input_msps``.
+                                                samples flow. Point 2 has the strongest negative
+                                                correlation in epoch 6. The 10 ms integration is
+                                                read with random ``rec_ready`` and its four
+                                                records are compared. Prints
+                                                ``FIGURE input_msps``.
 ``+test=traffic``       R1 to R4, R7 to R12,    Bursts at one sample pair per core cycle for
-                        R14, R15                1,268,648 samples in three integrations: 11, 10
-                                                and 10 epochs at different input levels.
-                                                ``rec_ready`` is 0 until the second integration
-                                                has ended, so the first is held, the second is
-                                                discarded at every point, and the third reports
-                                                an overrun of 1. Then ``rec_ready`` is random
-                                                with long low stretches. Settings, steering and
-                                                resets are applied as listed below. A core reset
-                                                300 words into the eighth record ends the run,
-                                                after which 2,000 samples are sent.
+                        R14 to R16, R20         1,309,568 samples: an integration of 11 epochs,
+                                                one epoch with enable 0, and integrations of 10
+                                                and 10 epochs, at different input levels. Point
+                                                3 has the strongest negative correlation in
+                                                epoch 9. ``rec_ready`` is 0 until the second
+                                                integration has ended, so the first is held,
+                                                the second is discarded at every point, and the
+                                                third reports an overrun of 1. Then
+                                                ``rec_ready`` is random with long low stretches.
+                                                Settings, steering and resets are applied as
+                                                listed below. A core reset 300 words into the
+                                                eighth record ends the run, after which 2,000
+                                                samples are sent.
 ``+test=reset_sweep``   R3, R4                  No integration. Register reset values and
                                                 fields, accesses in the first cycle after each
                                                 reset, the overflow flag, and resets at 400 ns
@@ -154,7 +184,8 @@ plusargs                review findings         what the run does
 ======================= ======================= ===================================================
 
 The traffic run carries the following cases. The first integration starts at
-sample 0, the second at 450,120 and the third at 859,320.
+sample 0, the epoch with enable 0 at 450,120, the second integration at 491,040
+and the third at 900,240.
 
 ============================================ ================================================
 case                                         expected outcome
@@ -162,10 +193,13 @@ case                                         expected outcome
 LENGTH 11 at the start, 10 in epoch 3        the first integration lasts 11 epochs
 SCALE 2 in epoch 5, 7 in epoch 15            no effect on the integration in progress
 CONTROL 0 in epoch 6, 1 in epoch 8           the first integration accumulates all 11 epochs
+CONTROL 0 in epoch 10, 1 in epoch 11         the first integration's last pass still runs
+                                             after the marker that turns the enable off,
+                                             and epoch 11 gives no map, record or overrun
 SCALE 4, with ``reg_ack`` before sample      the third integration uses 4 in its header
-859,320 is written                           and in its bins
+900,240 is written                           and in its bins
 SCALE 9 and LENGTH 500, 16 samples after     no effect on the third integration
-sample 859,320
+sample 900,240
 commit for epoch 5 point 1 (and epoch 25     used in epoch 5 (25)
 point 3), ``reg_ack`` before the prefetch
 sample is written
@@ -254,13 +288,14 @@ needs the files made again.
 ========================== ============================================================
 file                       content
 ========================== ============================================================
-``NAME.stim``              words 0 to 15: format 0xDD5C0001, samples, pace, seed,
+``NAME.stim``              words 0 to 15: format 0xDD5C0002, samples, pace, seed,
                            initial ``rec_ready`` pattern, final EPOCH, RECORDS, OVERRUNS,
                            event count, minimum words and records, watchdog in us, final
                            COUNT, first and last sample of the figure, minimum register
-                           checks; 16 to 27: L_p, f_p, φ_p; 32 to 95: levels by epoch;
-                           from 128: events of 8 words (kind, start sample, hold sample,
-                           five arguments)
+                           checks; 16 to 27: L_p, f_p, φ_p; 32 to 95: by epoch, the
+                           levels in bits 7:0 and the strongest negative correlation of
+                           points 0 to 3 in bits 8 to 11; from 128: events of 8 words
+                           (kind, start sample, hold sample, five arguments)
 ``NAME.rec``               format 0xDD5E0001, record count, ``LAGS``, word count, then the
                            records' words in readout order
 ========================== ============================================================
@@ -289,30 +324,61 @@ file is kept out of the testbench file list.
 Results
 -------
 
-Measured with Verilator 5.046 on the design with ``LAGS`` = 48, each run
-alone and one after the other, with the build command above.
+Measured with Verilator 5.046 in the sign-off bench check, which builds with
+``-O1`` and runs the three runs side by side, on the design with ``LAGS`` = 48.
 
 =============== =========== =========== ============ ========= =========================
 run             samples     simulated   core cycles  wall time outcome
 =============== =========== =========== ============ ========= =========================
-workload        409,328     10.2 ms     1,169,681    30.8 s    pass, 4 records,
+workload        409,328     10.2 ms     1,169,681    63.4 s    pass, 4 records,
                                                                ``input_msps`` 40.922
-traffic         1,270,648   14.0 ms     1,570,858    76.1 s    pass, 7 records and 300
+traffic         1,311,568   12.1 ms     1,386,394    114.7 s   pass, 7 records and 300
                                                                words of the eighth
-reset_sweep     1,846 sent  0.64 ms     73,097       3.6 s     pass, 745 checks
-total                                                110.6 s
+reset_sweep     1,846 sent  0.64 ms     73,097       5.6 s     pass, 745 checks
+total                                                183.7 s
 =============== =========== =========== ============ ========= =========================
 
-The three runs take 111 s, above the 40 s allowed for them together. The
-design simulates at 60 to 75 us of wall time per sample, at the nominal rate
-and in bursts alike, and most of that time goes to the simulator's scheduling
-of the gated clocks (about 350 clock and reset events in the active region).
-The workload alone, which the 10 ms integration at 40.92 Msps fixes at about
-409,000 samples, takes 31 s. The testbench's own share is about 7%, measured
-with the design replaced by a stub that only answers the register port.
+The three runs take 184 s, above the 40 s allowed for them together. Most of
+the time goes to the simulator's scheduling of the gated clocks (about 350
+clock and reset events in the active region), which it repeats at every edge
+of any clock. The workload alone, which the 10 ms integration at 40.92 Msps
+fixes at about 409,000 samples, takes about 60 s.
+
+Built alike and run side by side on the same cases, the traffic run took
+161 s with bursts at 5 ns and 132 s with the sample clock at 0.92 of the core
+period.
 
 In every sample reset of both runs, the word sent in the first ``samp_clk``
 cycle after the release was dropped.
+
+Mutation check
+--------------
+
+The sign-off mutation check catches 29 of the 30 mutants drawn over all
+modules and all 20 drawn in control logic. The mutants below change no
+output, so no test can catch them. The first one survives, and the check set
+the other three aside and drew others in their place.
+
+=============================================== ==================================================
+mutant                                          reason
+=============================================== ==================================================
+``setting_enable`` of a partition not reset     loaded at the first integration marker after the
+                                                reset. Only ``closing_enable`` in epoch 0 takes
+                                                the old value, and no pass can start in that
+                                                epoch because the first sub-interval's dumps are
+                                                not written.
+``setting_enable`` of the top not reset         loaded with the first sample popped after the
+                                                reset, one cycle before the spine takes it
+``held_valid`` of the Doppler multiplier not    clocked with ``enable`` at 0 in every cycle of a
+reset                                           core reset, which lasts at least two cycles
+``smp_int`` stuck at 1 in the enable of a       the settings then load with every sample, but the
+partition's setting register                    spine changes them only at integration markers
+=============================================== ==================================================
+
+``closing_enable`` stuck at 1 in a partition survived until the traffic run
+had an epoch with enable 0. That epoch now ends with a Doppler pass and a
+finished map in the mutant, which is discarded under back-pressure and shows
+as OVERRUNS 5 instead of 4.
 
 Limits
 ------
@@ -321,3 +387,11 @@ The following are not covered: scan shift and the test modes, an
 integration longer than 11 epochs, a steering commit inside the uncertain
 window around the prefetch, the use of a steering word 64 epochs after its
 late commit, and the saturation of the overrun counts.
+
+The input FIFO holds only a few words in the traffic bursts. Higher fill
+levels are reached only in the overflow step of the reset sweep, where no
+records are compared.
+
+The testbench reads ``tests/cases/`` when a run starts. A bench built from an
+older testbench must not run on newer cases, and the format word of the
+stimulus table changes whenever the meaning of the table does.

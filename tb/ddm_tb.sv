@@ -9,7 +9,7 @@ module ddm_tb;
   localparam int EXPECT_WORDS = 65536;
   localparam int WRITE_RING = 1024;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
-  localparam logic [31:0] STIM_FORMAT = 32'hDD5C_0001;
+  localparam logic [31:0] STIM_FORMAT = 32'hDD5C_0002;
   localparam logic [31:0] RECORD_FORMAT = 32'hDD5E_0001;
   localparam logic [31:0] BLOCK_ID = 32'hDD30_0001;
   localparam real ACCESS_TIMEOUT_NS = 20000.0;
@@ -31,7 +31,8 @@ module ddm_tb;
   localparam int PACE_NOMINAL = 0;
   localparam int PACE_BURST = 1;
   localparam int PACE_SLOW = 2;
-  localparam int BURST_WORDS = 12;
+  localparam int BURST_WORDS = 11;
+  localparam int BURST_CYCLES = 12;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -173,7 +174,7 @@ module ddm_tb;
   logic [31:0] gen_lag [4];
   logic [31:0] gen_rate [4];
   logic [31:0] gen_phase [4];
-  logic [7:0] gen_level [64];
+  logic [11:0] gen_level [64];
 
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;
@@ -200,7 +201,7 @@ module ddm_tb;
 
   function automatic logic [31:0] sample_word(input logic [31:0] index);
     logic [31:0] word;
-    logic [7:0] levels;
+    logic [11:0] levels;
     word = '0;
     levels = gen_level[(index / EPOCH) % 64];
     for (int point = 0; point < 4; point++) begin
@@ -243,6 +244,12 @@ module ddm_tb;
       if (level == 2'd3)
         reflected = noise[19:16];
 
+      // strongest negative correlation
+      if (levels[8 + point]) begin
+        direct = 4'b0101;
+        reflected = index[0] ? 4'b1100 : 4'b1110;
+      end
+
       word[8*point +: 8] = {reflected, direct};
     end
     return word;
@@ -260,7 +267,6 @@ module ddm_tb;
   bit stream_on = 1'b0;
   int pace = PACE_SLOW;
   int burst_position = 0;
-  int burst_cycles = 25;
   real write_time [0:WRITE_RING-1];
   real last_write_time = 0.0;
   bit present_now = 1'b0;
@@ -276,7 +282,7 @@ module ddm_tb;
       PACE_BURST: slot = burst_position < BURST_WORDS;
       default: slot = burst_position == 0;
     endcase
-    burst_position = (burst_position + 1) % (pace == PACE_BURST ? burst_cycles : 5);
+    burst_position = (burst_position + 1) % (pace == PACE_BURST ? BURST_CYCLES : 5);
     if (present_now) begin
       slot = 1'b1;
       present_now = 1'b0;
@@ -306,7 +312,12 @@ module ddm_tb;
   task automatic set_pace(input int mode);
     pace = mode;
     samp_period = mode == PACE_NOMINAL ? 24.437 : 5.0;
-    burst_cycles = $rtoi($ceil(14.0 * core_period / 5.0));
+
+    // Bursts run the sample clock just below the core period, so 11 words in
+    // 12 cycles arrive a little slower than the core pops them. A faster
+    // sample clock adds simulator time steps but no samples.
+    if (mode == PACE_BURST)
+      samp_period = 0.92 * core_period;
   endtask
 
   task automatic wait_written(input int unsigned count);
@@ -430,6 +441,8 @@ module ddm_tb;
         if (rec_data !== waiting_data || rec_last !== waiting_last)
           fail($sformatf("rec_data changed from %h to %h while waiting", waiting_data, rec_data));
       end
+      if (rec_valid === 1'b1 && words_taken >= expected_total)
+        fail($sformatf("rec_valid with word %h after the %0d expected words", rec_data, expected_total));
       if (rec_valid === 1'b1 && rec_ready === 1'b1)
         take_word(rec_data, rec_last);
       else if (rec_valid !== 1'b0 && rec_valid !== 1'b1)
@@ -1128,7 +1141,7 @@ module ddm_tb;
       gen_phase[point] = stim[24 + point];
     end
     for (int epoch = 0; epoch < 64; epoch++)
-      gen_level[epoch] = stim[32 + epoch][7:0];
+      gen_level[epoch] = stim[32 + epoch][11:0];
     ready_state = ready_state ^ gen_seed;
 
     // The resets start released so that every reset synchronizer output

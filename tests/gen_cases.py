@@ -24,7 +24,7 @@ BIN_RATE = round(500 * 2**32 / SAMPLE_RATE)
 MASK32 = 0xFFFFFFFF
 NONE = MASK32
 
-STIM_FORMAT = 0xDD5C0001
+STIM_FORMAT = 0xDD5C0002
 RECORD_FORMAT = 0xDD5E0001
 STIM_WORDS = 4096
 EVENT_BASE = 128
@@ -34,7 +34,7 @@ EVENT_WORDS = 8
 PACE_NOMINAL = 0
 PACE_BURST = 1
 PACE_SLOW = 2
-NS_PER_SAMPLE = {PACE_NOMINAL: 24.437, PACE_BURST: 25 * 5.0 / 12, PACE_SLOW: 25.0}
+NS_PER_SAMPLE = {PACE_NOMINAL: 24.437, PACE_BURST: 12 * 0.92 * 8.695 / 11, PACE_SLOW: 25.0}
 
 # rec_ready patterns
 READY_RANDOM = 1
@@ -57,6 +57,10 @@ REGISTERS = {"CONTROL": 0x01, "LENGTH": 0x02, "SCALE": 0x03, "STATUS": 0x04,
 COS = np.array([8, 7, 6, 3, 0, -3, -6, -7, -8, -7, -6, -3, 0, 3, 6, 7], dtype=np.int64)
 SIN = np.array([0, 3, 6, 7, 8, 7, 6, 3, 0, -3, -6, -7, -8, -7, -6, -3], dtype=np.int64)
 CODE_VALUE = np.array([1, 3, -1, -3], dtype=np.int64)
+
+# strongest negative correlation: direct 3+3j, reflected -3-1j and -3+1j in turn
+NEGATIVE_DIRECT = 0b0101
+NEGATIVE_REFLECTED = (0b1110, 0b1100)
 
 
 def rate_units(hertz):
@@ -90,6 +94,7 @@ def sample_words(generator, start, count):
     words = np.zeros(count, dtype=np.int64)
     for point in range(4):
         level = (levels >> (2 * point)) & 3
+        negative = ((levels >> (8 + point)) & 1) == 1
         weak = level == 0
         direct = beam_hash(seed, index, 2 * point).astype(np.int64) & 0xF
         ahead_index = (index + generator["lag"][point]) & MASK32
@@ -108,6 +113,10 @@ def sample_words(generator, start, count):
         noise_q = np.select([level == 0, level == 1], [((noise >> 8) & 63) - 32, ((noise >> 8) & 31) - 16], 0)
         reflected = (quantize(rotated_i + noise_i) << 2) | quantize(rotated_q + noise_q)
         reflected = np.where(level == 3, (noise >> 16) & 0xF, reflected)
+
+        alternate = np.where(index % 2 == 0, NEGATIVE_REFLECTED[0], NEGATIVE_REFLECTED[1])
+        direct = np.where(negative, NEGATIVE_DIRECT, direct)
+        reflected = np.where(negative, alternate, reflected)
         words |= (direct | (reflected << 4)) << (8 * point)
     return words.astype(np.uint32)
 
@@ -126,6 +135,8 @@ class Scenario:
             "phase": [self.random.getrandbits(32) for _ in range(4)],
             "levels": [0x55] * 64,
         }
+        self.fixed_steering = {}
+        self.negative_epochs = []
         self.events = []
         self.discards = set()
         self.final_count = samples
@@ -140,6 +151,13 @@ class Scenario:
         value = sum(level << (2 * point) for point, level in enumerate(per_point))
         for epoch in range(first_epoch, last_epoch + 1):
             self.generator["levels"][epoch % 64] = value
+
+    def strongest_negative(self, epoch, point):
+        """Every sum of the epoch at -32768 on every lag, with the rotator left at phase 0."""
+        self.generator["levels"][epoch % 64] |= 1 << (8 + point)
+        target_lag = 8 + (epoch * 7 + point * 13) % 48
+        self.fixed_steering[(epoch, point)] = encode_steering(self.generator["lag"][point] - target_lag, 0, 0)
+        self.negative_epochs.append((epoch, point))
 
     def event(self, kind, start, hold=NONE, *args):
         arguments = list(args) + [0] * (EVENT_WORDS - 3 - len(args))
@@ -156,7 +174,8 @@ class Scenario:
         target_lag = 8 + (epoch * 7 + point * 13) % 48
         target_bin = (epoch * 3 + point) % 11 - 5
         rate = self.generator["rate"][point] + target_bin * BIN_RATE + self.random.randint(-3000, 3000)
-        return encode_steering(self.generator["lag"][point] - target_lag, self.random.getrandbits(24), rate)
+        word = encode_steering(self.generator["lag"][point] - target_lag, self.random.getrandbits(24), rate)
+        return self.fixed_steering.get((epoch, point), word)
 
     def commit(self, start, epoch, point, word=None, hold=NONE, reference=NONE, delay_ns=0):
         if word is None:
@@ -247,6 +266,7 @@ def workload():
     scenario.write(0, "CONTROL", 1, hold=0)
     scenario.write(0, "LENGTH", 10, hold=0)
     scenario.write(0, "SCALE", 5, hold=0)
+    scenario.strongest_negative(6, 2)
     scenario.steer_every_epoch(10)
     scenario.figure = (0, 10 * EPOCH - 1)
     return scenario
@@ -254,12 +274,14 @@ def workload():
 
 def traffic():
     """Bursts over three integrations, the second discarded under back-pressure."""
-    scenario = Scenario("traffic", 31 * EPOCH + 128, PACE_BURST, 0x5EED0002, READY_LOW)
-    second = 11 * EPOCH
-    third = 21 * EPOCH
+    scenario = Scenario("traffic", 32 * EPOCH + 128, PACE_BURST, 0x5EED0002, READY_LOW)
+    disabled = 11 * EPOCH
+    second = 12 * EPOCH
+    third = 22 * EPOCH
     scenario.levels(0, 10, (2, 2, 1, 1))
-    scenario.levels(11, 20, (1, 1, 1, 1))
-    scenario.levels(21, 63, (0, 3, 1, 0))
+    scenario.levels(11, 21, (1, 1, 1, 1))
+    scenario.levels(22, 63, (0, 3, 1, 0))
+    scenario.strongest_negative(9, 3)
     scenario.write(0, "CONTROL", 1, hold=0)
     scenario.write(0, "LENGTH", 11, hold=0)
     scenario.write(0, "SCALE", 6, hold=0)
@@ -271,6 +293,11 @@ def traffic():
     scenario.write(8 * EPOCH + 8000, "CONTROL", 1)
     scenario.write(15 * EPOCH + 9000, "SCALE", 7)
 
+    # enable off for one epoch: the first integration's last pass runs after
+    # the marker that turns it off, and the disabled epoch gives no map
+    scenario.write(disabled - 8000, "CONTROL", 0)
+    scenario.write(disabled + 8000, "CONTROL", 1)
+
     # settings just before and just after the marker of the third integration
     scenario.write(third - 40, "SCALE", 4, hold=third)
     scenario.write(third + 16, "SCALE", 9)
@@ -278,7 +305,7 @@ def traffic():
 
     # steering commits on both sides of the prefetch: the slot already holds a
     # word, the commit before the prefetch replaces it and the one after does not
-    scenario.steer_every_epoch(31)
+    scenario.steer_every_epoch(32)
     for epoch, early, late in ((4, 1, 2), (24, 3, 0)):
         prefetch = epoch * EPOCH + PREFETCH
         scenario.commit(prefetch - 40, epoch + 1, early, hold=prefetch)
@@ -290,7 +317,7 @@ def traffic():
     scenario.check(third + 18000, "OVERRUNS", 4)
     scenario.check(third + 19000, "STATUS", 0b010)
     scenario.event(EV_READY, third + 20000, NONE, READY_STRETCHED)
-    scenario.discards = {(point, 1) for point in range(4)}
+    scenario.discards = {(point, 2) for point in range(4)}
 
     # sample resets swept over the transfer of the last word before them
     places = [EPOCH, EPOCH + PREFETCH, 2 * EPOCH + SUB_INTERVAL, 3 * EPOCH - 1, 3 * EPOCH + 300,
@@ -335,14 +362,20 @@ def write_hex(path, words, comment):
     path.write_text("\n".join(lines) + "\n")
 
 
+def run_model(scenario):
+    samples = sample_words(scenario.generator, 0, scenario.samples)
+    commits, writes = scenario.model_inputs()
+    return DdmModel(lags=LAGS).run(samples, commits=commits, writes=writes, discards=scenario.discards)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    model = DdmModel(lags=LAGS)
     for build in (workload, traffic, reset_sweep):
         scenario = build()
-        samples = sample_words(scenario.generator, 0, scenario.samples)
-        commits, writes = scenario.model_inputs()
-        result = model.run(samples, commits=commits, writes=writes, discards=scenario.discards)
+        result = run_model(scenario)
+        for epoch, point in scenario.negative_epochs:
+            assert np.all(result.dumps[point, epoch] == -32768), (scenario.name, epoch, point)
+            assert np.all(result.power[point, epoch, :, 0] == 1 << 37), (scenario.name, epoch, point)
 
         records = result.records
         words = [word for record in records for word in record]

@@ -1,6 +1,8 @@
 import numpy as np
 import pytest
 
+import gen_cases
+
 from model.crc32c import crc32c_bitwise, words_to_bytes
 from model.ddm_model import (
     DdmModel, bin_power, crc32c, crc32c_bytes, decode_steering, doppler_fft,
@@ -190,6 +192,31 @@ def test_bin_zero_power_saturates():
     for record in result.records:
         assert record[4] == MAX32
         assert record[-1] == crc32c_bitwise(words_to_bytes(record[:-1]))
+
+
+@pytest.mark.parametrize("build, scale", [(gen_cases.workload, 5), (gen_cases.traffic, 6)])
+def test_bench_case_of_strongest_negative_correlation(build, scale):
+    scenario = build()
+    result = gen_cases.run_model(scenario)
+    [(epoch, point)] = scenario.negative_epochs
+    assert scenario.fixed_steering[(epoch, point)] >> 8 == 0
+
+    power = result.power[point, epoch, :, 0]
+    assert np.all(result.dumps[point, epoch] == -32768)
+    assert np.all(power == 1 << 37)
+
+    # a 37-bit power would wrap to zero here
+    assert np.all(power & ((1 << 37) - 1) == 0)
+
+    # the record of the integration that holds the epoch, bin 0 of every lag
+    integration = next(i for i in result.integrations if i.first_epoch <= epoch < i.first_epoch + i.epochs)
+    record = record_by(result, point, integration.index)
+    assert record.scale == scale
+    bins = record.bins[:, 0]
+    if scale <= 5:
+        assert np.all(bins == MAX32)
+    else:
+        assert np.all(bins >= (1 << 37) >> scale) and np.all(bins < MAX32)
 
 
 def test_second_integration_overwrites():
