@@ -119,6 +119,16 @@ scheme = "qualified"
 from = ["u_registers.read_data"]
 reason = "read data, held still by the core from the access until the next request"
 
+# the partitions' chains run straight from the top's scan ports; the
+# partitions are timed by their views, so the crossing check can't see that
+# scan_en keeps every first flop on its functional input
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_point*.scan_in"]
+modes = ["func"]
+reason = "partition scan inputs, read only in shift mode; in func mode scan_en = 0 holds every flop of the partition on its functional input"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
