@@ -164,95 +164,83 @@ a copy of one design file in its place.
 Results
 -------
 
-``make checks`` ran on 23 December 2026 from 06:11 to 06:19 UTC (8 min 3 s,
-17 min of processor time) on the partition routed at 05:40 and the top routed
-at 05:52 (``build/ddm_point/final/``, ``build/ddm_top/final/``), with the
-constraints of commit ``86906e3``. Five checks passed and utilization failed.
-The wall times are those of each check run alone on the same databases.
+``make checks`` ran on the layouts of the build of commit ``890beed``
+(``build/ddm_point/final/``, ``build/ddm_top/final/``) in 8 minutes. Five
+checks passed and utilization failed on the top.
 
-=============== ========= ============================================================
-check           wall time result
-=============== ========= ============================================================
-flat timing     3 min 36  pass, 124 items
-clock latency   1 min 50  pass, 24 items
-utilization     3 s       FAIL, partition 54.5% and top 21.7%
-IR drop         2 min 56  pass, 26 items
-scan shift      9 s       pass, 46 chains
-reset x-check   13 s      pass, 311 record words taken
-=============== ========= ============================================================
+=============== ====== ============================================================
+check           result figures
+=============== ====== ============================================================
+flat timing     pass   124 items
+clock latency   pass   24 items
+utilization     FAIL   partition 51.8%, top 21.7%
+IR drop         pass   26 items
+scan shift      pass   48 items, 46 chains
+reset x-check   pass   18 items
+=============== ====== ============================================================
 
-Worst slack in ns, register to register and at the copies' edges (worst of the
-four copies):
+Worst slack in ns, register to register over both levels, and with the top's
+ports (shown, not judged):
 
-====== ====== ====== ====== ============ ============ =========== ==========
-mode   corner setup  hold   setup, edge  hold, edge   setup, with hold, with
-                                                      ports       ports
-====== ====== ====== ====== ============ ============ =========== ==========
-func   slow   0.791  0.065  2.383        0.644        0.791       0.065
-func   fast   5.213  0.013  5.919        0.224        3.127       0.013
-shift  slow   2.883  0.065  2.312        0.465        2.141       -0.003
-shift  fast   5.952  0.013  5.631        0.126        5.564       -0.049
-====== ====== ====== ====== ============ ============ =========== ==========
+====== ====== ====== ====== =========== ==========
+mode   corner setup  hold   setup, with hold, with
+                            ports       ports
+====== ====== ====== ====== =========== ==========
+func   slow   0.957  0.308  0.957       0.097
+func   fast   5.284  0.096  3.199       0.034
+shift  slow   3.205  0.308  2.638       -0.196
+shift  fast   6.054  0.096  5.763       -0.099
+====== ====== ====== ====== =========== ==========
 
-The worst setup path at the slow corner in ``func`` lies inside a copy, from
-``u_point0/u_doppler.product_number[0]`` to the Doppler accumulator, and the
-worst hold paths end at the partitions' SRAM data inputs. The worst path at a
-copy's edge is the core reset from the top's synchronizer into
-``u_point3/u_correlator``. In ``shift`` the worst hold path with ports runs
-from ``scan_in[2]`` to the first flop of the top's chain 2,
-``u_readout.map_release[3]`` (-0.049 ns at the fast corner, -0.003 ns at the
-slow). Its input delay counts from the register nearest the mean core arrival.
-Over both levels that mean is 1.156 ns at the fast corner (late arrivals),
-against 1.222 ns over the top's 1,493 sinks alone, since the 17,352 partition
-sinks arrive earlier. The sign-off command judges the path against the top's
-own mean.
+In ``shift`` the worst hold paths with ports start at ``scan_in``. Their input
+delay counts from the mean core arrival, which over both levels is earlier
+than over the top's own registers, since the partitions' sinks arrive
+earlier. The top's own sign-off judges these ports against its own mean and
+passes.
 
 ======================== ============ ============
 clock latency            slow         fast
 ======================== ============ ============
 sinks                    18,845       18,845
-earliest arrival         2.426 ns     1.082 ns
-latest arrival           2.846 ns     1.279 ns
-skew                     0.420 ns     0.197 ns
+earliest arrival         2.488 ns     1.044 ns
+latest arrival           3.080 ns     1.275 ns
+skew                     0.591 ns     0.231 ns
 ======================== ============ ============
 
-Each copy has 4,338 sinks (4,334 flops and four SRAM clock pins). The latest
-arrivals are the top's record FIFO data registers, and the earliest the
-partitions' dump stage and, at the fast corner, their SRAMs.
+The earliest sinks are the partitions' SRAM clock pins and the latest the
+top's steering and register flops.
 
 ================================ ============ ======================================
 item                             value        limit
 ================================ ============ ======================================
-partition utilization            54.5%        52% +/- 2 (473,644 um2 of cells)
-top utilization                  21.7%        54% +/- 2 (203,140 um2 of cells)
-channels, north and south        24.96 um     30 um at most
-top outline                      1.626:1      1.7:1 +/- 5% (3,269.76 x 2,010.96 um)
+partition utilization            51.8%        52% +/- 2 (473,270 um2 of cells)
+top utilization                  21.7%        54% +/- 2 (203,196 um2 of cells)
+channels, north and south        17.76 um     30 um at most
+top outline                      1.621:1      1.7:1 +/- 5% (3,308.64 x 2,041.20 um)
 ================================ ============ ======================================
 
-The placed partition has 52.5% (456,398 um2). The clock tree and routing add
-17,246 um2 of cells (9,368 um2 of inverters, the clock tree's among them,
-5,407 um2 of hold delay cells and 2,286 um2 of buffers) and take it 0.5 points
-over the limit. The top's shortfall is finding R13 of the design review.
+The top's shortfall is finding R13 of the design review.
 
-IR drop at the typical corner, with a partition power of 36.5 mW and 19.2 mW
-for the top's own cells (165 mW in all):
+IR drop at the typical corner, with a partition power of 38.0 mW and 22.0 mW
+for the top's own cells:
 
 =================== =========== =========== ==================
 net                 partition   top, worst  combined, worst
 =================== =========== =========== ==================
-``VDD``             0.158%      0.008%      0.166% (``u_point2``, ``u_point3``)
-``VSS``             0.154%      0.008%      0.162% (``u_point2``, ``u_point3``)
+``VDD``             0.138%      0.011%      0.149% (``u_point2``, ``u_point3``)
+``VSS``             0.185%      0.011%      0.196% (``u_point2``, ``u_point3``)
 =================== =========== =========== ==================
 
-The highest current against its limit is 56% of the Metal1 limit at the top
-(0.146 mA in a 0.26 um wide Metal1 shape at 2,348.52, 963.60 um) and 15% in the
-partition. Every segment matched a supply shape.
+The highest current against its limit is 50.9% of the Metal1 limit at the top
+(0.224 mA in a 0.44 um wide rail) and 15.1% in the partition.
 
-The scan chains of the partition hold 541 or 542 flops (chains 0 and 4 have
-541). The top's own chains hold 496, 497 and 497 (``core_clk``), 273 and 274
-(``samp_clk``) and 82 (``reg_clk``) flops, and bits 6 to 37 pass through the
-copies with 541 or 542 flops each and no flop of the top. No chain inverts,
-and every bit came out as it went in.
+The scan chains of the partition hold 541 or 542 flops. The top's own chains
+hold 496, 497 and 497 (``core_clk``), 273 and 274 (``samp_clk``) and 82
+(``reg_clk``) flops, and bits 6 to 37 pass through the copies with 541 or 542
+flops each. No chain inverts, and every bit came out as it went in.
+
+The bad inputs below were run on the layouts of an earlier build (partition
+1622.40 x 831.60 um), with the same scripts.
 
 Bad inputs
 ----------
