@@ -1,0 +1,17 @@
+name,figure,value
+ddm_point,bench_cycles,1.16968e+06
+ddm_point,bench_first_sample_ns,7727
+ddm_point,bench_input_msps,40.922
+ddm_point,bench_last_sample_ns,1.00073e+07
+ddm_point,cell_area_um2,473270
+ddm_point,core_area_um2,1.37273e+06
+ddm_point,die_area_um2,1.39323e+06
+ddm_point,excepted_endpoints,0
+ddm_point,exceptions,4
+ddm_point,hold_slack_ns,0.120903
+ddm_point,period_ns,8.695
+ddm_point,power_mw,10.0108
+ddm_point,setup_slack_ns,1.27622
+ddm_point,synth_cells,20742
+ddm_point,timed_endpoints,26756
+ddm_point,wire_length_um,1.37054e+06
