@@ -10,4 +10,14 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 001   both, first synthesis          synthesis    -0.71      -4.56     --      --        --    367,704 / 117,418
 002   partition, placement           placement    +0.03      0         --      --        --    456,389
 002   top, placement                 placement    +0.48      0         --      --        --    192,755
+003   partition, first full pass     GDS          +1.301     0         +0.129  0         0     473,270
+003   top, first full pass           GDS          +1.107     0         +0.111  1 (a)     0     203,196
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
+
+Setup and hold of run 003 are from the flow's final report on its own
+parasitics, hold at the fast corner. (a) one global-routing edge over its
+derated capacity, with free tracks, and no violation after detailed routing.
+The whole sign-off runs of run 003 are in its record. ``runs/signoff.csv``
+holds the figures that the sign-off command wrote with ``--record`` on those
+runs, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the check
+lines of each.

@@ -15,3 +15,20 @@ ddm_point,setup_slack_ns,1.27622
 ddm_point,synth_cells,20742
 ddm_point,timed_endpoints,26756
 ddm_point,wire_length_um,1.37054e+06
+ddm_top,bench_cycles,1.16968e+06
+ddm_top,bench_first_sample_ns,7727
+ddm_top,bench_input_msps,40.922
+ddm_top,bench_last_sample_ns,1.00073e+07
+ddm_top,cell_area_um2,203196
+ddm_top,core_area_um2,6.7536e+06
+ddm_top,die_area_um2,6.7536e+06
+ddm_top,excepted_endpoints,4348
+ddm_top,exceptions,28
+ddm_top,hold_slack_ns,0.017979
+ddm_top,max_delays_ns,8
+ddm_top,period_ns,8.695
+ddm_top,power_mw,43.0408
+ddm_top,setup_slack_ns,1.09213
+ddm_top,synth_cells,4910
+ddm_top,timed_endpoints,13737
+ddm_top,wire_length_um,1.37373e+06
