@@ -164,7 +164,7 @@ a copy of one design file in its place.
 Results
 -------
 
-``make checks`` ran on the layouts of the build of commit ``890beed``
+``make checks`` ran on the layouts built at commit ``5c02ff9``
 (``build/ddm_point/final/``, ``build/ddm_top/final/``) in 8 minutes. Five
 checks passed and utilization failed on the top.
 
