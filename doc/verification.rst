@@ -4,7 +4,7 @@ Verification
 The top-level testbench ``ddm_tb`` (``tb/ddm_tb.sv``) places ``ddm_top`` once
 as ``dut``, with no parameter override, and checks it against the reference
 model (``model/ddm_model.py``) through the ports alone. It was written from
-the interface specification (``doc/interface.rst``). The expected records and
+the interface specification. The expected records and
 the stimulus tables are made in advance by ``tests/gen_cases.py``, which runs
 the model, and the testbench reads them from ``tests/cases/`` with
 ``$readmemh``. The testbench writes no file and uses no DPI.

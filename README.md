@@ -105,9 +105,9 @@ These are known weaknesses, not failures of a check:
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys, KLayout, Verilator, Python 3 with
-NumPy and pytest, the tools listed in `tools/README.rst`, and the machine's
-`signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS`
-counts as signed off.
+NumPy and pytest, the four tools that `tools/` names with their versions, and
+the machine's `signoff` command, which is the project's sign-off. Only its
+`SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
@@ -115,9 +115,9 @@ counts as signed off.
 | `make place-point place-top` | floorplan and placement of both levels, with pictures |
 | `make route-point route-top` | clock tree, routing, hold ECO, GDS, the hand-off views and the rule report of each level |
 | `make floorplan-check` | holds the placed levels to the floorplan and scan targets |
-| `make checks` | the project's own checks across both levels (`doc/checks.rst`) |
+| `make checks` | the project's own checks across both levels (Design checks) |
 | `make signoff` | both levels from the sources to GDS, a whole sign-off run of each, the rule reports and the checks |
-| `make handoff` | the views of both levels in `build/handoff/` (`doc/integration.rst`) |
+| `make handoff` | the views of both levels in `build/handoff/` (Integration notes) |
 | `make bench` | the testbench in the sign-off command (`--only lock,design,bench`) |
 | `make func` | the testbench with coverage and mutants |
 | `make ci` | the test command that CI runs (`.ci/run`) |
