@@ -84,8 +84,9 @@ These are known weaknesses, not failures of a check:
   The top's own sign-off judges them against its own mean and passes.
 - The top's Metal4 pattern gives the west-east channels their `VSS` strap
   only because the grid generator adds one there; no script makes sure of it.
-- CI took 55 minutes on this machine (mutants on 4 threads beside other
-  runs), against an aim of 20.
+- CI (`.ci/run` on a clean clone of commit 839abfb) passed all 10 steps in
+  29 minutes on this machine, most of it the mutants on 8 threads, against an
+  aim of 20.
 
 ## Layout of the repository
 
