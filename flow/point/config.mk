@@ -25,7 +25,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 # the macro hook draws the halos, so the macro placer adds no soft blockages

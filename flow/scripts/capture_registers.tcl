@@ -2,9 +2,9 @@
 #
 # The SRAMs' read data arrives 5 to 7 ns after the clock at the slow corner,
 # so every register that takes an SRAM output into its D pin is moved after
-# global placement to the row just beyond the pin-side halo, under its own
-# pin. Buffers that the timing-driven placement put on those nets would then
-# run the wire out and back, so they are taken out first. Detailed placement
+# global placement just beyond the pin-side halo, beside its own pin.
+# Buffers that the timing-driven placement put on those nets would then run
+# the wire out and back, so they are taken out first. Detailed placement
 # legalizes the rows.
 
 source $::env(FLOORPLAN_TCL)
@@ -75,25 +75,37 @@ set moved 0
 set removed 0
 foreach inst $srams {
   set box [$inst getBBox]
-  set pins_south [expr {[lsearch -exact {R0 MY} [$inst getOrient]] >= 0}]
   foreach iterm [$inst getITerms] {
     if { ![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
       continue
     }
     set net [$iterm getNet]
     incr removed [collapse $net]
-    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach load [$net getITerms] {
       set flop [$load getInst]
       if { [[$load getMTerm] getName] != "D" || [$flop findITerm CLK] == "NULL" } {
         continue
       }
-      if { $pins_south } {
+      set width [[$flop getMaster] getWidth]
+
+      # the pin's edge decides where the column or row of registers goes
+      if { $pin_y - [$box yMin] < $halo_pin } {
+        set x [expr {$pin_x - $width / 2}]
         set y [expr {[$box yMin] - $halo_pin - $row_height}]
-      } else {
+      } elseif { [$box yMax] - $pin_y < $halo_pin } {
+        set x [expr {$pin_x - $width / 2}]
         set y [expr {[$box yMax] + $halo_pin}]
+      } elseif { [$box xMax] - $pin_x < $halo_pin } {
+        set x [expr {[$box xMax] + $halo_pin}]
+        set y [expr {$pin_y - $row_height / 2}]
+      } else {
+        set x [expr {[$box xMin] - $halo_pin - $width}]
+        set y [expr {$pin_y - $row_height / 2}]
       }
-      $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+      $flop setLocation $x $y
       incr moved
     }
   }

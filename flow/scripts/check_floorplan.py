@@ -25,8 +25,13 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate|clkbuf)")
 
-# pins face south in R0 and north when mirrored about the x axis
-PIN_SIDE = {"N": "S", "FN": "S", "S": "N", "FS": "N"}
+# side of the SRAM pins, which lie on the LEF's south edge, by DEF orientation
+PIN_SIDE = {"N": "S", "FN": "S", "S": "N", "FS": "N", "W": "E", "FE": "E", "E": "W", "FW": "W"}
+TURNED = {"W", "E", "FW", "FE"}
+SUPPLY_PINS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+ROW_HEIGHT = 3.78
+# top cells over this share of a gap between partitions make it part of the top's core
+CHANNEL_LOGIC_SHARE = 0.05
 
 
 class Report:
@@ -49,11 +54,20 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "class": None}
+                macros[name] = {"size": None, "class": None, "stripes": []}
+                pin = None
+                layer = None
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and macros[name]["class"] is None:
                 macros[name]["class"] = words[1]
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and words[0] == "LAYER":
+                layer = words[1]
+            elif name and words[0] == "RECT" and pin in SUPPLY_PINS and layer == "Metal4":
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                macros[name]["stripes"].append((SUPPLY_PINS[pin], x1, y1, x2, y2))
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return macros
@@ -141,7 +155,23 @@ def read_def(path):
             net_layers.add(via)
 
     vias_text = section(text, "VIAS")
+    via_layers = {}
+    for item in statements(vias_text):
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", item)
+        if layers:
+            via_layers[item.split()[0]] = {layers.group(1), layers.group(3)}
+    supply_vias = defaultdict(list)
+    for item in statements(section(text, "SPECIALNETS")):
+        net = item.split()[0]
+        for x, y, name in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+([A-Za-z_]\w*)", item):
+            if name in via_layers:
+                supply_vias[net].append((int(x) / units, int(y) / units, via_layers[name]))
+    rows = []
+    for x, y, count, step in re.findall(
+            r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
     return {
+        "rows": rows, "supply_vias": supply_vias,
         "design": design, "units": units, "die": die, "components": components, "pins": pins,
         "blockages": blockages, "special_shapes": special_shapes, "nets": nets,
         "net_layers": net_layers, "signal_m5_y": signal_m5, "vias_text": vias_text,
@@ -232,27 +262,34 @@ def check_macros(report, layout, lef, plan):
         box = box_of(component, lef)
         side = PIN_SIDE.get(component["orient"])
         if side is None:
-            faults.append(f"{name} is placed {component['orient']}, not upright or mirrored")
+            faults.append(f"{name} is placed {component['orient']}")
             continue
-        centre = (box[1] + box[3]) / 2
         if plan["level"] == "point":
-            wanted = "S" if centre > middle else "N"
-        else:
-            spine = [plan["partition_size"][1], plan["partition_size"][1] + plan["spine"]]
-            if not (box[1] >= spine[0] and box[3] <= spine[1]):
-                faults.append(f"{name} lies outside the spine")
-            wanted = "S" if centre > (spine[0] + spine[1]) / 2 else "N"
-        if side != wanted:
-            faults.append(f"{name} ({component['orient']}) has its pins facing {side}, away from the logic")
-        if plan["level"] == "point":
+            if component["orient"] in TURNED:
+                faults.append(f"{name} is turned, its supply stripes would run along the Metal5 straps")
+                continue
+            wanted = "S" if (box[1] + box[3]) / 2 > middle else "N"
             at_edge = box[3] >= plan["core"][3] - RESERVED_PERIOD - 1e-3 or box[1] <= plan["core"][1] + RESERVED_PERIOD + 1e-3
             if not at_edge:
                 faults.append(f"{name} is not against the core's north or south edge")
+        else:
+            hub = plan["hub"]
+            if not (box[0] >= hub[0] and box[2] <= hub[1]):
+                faults.append(f"{name} lies outside the hub")
+            if component["orient"] not in TURNED:
+                faults.append(f"{name} is not turned, so it can't stand in the hub")
+            wanted = "E" if (box[0] + box[2]) / 2 < (hub[0] + hub[1]) / 2 else "W"
+        if side != wanted:
+            faults.append(f"{name} ({component['orient']}) has its pins facing {side}, away from the logic")
     expected = 4 if plan["level"] == "point" else 2
     if count != expected:
         faults.append(f"{count} SRAMs, the floorplan has {expected}")
     report.check("macro orientation", not faults, "; ".join(faults) if faults else
                  f"{count} SRAMs with their pins toward the logic")
+
+
+# each copy's orientation by its quarter of the die, so that its pin edge faces the hub
+QUARTER_ORIENT = {("north", "west"): "N", ("north", "east"): "FN", ("south", "west"): "FS", ("south", "east"): "S"}
 
 
 def check_partitions(report, layout, lef, plan):
@@ -262,34 +299,53 @@ def check_partitions(report, layout, lef, plan):
     width, height = lef[plan["partition"]]["size"]
     if abs(height / PARTITION_HEIGHT_STEP - round(height / PARTITION_HEIGHT_STEP)) > 1e-6:
         faults.append(f"partition height {height} um is not a multiple of {PARTITION_HEIGHT_STEP} um")
-    rows = defaultdict(list)
-    spine = plan["partition_size"][1]
+    die = layout["die"]
+    boxes = {}
     for name, component in sorted(partitions.items()):
         x, y = component["place"]
         box = box_of(component, lef)
-        north = y > layout["die"][3] / 2
-        wanted = "N" if north else "FS"
+        quarter = ("north" if y > die[3] / 2 else "south", "west" if x < die[2] / 2 else "east")
+        wanted = QUARTER_ORIENT[quarter]
         if component["orient"] != wanted:
-            faults.append(f"{name} is {component['orient']}, the {'north' if north else 'south'} row is {wanted}")
+            faults.append(f"{name} is {component['orient']}, the {' '.join(quarter)} copy is {wanted}")
         for value, label in ((x, "x"), (y, "y")):
             period = 0.48 if label == "x" else RESERVED_PERIOD
             if abs(value / period - round(value / period)) > 1e-6:
                 faults.append(f"{name} origin {label} = {value} is off the {period} um period")
-        rows["north" if north else "south"].append(box)
-    if len(partitions) != 4:
-        faults.append(f"{len(partitions)} partitions, the floorplan has 4")
-    channels = []
-    for row, boxes in rows.items():
-        boxes.sort()
-        for west, east in zip(boxes, boxes[1:]):
-            gap = east[0] - west[2]
-            channels.append(gap)
-            if gap <= 0 or gap > CHANNEL_MAX:
-                faults.append(f"{row} channel is {gap:.2f} um, the limit is {CHANNEL_MAX:.0f}")
+        boxes[quarter] = box
+    if len(partitions) != 4 or len(boxes) != 4:
+        faults.append(f"{len(partitions)} partitions in {len(boxes)} quarters, the floorplan has 4")
+
+    # a gap between copies wider than a channel must hold top logic
+    cells = [box_of(component, lef) for component in layout["components"].values()
+             if lef.get(component["master"], {}).get("class") == "CORE" and component["place"]
+             and not EXCLUDED_CELLS.match(component["master"])]
+    gaps = []
+    if len(boxes) == 4:
+        for row in ("north", "south"):
+            west, east = boxes[(row, "west")], boxes[(row, "east")]
+            gaps.append((f"{row} hub", [west[2], max(west[1], east[1]), east[0], min(west[3], east[3])]))
+        for column in ("west", "east"):
+            south, north = boxes[("south", column)], boxes[("north", column)]
+            gaps.append((f"{column} arm", [max(south[0], north[0]), south[3], min(south[2], north[2]), north[1]]))
+    widths = []
+    for label, gap in gaps:
+        across = gap[2] - gap[0] if "hub" in label else gap[3] - gap[1]
+        widths.append(f"{label} {across:.2f}")
+        if across <= 0:
+            faults.append(f"the {label} is {across:.2f} um")
+            continue
+        if across <= CHANNEL_MAX:
+            continue
+        area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+        covered = sum(max(0.0, min(cell[2], gap[2]) - max(cell[0], gap[0])) *
+                      max(0.0, min(cell[3], gap[3]) - max(cell[1], gap[1])) for cell in cells)
+        if covered < CHANNEL_LOGIC_SHARE * area:
+            faults.append(f"the {label} is a plain channel of {across:.2f} um, the limit is {CHANNEL_MAX:.0f} "
+                          f"({100 * covered / area:.1f}% of it holds cells)")
     report.check("partitions", not faults, "; ".join(faults) if faults else
-                 f"4 partitions, rows N and FS, origins on the {RESERVED_PERIOD} um period, "
-                 f"channels {', '.join(f'{gap:.2f}' for gap in channels)} um")
-    die = layout["die"]
+                 f"4 partitions with their pin edges to the hub, origins on the {RESERVED_PERIOD} um period, "
+                 f"gaps {', '.join(widths)} um")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.check("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1 against {ASPECT}:1")
@@ -316,38 +372,95 @@ def check_pins(report, layout, plan):
         return "inside"
 
     placed = {name: pin for name, pin in signals.items() if pin["place"]}
+    layers = defaultdict(int)
     if plan["level"] == "point":
-        low = plan["pins"]["west"][0]
-        high = plan["pins"]["east"][1]
-        clock = placed.get("core_clk")
-        if clock is None:
-            faults.append("core_clk is not placed")
-        else:
-            middle = plan["pins"]["clock"]
-            if abs(clock["place"][0] - middle) > 1.0:
-                faults.append(f"core_clk at x = {clock['place'][0]}, not at the middle {middle}")
+        low, high = plan["pins"]["range"]
         for name, pin in placed.items():
             side = edge(pin["place"])
-            x = pin["place"][0]
-            if side != "bottom":
-                faults.append(f"{name} is on the {side} edge, not on the spine edge")
-            elif not (low - 1.0 <= x <= high + 1.0):
-                faults.append(f"{name} at x = {x} is outside the range between the dump SRAMs")
-            elif clock and re.match(r"(smp|str|cfg)_", name) and x > clock["place"][0]:
-                faults.append(f"{name} is east of core_clk")
-            elif clock and re.match(r"(map_|scan_)", name) and x < clock["place"][0]:
-                faults.append(f"{name} is west of core_clk")
+            y = pin["place"][1]
+            if side != "right":
+                faults.append(f"{name} is on the {side} edge, not on the hub edge")
+            elif name == "core_clk":
+                if abs(y - plan["pins"]["clock"]) > 0.5:
+                    faults.append(f"core_clk at y = {y}, not at {plan['pins']['clock']}")
+            elif name != "core_rst_n" and not (low - 0.5 <= y <= high + 0.5):
+                faults.append(f"{name} at y = {y} is outside the pin range {low} to {high}")
     else:
-        low, high = plan["pins"]["west"]
+        ranges = {"left": plan["pins"]["west"], "right": plan["pins"]["east"], "bottom": plan["pins"]["south"]}
         for name, pin in placed.items():
             side = edge(pin["place"])
-            wanted = "left" if name.startswith("samp_") else "right"
+            if name.startswith("samp_"):
+                wanted = "left"
+            elif name.startswith("scan_") or name == "test_mode":
+                wanted = "bottom"
+            else:
+                wanted = "right"
+            position = pin["place"][0] if wanted == "bottom" else pin["place"][1]
+            low, high = ranges[wanted]
             if side != wanted:
                 faults.append(f"{name} is on the {side} edge, not the {wanted}")
-            elif not (low - 1.0 <= pin["place"][1] <= high + 1.0):
-                faults.append(f"{name} at y = {pin['place'][1]} is outside the spine")
+            elif not (low - 0.5 <= position <= high + 0.5):
+                faults.append(f"{name} at {position} is outside its range {low} to {high}")
+            if wanted == "right":
+                layers[(pin["layers"][0] if pin["layers"] else "none", round(pin["place"][1], 3))] += 1
+        for (layer, y), count in layers.items():
+            if count > 1:
+                faults.append(f"{count} east pins share the {layer} track at y = {y}")
+            if layer == "Metal5" and abs(y / RESERVED_PERIOD - round(y / RESERVED_PERIOD)) * RESERVED_PERIOD < 0.2:
+                faults.append(f"an east pin lies on the reserved Metal5 track at y = {y}")
+    detail = f"{len(placed)} signal pins on their edges"
+    if layers:
+        on = defaultdict(int)
+        for (layer, _), count in layers.items():
+            on[layer] += count
+        detail += ", east mouth " + ", ".join(f"{count} on {layer}" for layer, count in sorted(on.items()))
     report.check("pin sides", not faults, "; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else "")
-                 if faults else f"{len(placed)} signal pins on their edges")
+                 if faults else detail)
+
+
+def check_supply(report, layout, lef):
+    """Every rail of every row reaches a via, and every supply stripe of a
+    turned SRAM reaches a Metal5 strap through a via."""
+    faults = []
+    rails = defaultdict(list)
+    for net, vias in layout["supply_vias"].items():
+        for x, y, layers in vias:
+            if "Metal1" in layers:
+                rails[round(y, 3)].append(x)
+    unfed = 0
+    for x1, y, x2 in layout["rows"]:
+        for rail in (round(y, 3), round(y + ROW_HEIGHT, 3)):
+            if not any(x1 <= x <= x2 for x in rails.get(rail, [])):
+                unfed += 1
+                if unfed <= 3:
+                    faults.append(f"the rail at y = {rail} from x = {x1} to {x2} has no via")
+    if not layout["rows"]:
+        faults.append("no rows found")
+    if unfed > 3:
+        faults.append(f"{unfed} rails in all have no via")
+
+    stripes = 0
+    for name, component in layout["components"].items():
+        if component["orient"] not in TURNED or not component["master"].startswith("RM_IHPSG13_"):
+            continue
+        master = lef[component["master"]]
+        width = master["size"][0]
+        box = box_of(component, lef)
+        bands = {}
+        for net, x1, _, x2, _ in master["stripes"]:
+            if component["orient"] in ("W", "FW"):
+                bands[(box[1] + x1, box[1] + x2)] = net
+            else:
+                bands[(box[1] + width - x2, box[1] + width - x1)] = net
+        for (low, high), net in sorted(bands.items()):
+            stripes += 1
+            joined = any("Metal4" in layers and "Metal5" in layers and low < y < high and box[0] < x < box[2]
+                         for x, y, layers in layout["supply_vias"].get(net, []))
+            if not joined:
+                faults.append(f"the {net} stripe of {name} from y = {low:.2f} has no via to a Metal5 strap")
+    report.check("supply", not faults, "; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else "")
+                 if faults else f"{len(layout['rows'])} rows with a via on both rails, "
+                                f"{stripes} stripes of turned SRAMs joined to their straps")
 
 
 def check_scan(report, layout, target, partition=None):
@@ -536,6 +649,7 @@ def main():
     if plan["level"] == "top":
         check_partitions(report, layout, lef, plan)
     check_pins(report, layout, plan)
+    check_supply(report, layout, lef)
     check_scan(report, layout, target, plan.get("partition"))
     check_layers(report, layout, config)
     check_reserved_tracks(report, layout)

@@ -35,8 +35,11 @@ PARTITION = {
     "inset_y": ROW,
     "halo_pin": 12.0,
     "halo_side": 6.0,
-    "channel": (10.0, 30.0),
     "strap_pitch": 75.6,
+    "strap_edge": 7.0,
+    "pin_start": 8.4,
+    "clock_pin": 3.36,
+    "reset_pin": 5.04,
 }
 
 TOP = {
@@ -44,10 +47,11 @@ TOP = {
     "aspect": 1.7,
     "halo_pin": 10.0,
     "halo_side": 6.0,
-    "pin_channel": 30.0,
-    "east_column": 120.0,
-    "north_channel": 48.0,
-    "south_channel": 78.0,
+    "hub": 260.0,
+    "hub_range": (250.0, 280.0),
+    "arm": 24 * RESERVED,
+    "capture_column": 16.8,
+    "pin_margin": 4.0,
 }
 
 
@@ -134,37 +138,36 @@ def cell_area(counts, sizes, skip):
     return cells, flops, area, scan_area
 
 
-def strap_pitch(width, channel_range, nominal):
-    """Pitch of the TopMetal1 straps that repeats across the channel.
+def hub_and_pitch(width):
+    """Hub width and TopMetal1 strap pitch for partitions of this width.
 
-    The east partitions must see the same strap phase as the west ones, so
-    the partition width plus the channel is a whole number of pitches. The
-    pitch is a multiple of 0.08 um so that the top's Metal4 straps, at an
-    eighth of it between nets, stay on the 0.01 um grid.
+    The east copies are mirrored about the y axis, so their straps keep the
+    die's phase only if the partition width plus the hub is a whole number of
+    pitches and each partition holds an even number of half pitches between
+    its outer straps. The pitch is a multiple of the 0.48 um site, so that the
+    east copies' origins stay on the site grid.
     """
     best = None
-    low = snap(channel_range[0], SITE, "up")
-    channel = low
-    while channel <= channel_range[1] + 1e-9:
-        span = width + channel
-        count = max(1, round(span / nominal))
-        pitch = span / count
-        if abs(pitch / 0.08 - round(pitch / 0.08)) < 1e-6:
-            score = abs(pitch - nominal) + 0.01 * abs(channel - 20.0)
+    low, high = TOP["hub_range"]
+    pitch = snap(PARTITION["strap_pitch"] - 4.0, SITE, "up")
+    while pitch <= PARTITION["strap_pitch"] + 4.0:
+        count = round((width + TOP["hub"]) / pitch)
+        hub = round(count * pitch - width, 4)
+        if low <= hub <= high:
+            score = abs(hub - TOP["hub"]) + 0.5 * abs(pitch - PARTITION["strap_pitch"])
             if best is None or score < best[0]:
-                best = (score, round(channel, 4), round(pitch, 4))
-        channel = round(channel + SITE, 4)
+                best = (score, hub, pitch)
+        pitch = round(pitch + SITE, 4)
     if best is None:
-        sys.exit("floorplan: no channel in range gives a strap pitch on the 0.08 um grid")
+        sys.exit(f"floorplan: no strap pitch gives a hub within {TOP['hub_range']} um")
     return best[1], best[2]
 
 
 def strap_offset(width, pitch):
-    """Centre of the first VDD strap, so that the straps of both nets sit
-    evenly across the width and neither net leaves a long rail at an edge."""
-    half = pitch / 2
-    count = math.floor((width - 2 * PARTITION["inset_x"]) / half)
-    return round((width - count * half) / 2, 4)
+    """Centre of the first VDD strap, which also takes the last strap, so that
+    a copy mirrored about the y axis keeps VDD and VSS where they were."""
+    pairs = math.floor((width - 2 * PARTITION["strap_edge"]) / pitch)
+    return round((width - pairs * pitch) / 2, 4)
 
 
 def partition(args, sizes):
@@ -181,63 +184,55 @@ def partition(args, sizes):
     inset_x = PARTITION["inset_x"]
     inset_y = PARTITION["inset_y"]
 
-    # The width is the one at which the top, with its spine at the floor that
-    # the readout SRAM sets, comes out at the aspect ratio. The height follows
-    # from the area and is rounded to the reserved-track stack.
-    spine = top_spine_floor(sizes)
-    channel_nominal = sum(PARTITION["channel"]) / 2
-
-    def height_for(width):
-        return core_needed / (width - 2 * inset_x) + 2 * inset_y
-
-    def aspect_error(width):
-        return (2 * width + channel_nominal) - TOP["aspect"] * (2 * height_for(width) + spine)
-
-    low = 2 * map_w + 2 * inset_x + 2 * PARTITION["halo_side"]
-    high = 4 * low
-    if aspect_error(low) < 0:
-        for _ in range(60):
-            middle = (low + high) / 2
-            if aspect_error(middle) < 0:
-                low = middle
-            else:
-                high = middle
-    width = snap(low, SITE, "up")
+    # The height is the whole number of 15.12 um stacks at which the top,
+    # two copies wide with the hub and two high with the arm, comes nearest
+    # to its aspect ratio. The width follows from the area.
+    best = None
+    height = STACK * 40
+    while height <= STACK * 80:
+        width = snap(core_needed / (height - 2 * inset_y) + 2 * inset_x, SITE, "up")
+        aspect = (2 * width + TOP["hub"]) / (2 * height + TOP["arm"])
+        if best is None or abs(aspect - TOP["aspect"]) < best[0]:
+            best = (abs(aspect - TOP["aspect"]), round(height, 4), width)
+        height += STACK
+    _, height, width = best
     core_w = width - 2 * inset_x
-    height = snap(height_for(width), STACK)
     core_h = height - 2 * inset_y
     utilization = placed / (core_w * core_h - sram_area)
+    hub, pitch = hub_and_pitch(width)
 
-    channel, pitch = strap_pitch(width, PARTITION["channel"], PARTITION["strap_pitch"])
-
+    # map SRAMs along the far (west) end of both long edges, dump SRAMs beside
+    # them, which leaves the south-east corner to the pins and the front end
     core = [inset_x, inset_y, round(width - inset_x, 4), round(height - inset_y, 4)]
-    map_y = snap(core[3] - map_h, RESERVED, "down")
-    dump_y = snap(core[1], RESERVED, "up")
+    west = snap(core[0], SITE, "up")
+    north_y = snap(core[3] - map_h, RESERVED, "down")
+    south_y = snap(core[1], RESERVED, "up")
+    dump_x = snap(west + map_w + 2 * PARTITION["halo_side"], SITE, "up")
     macros = {
         "map": {
             "master": MAP_SRAM,
-            "orient": "R0",
-            "places": [[snap(core[0], SITE, "up"), map_y], [snap(core[2] - map_w, SITE, "down"), map_y]],
-            "halo_pin_side": "S",
+            "places": [[west, north_y, "R0"], [west, south_y, "MX"]],
         },
         "dump": {
             "master": DUMP_SRAM,
-            "orient": "MX",
-            "places": [[snap(core[0], SITE, "up"), dump_y], [snap(core[2] - dump_w, SITE, "down"), dump_y]],
-            "halo_pin_side": "N",
+            "places": [[dump_x, north_y, "R0"], [dump_x, south_y, "MX"]],
         },
     }
 
-    pin_low = macros["dump"]["places"][0][0] + dump_w + PARTITION["halo_side"]
-    pin_high = macros["dump"]["places"][1][0] - PARTITION["halo_side"]
-    middle = snap((pin_low + pin_high) / 2, SITE)
+    # the pins must stay beside the hub's centre, clear of both top SRAMs
+    steer_length = sizes[STEER_SRAM][0]
+    record_length = sizes[RECORD_SRAM][0]
+    top_height = 2 * height + TOP["arm"]
+    record_y = snap(top_height - record_length, RESERVED, "down")
+    south_reach = height - (steer_length + TOP["halo_side"] + TOP["pin_margin"])
+    north_reach = record_y - TOP["halo_side"] - TOP["pin_margin"] - (height + TOP["arm"])
     pins = {
-        "edge": "bottom",
-        "west": [snap(pin_low, SITE, "up"), snap(middle - 10, SITE)],
-        "east": [snap(middle + 10, SITE), snap(pin_high, SITE, "down")],
-        "clock": middle,
-        "west_groups": ["smp_*", "str_*", "cfg_*"],
-        "east_groups": ["map_*", "scan_*", "test_mode"],
+        "edge": "right",
+        "clock": PARTITION["clock_pin"],
+        "reset": PARTITION["reset_pin"],
+        "range": [PARTITION["pin_start"], snap(min(south_reach, north_reach), TRACK_Y, "down")],
+        "input_groups": ["smp_*", "str_*", "cfg_*"],
+        "output_groups": ["map_*", "scan_*", "test_mode"],
     }
 
     return {
@@ -259,18 +254,10 @@ def partition(args, sizes):
         "halo_side": PARTITION["halo_side"],
         "macros": macros,
         "pins": pins,
-        "channel": channel,
+        "hub": hub,
         "strap_pitch": pitch,
         "strap_offset": strap_offset(width, pitch),
-        "spine_floor": spine,
     }
-
-
-def top_spine_floor(sizes):
-    """The readout SRAM and its halo, with a channel below its pins that
-    holds its capture registers and hold buffers."""
-    record_h = sizes[RECORD_SRAM][1]
-    return snap(record_h + TOP["halo_side"] + TOP["pin_channel"], RESERVED, "up")
 
 
 def top(args, sizes):
@@ -284,62 +271,58 @@ def top(args, sizes):
 
     width_p = point["die"][2]
     height_p = point["die"][3]
-    channel = point["channel"]
-    pitch = point["strap_pitch"]
-    width = round(2 * width_p + channel, 4)
+    hub = point["hub"]
+    arm = TOP["arm"]
+    width = round(2 * width_p + hub, 4)
+    height = round(2 * height_p + arm, 4)
 
     steer_w, steer_h = sizes[STEER_SRAM]
     record_w, record_h = sizes[RECORD_SRAM]
     sram_area = steer_w * steer_h + record_w * record_h
-    spine_floor = top_spine_floor(sizes)
-
-    # spine from the top's own area; the channels count as free area too
-    #
-    # The readout SRAM lies under the pins of the east copies on both sides of
-    # the spine, so it keeps a channel above it for the north copy's pins and a
-    # wider one below for the south copy's pins, its own pins and its capture
-    # registers. The spine stays a whole number of 15.12 um stacks, so that the
-    # north copies keep the rows and the reserved tracks.
-    free_needed = placed / TOP["utilization"] + sram_area
-    spine = (free_needed - 2 * channel * height_p) / width
-    routed_floor = record_h + TOP["north_channel"] + TOP["south_channel"]
-    spine = snap(max(spine, spine_floor, routed_floor), STACK, "up")
-    height = round(2 * height_p + spine, 4)
     free = width * height - 4 * width_p * height_p - sram_area
     utilization = placed / free
 
-    south_y = 0.0
-    north_y = round(height_p + spine, 4)
-    east_x = round(width_p + channel, 4)
+    # copies turned so that every pin edge faces the hub
+    east_x = round(width_p + hub, 4)
+    north_y = round(height_p + arm, 4)
     instances = {
         "u_point0": [0.0, north_y, "R0"],
-        "u_point1": [east_x, north_y, "R0"],
-        "u_point2": [0.0, south_y, "MX"],
-        "u_point3": [east_x, south_y, "MX"],
+        "u_point1": [east_x, north_y, "MY"],
+        "u_point2": [0.0, 0.0, "MX"],
+        "u_point3": [east_x, 0.0, "R180"],
     }
 
-    spine_low = height_p
-    spine_high = height_p + spine
-    record_x = snap(width - TOP["east_column"] - record_w, SITE, "down")
-    sram_y = snap(spine_high - TOP["north_channel"] - record_h, RESERVED, "down")
-
-    # the steering SRAM faces no copy's pins: it is centred between the pin
-    # ranges of the west and the east copies, below the same north channel
-    west_end = point["pins"]["east"][1]
-    east_start = east_x + point["pins"]["west"][0]
-    steer_x = snap((west_end + east_start - steer_w) / 2, SITE, "down")
-    steer_y = snap(spine_high - TOP["north_channel"] - steer_h, RESERVED, "down")
+    # both SRAMs turned, against the hub's west side with their pins east:
+    # the steering SRAM at the south end, the readout SRAM at the north end
+    hub_x = width_p
+    sram_x = snap(hub_x + TOP["halo_side"], SITE, "up")
+    record_y = snap(height - record_w, RESERVED, "down")
     macros = {
-        "record": {"master": RECORD_SRAM, "orient": "R0", "places": [[record_x, sram_y]], "halo_pin_side": "S"},
-        "steer": {"master": STEER_SRAM, "orient": "R0", "places": [[steer_x, steer_y]], "halo_pin_side": "S"},
+        "record": {"master": RECORD_SRAM, "places": [[sram_x, record_y, "R90"]]},
+        "steer": {"master": STEER_SRAM, "places": [[sram_x, 0.0, "R90"]]},
     }
+    capture_room = east_x - (sram_x + record_h + TOP["halo_pin"])
+    if capture_room < TOP["capture_column"]:
+        sys.exit(f"floorplan: {capture_room:.2f} um beside the readout SRAM, "
+                 f"less than the capture column of {TOP['capture_column']} um")
 
-    margin = 4 * TRACK_Y
+    # partition pins must face the hub between the two SRAMs
+    centre_low = steer_w + TOP["halo_side"] + TOP["pin_margin"]
+    centre_high = record_y - TOP["halo_side"] - TOP["pin_margin"]
+    pin_reach = min(height_p - centre_low, centre_high - north_y)
+
+    margin = 2 * TRACK_Y
+    arm_low = height_p
+    arm_high = height_p + arm
+    steer_column = [snap(sram_x + steer_h + TOP["halo_pin"] + margin, SITE, "up"),
+                    snap(east_x - margin, SITE, "down")]
     pins = {
-        "west": [snap(spine_low + margin, TRACK_Y, "up"), snap(spine_high - margin, TRACK_Y, "down")],
-        "east": [snap(spine_low + margin, TRACK_Y, "up"), snap(spine_high - margin, TRACK_Y, "down")],
+        "west": [snap(arm_low + margin, TRACK_Y, "up"), snap(arm_high - margin, TRACK_Y, "down")],
+        "east": [snap(arm_low + margin, TRACK_Y, "up"), snap(arm_high - margin, TRACK_Y, "down")],
+        "south": steer_column,
         "west_groups": ["samp_*"],
-        "east_groups": ["rec_*", "reg_*", "core_clk", "core_rst_n", "scan_*", "test_mode"],
+        "south_groups": ["scan_*", "test_mode"],
+        "partition_reach": round(pin_reach, 4),
     }
 
     return {
@@ -356,8 +339,8 @@ def top(args, sizes):
         "placed_area_estimate_um2": round(placed, 1),
         "utilization_target": TOP["utilization"],
         "utilization_estimate": round(utilization, 4),
-        "spine_floor": spine_floor,
-        "spine": spine,
+        "hub": [hub_x, east_x],
+        "arm": [arm_low, arm_high],
         "die": [0.0, 0.0, width, height],
         "core": [0.0, 0.0, width, height],
         "aspect": round(width / height, 4),
@@ -368,8 +351,7 @@ def top(args, sizes):
         "instances": instances,
         "macros": macros,
         "pins": pins,
-        "channel": channel,
-        "strap_pitch": pitch,
+        "strap_pitch": point["strap_pitch"],
         "strap_offset": point["strap_offset"],
     }
 

@@ -1,9 +1,9 @@
 # place the SRAMs, and at the top the partitions, where the floorplan put them
 #
 # Instances are found by master, sorted by name and given the places of
-# their role in order, so u_map_ram0 is the west map SRAM. Each SRAM gets a
-# halo that is wider on its pin side, written as the instance's halo and as
-# a placement blockage, clipped to the core.
+# their role in order. Each SRAM gets a halo that is wider on its pin side,
+# written as the instance's halo and as a placement blockage, clipped to the
+# core.
 
 source $::env(FLOORPLAN_TCL)
 
@@ -49,6 +49,8 @@ if { [dict exists $::floorplan instances] } {
 }
 
 # srams
+# the pins lie on the LEF's south edge, which each orientation turns
+set pin_side [dict create R0 S MY S MX N R180 N R90 E MXR90 E R270 W MYR90 W]
 set halo_pin [to_dbu [dict get $::floorplan halo_pin]]
 set halo_side [to_dbu [dict get $::floorplan halo_side]]
 dict for {role spec} [dict get $::floorplan macros] {
@@ -58,11 +60,11 @@ dict for {role spec} [dict get $::floorplan macros] {
     utl::error FLW 912 "macro place: found [llength $insts] of [dict get $spec master] for $role, the floorplan has [llength $places]"
   }
   foreach inst $insts place $places {
-    lassign $place x y
-    place_at $inst $x $y [dict get $spec orient]
+    lassign $place x y orient
+    place_at $inst $x $y $orient
 
     set halo [dict create W $halo_side S $halo_side E $halo_side N $halo_side]
-    dict set halo [dict get $spec halo_pin_side] $halo_pin
+    dict set halo [dict get $pin_side $orient] $halo_pin
     odb::dbBox_create $inst [dict get $halo W] [dict get $halo S] [dict get $halo E] [dict get $halo N]
 
     set box [$inst getBBox]
@@ -71,6 +73,6 @@ dict for {role spec} [dict get $::floorplan macros] {
     set x2 [expr {min([$box xMax] + [dict get $halo E], [$core xMax])}]
     set y2 [expr {min([$box yMax] + [dict get $halo N], [$core yMax])}]
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-    puts "macro place: [$inst getName] ($role) at $x $y [dict get $spec orient]"
+    puts "macro place: [$inst getName] ($role) at $x $y $orient"
   }
 }

@@ -1,10 +1,10 @@
 # carry the top's TopMetal1 straps over the partitions
 #
 # The grid builder stops the top's straps at each partition, whose copies
-# sit on the same strap pitch and phase. Each partition supply strap is
-# overlaid by a top strap of its net running the full height of the die,
-# which joins it to the spine's straps across the gap that the builder
-# leaves and makes it a supply pin of the top.
+# sit on the same strap pitch and phase, the mirrored ones included. Each
+# partition supply strap is overlaid by a top strap of its net running the
+# full height of the die, which joins it to the arm's straps across the gap
+# that the builder leaves and makes it a supply pin of the top.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -17,7 +17,9 @@ foreach inst [$block getInsts] {
   if { [$master getType] != "BLOCK" || [string match RM_IHPSG13_* [$master getName]] } {
     continue
   }
-  lassign [$inst getLocation] origin_x origin_y
+  set origin_x [[$inst getBBox] xMin]
+  set mirrored [expr {[lsearch -exact {MY R180} [$inst getOrient]] >= 0}]
+  set width [$master getWidth]
   foreach net_name {VDD VSS} {
     set mterm [$master findMTerm $net_name]
     if { $mterm == "NULL" } {
@@ -28,9 +30,13 @@ foreach inst [$block getInsts] {
         if { [$box getTechLayer] != $layer } {
           continue
         }
-        # only upright and mirrored copies are placed, so x is unchanged
-        set x1 [expr {$origin_x + [$box xMin]}]
-        set x2 [expr {$origin_x + [$box xMax]}]
+        if { $mirrored } {
+          set x1 [expr {$origin_x + $width - [$box xMax]}]
+          set x2 [expr {$origin_x + $width - [$box xMin]}]
+        } else {
+          set x1 [expr {$origin_x + [$box xMin]}]
+          set x2 [expr {$origin_x + [$box xMax]}]
+        }
         dict set straps "$net_name $x1 $x2" 1
       }
     }

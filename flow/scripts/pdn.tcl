@@ -66,16 +66,64 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # core's Metal4 straps reach every rail that the cut rows leave beside a macro.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::turned_bands {}
 foreach inst [$block getInsts] {
-  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+  set master [$inst getMaster]
+  if { ![string match RM_IHPSG13_* [$master getName]] } {
     continue
   }
   set name sram_[$inst getName]
-  set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set box [$inst getBBox]
+  set y [expr {[$box yMin] / double($dbu)}]
   define_pdn_grid -macro -name $name -instances "^[string map {. \\.} [$inst getName]]\$" \
     -voltage_domains CORE -starts_with POWER -grid_over_boundary -halo 2
-  add_pdn_stripe -grid $name -layer Metal5 -width $m5_width -pitch $m5_pitch \
-    -offset [centre_offset $m5_first $y $m5_pitch] -spacing [expr {$m5_pitch / 2 - $m5_width}]
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+
+  set orient [$inst getOrient]
+  if { $orient in {R0 MX MY R180} } {
+    add_pdn_stripe -grid $name -layer Metal5 -width $m5_width -pitch $m5_pitch \
+      -offset [centre_offset $m5_first $y $m5_pitch] -spacing [expr {$m5_pitch / 2 - $m5_width}]
+    continue
+  }
+  if { $orient ni {R90 R270} } {
+    utl::error FLW 951 "pdn: [$inst getName] is placed $orient"
+  }
+
+  # Turned, the SRAM's Metal4 supply stripes run along the Metal5 straps, so
+  # each stripe gets a strap of its own in the free band between two reserved
+  # tracks that lies wholly inside it.
+  set bands [dict create]
+  foreach pin {VDD! VDDARRAY! VSS!} {
+    set net [expr {$pin == "VSS!" ? "VSS" : "VDD"}]
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if { [[$shape getTechLayer] getName] != "Metal4" } {
+          continue
+        }
+        if { $orient == "R90" } {
+          set low [expr {[$box yMin] + [$shape xMin]}]
+          set high [expr {[$box yMin] + [$shape xMax]}]
+        } else {
+          set low [expr {[$box yMin] + [$master getWidth] - [$shape xMax]}]
+          set high [expr {[$box yMin] + [$master getWidth] - [$shape xMin]}]
+        }
+        dict set bands "$low $high" $net
+      }
+    }
+  }
+  set period [expr {round(1.68 * $dbu)}]
+  set half [expr {round($m5_width * $dbu / 2)}]
+  set margin [expr {round(0.1 * $dbu)}]
+  dict for {band net} $bands {
+    lassign $band low high
+    set centre [expr {(int(ceil(double($low + $half + $margin - $period / 2) / $period)) * $period) + $period / 2}]
+    if { $centre + $half + $margin > $high } {
+      utl::error FLW 952 "pdn: the $net stripe of [$inst getName] from [expr {$low / double($dbu)}] um has no free band for a strap"
+    }
+    add_pdn_stripe -grid $name -layer Metal5 -width $m5_width -nets $net -number_of_straps 1 \
+      -pitch [expr {[$box dy] / double($dbu)}] -offset [expr {($centre - [$box yMin]) / double($dbu)}]
+    lappend ::turned_bands [list [$inst getName] $net $low $high $centre]
+  }
+  puts "pdn: [$inst getName] turned $orient, [dict size $bands] supply stripes, one Metal5 strap each"
 }
