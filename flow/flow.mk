@@ -24,6 +24,11 @@ TOP_SDC ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.sdc
 POINT_GROWTH ?= 1.10
 TOP_GROWTH ?= 1.2
 
+# routed cell area over the placed, which the floorplan checks of a placed
+# design apply before they judge its utilization
+POINT_ROUTE_GROWTH ?= 1.05
+TOP_ROUTE_GROWTH ?= 1.10
+
 PLATFORM_COPY = $(BUILD_DIR)/platform/ihp-sg13g2
 FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 HOOKS = $(wildcard $(FLOW_SCRIPTS)/*.tcl)
@@ -137,11 +142,13 @@ floorplan-check: floorplan-check-point floorplan-check-top
 
 floorplan-check-point:
 	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(POINT_DIR)/place/3_place.def \
-	  --floorplan $(POINT_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/point/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS)
+	  --floorplan $(POINT_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/point/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --growth $(POINT_ROUTE_GROWTH)
 
 floorplan-check-top:
 	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(TOP_DIR)/place/3_place.def \
-	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef
+	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef \
+	  --growth $(TOP_ROUTE_GROWTH)
 
 # routing, both levels
 #

@@ -84,6 +84,8 @@ def main():
                         help="a DEF of one level in place of the stage's")
     parser.add_argument("--tolerance", type=float, default=2.0, help="utilization, points either side of the target")
     parser.add_argument("--channel-max", type=float, default=30.0, help="um")
+    parser.add_argument("--logic-share", type=float, default=5.0,
+                        help="percent of a wider gap that top cells must cover")
     parser.add_argument("--aspect", type=float, default=1.7)
     parser.add_argument("--aspect-tolerance", type=float, default=5.0, help="percent of the aspect ratio")
     args = parser.parse_args()
@@ -142,22 +144,39 @@ def main():
                      abs(utilization - target) <= args.tolerance,
                      f"{count} cells, {cells:.0f} um2 over {core_area:.0f} um2 of core less {blocks:.0f} um2 of blocks")
 
-    # channels between the partitions of each row
+    # gaps between the copies: the hub across each row, the arm down each
+    # column; one wider than a channel must hold top logic
     die, rows, components = layouts["ddm_top"]
     partitions = {name: footprint(masters[master], location) for name, master, location in components
                   if master == "ddm_point"}
+    cells = [footprint(masters[master], location) for _, master, location in components
+             if (masters[master]["class"] or ())[:1] == ("CORE",)
+             and masters[master]["class"] not in EXCLUDED_CLASSES]
     if len(partitions) != 4:
         results.item("partitions", str(len(partitions)), "4", False)
     else:
-        middle = (die[1] + die[3]) / 2
-        for row in ("north", "south"):
-            boxes = sorted(box for box in partitions.values() if ((box[1] + box[3]) / 2 > middle) == (row == "north"))
-            if len(boxes) != 2:
-                results.item(f"{row} channel", f"{len(boxes)} copies", "2 a row", False)
-                continue
-            gap = boxes[1][0] - boxes[0][2]
-            results.item(f"{row} channel", f"{gap:.2f} um", f"0 < w <= {args.channel_max:g}",
-                         0 < gap <= args.channel_max)
+        middle_x = (die[0] + die[2]) / 2
+        middle_y = (die[1] + die[3]) / 2
+        quarter = {(box[1] + box[3] > 2 * middle_y, box[0] + box[2] > 2 * middle_x): box
+                   for box in partitions.values()}
+        gaps = []
+        if len(quarter) == 4:
+            for north, label in ((True, "north hub"), (False, "south hub")):
+                west, east = quarter[(north, False)], quarter[(north, True)]
+                gaps.append((label, east[0] - west[2], [west[2], max(west[1], east[1]), east[0], min(west[3], east[3])]))
+            for east, label in ((False, "west arm"), (True, "east arm")):
+                south, north = quarter[(False, east)], quarter[(True, east)]
+                gaps.append((label, north[1] - south[3], [max(south[0], north[0]), south[3], min(south[2], north[2]), north[1]]))
+        else:
+            results.item("partitions", "not one a quarter", "one a quarter", False)
+        for label, across, gap in gaps:
+            area = max(0.0, gap[2] - gap[0]) * max(0.0, gap[3] - gap[1])
+            covered = sum(max(0.0, min(cell[2], gap[2]) - max(cell[0], gap[0])) *
+                          max(0.0, min(cell[3], gap[3]) - max(cell[1], gap[1])) for cell in cells)
+            share = 100.0 * covered / area if area else 0.0
+            plain = across > args.channel_max and share < args.logic_share
+            results.item(label, f"{across:.2f} um", f"0 < w <= {args.channel_max:g} or top logic",
+                         across > 0 and not plain, f"{share:.1f}% of it covered by top cells")
 
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height

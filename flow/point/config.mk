@@ -65,6 +65,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the same, for the hooks of every stage
+export SIGNAL_TOP_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 
 # finish, with plain fill cells, since decap cells break rule M1.b

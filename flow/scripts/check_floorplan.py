@@ -133,7 +133,14 @@ def read_def(path):
                 blockages["routing"][layer.group(1)].extend(rects)
 
     special_shapes = defaultdict(list)
+    top_straps = defaultdict(list)
     for item in statements(section(text, "SPECIALNETS")):
+        net = item.split()[0]
+        for width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW)\s+TopMetal1\s+(\d+)[^()]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", item):
+            if x2 in ("*", x1):
+                half = int(width) / units / 2
+                top_straps[net].append((int(x1) / units - half, int(x1) / units + half))
         for layer, width, points in re.findall(
                 r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^()]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", item):
             coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
@@ -171,7 +178,7 @@ def read_def(path):
             r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
         rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
     return {
-        "rows": rows, "supply_vias": supply_vias,
+        "rows": rows, "supply_vias": supply_vias, "top_straps": top_straps,
         "design": design, "units": units, "die": die, "components": components, "pins": pins,
         "blockages": blockages, "special_shapes": special_shapes, "nets": nets,
         "net_layers": net_layers, "signal_m5_y": signal_m5, "vias_text": vias_text,
@@ -200,7 +207,7 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(report, layout, lef, plan, target):
+def check_utilization(report, layout, lef, plan, target, growth):
     area = 0.0
     macro_area = 0.0
     core = plan["core"]
@@ -216,9 +223,18 @@ def check_utilization(report, layout, lef, plan, target):
         elif not EXCLUDED_CELLS.match(component["master"]):
             area += width * height
     utilization = 100.0 * area / (core_area - macro_area)
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    routed = utilization * growth
+    report.check("utilization", abs(routed - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of the free core ({area:.0f} um2 of cells over "
-                 f"{core_area - macro_area:.0f} um2), target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+                 f"{core_area - macro_area:.0f} um2), {routed:.1f}% once routed at a growth of {growth:g}, "
+                 f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+
+
+def rows_extent(layout):
+    if not layout["rows"]:
+        return None
+    return [min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
+            max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + ROW_HEIGHT]
 
 
 def check_keepouts(report, layout, lef, plan):
@@ -239,7 +255,7 @@ def check_keepouts(report, layout, lef, plan):
         if halo[index] < max(halo):
             missing.append(f"{name} has its widest halo away from its pins")
         reach = [box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]]
-        core = plan["core"]
+        core = rows_extent(layout) or plan["core"]
         reach = [max(reach[0], core[0]), max(reach[1], core[1]), min(reach[2], core[2]), min(reach[3], core[3])]
         covered = any(rect[0] <= reach[0] + 1e-3 and rect[1] <= reach[1] + 1e-3 and
                       rect[2] >= reach[2] - 1e-3 and rect[3] >= reach[3] - 1e-3
@@ -439,6 +455,18 @@ def check_supply(report, layout, lef):
     if unfed > 3:
         faults.append(f"{unfed} rails in all have no via")
 
+    # a row's Metal5 straps end at the macros beside it, so both nets need a
+    # TopMetal1 strap over the row itself
+    unstrapped = 0
+    for x1, y, x2 in layout["rows"]:
+        for net in ("VDD", "VSS"):
+            if not any(x1 <= low and high <= x2 for low, high in layout["top_straps"].get(net, [])):
+                unstrapped += 1
+                if unstrapped <= 3:
+                    faults.append(f"the row at y = {y} from x = {x1} to {x2} has no {net} strap on TopMetal1")
+    if unstrapped > 3:
+        faults.append(f"{unstrapped} row and net pairs in all have no TopMetal1 strap")
+
     stripes = 0
     for name, component in layout["components"].items():
         if component["orient"] not in TURNED or not component["master"].startswith("RM_IHPSG13_"):
@@ -459,7 +487,7 @@ def check_supply(report, layout, lef):
             if not joined:
                 faults.append(f"the {net} stripe of {name} from y = {low:.2f} has no via to a Metal5 strap")
     report.check("supply", not faults, "; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else "")
-                 if faults else f"{len(layout['rows'])} rows with a via on both rails, "
+                 if faults else f"{len(layout['rows'])} rows with a via on both rails and both nets' straps over them, "
                                 f"{stripes} stripes of turned SRAMs joined to their straps")
 
 
@@ -620,6 +648,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json written for the run")
     parser.add_argument("--config", required=True, help="the flow's config.mk of the level")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--growth", type=float, default=1.0,
+                        help="routed cell area over the placed, for a placed DEF")
     args = parser.parse_args()
 
     for path in [args.layout, args.floorplan, args.config] + args.lef:
@@ -643,7 +673,7 @@ def main():
     die = plan["die"]
     report.check("outline matches the floorplan", all(abs(a - b) < 1e-3 for a, b in zip(layout["die"], die)),
                  f"die {layout['die']}, floorplan {die}")
-    check_utilization(report, layout, lef, plan, target["utilization"])
+    check_utilization(report, layout, lef, plan, target["utilization"], args.growth)
     check_keepouts(report, layout, lef, plan)
     check_macros(report, layout, lef, plan)
     if plan["level"] == "top":

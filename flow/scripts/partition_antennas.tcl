@@ -1,8 +1,8 @@
 # antenna diodes at the partition edges
 #
-# The partition's abstract has no antenna values, so a long top wire into one
-# of its inputs, or from one of its outputs to a gate of the top, can break
-# the rule in the layout while the checks pass. An sg13g2_antennanp is placed
+# A long top wire into one of the partition's inputs, or from one of its
+# outputs to a gate of the top, can break the antenna rule in the layout while
+# the checks pass, since those count the partition's side from its abstract. An sg13g2_antennanp is placed
 # beside each partition input pin and beside each gate of the top that a
 # partition output drives, and legalized with the other cells.
 
@@ -34,10 +34,15 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" || [$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK" } {
       continue
     }
+    # beside the pin, on the partition's edge that it lies on
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    # the pins face the spine: below the north copies, above the south ones
-    if { [$pin yMin] <= [$box yMin] } {
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $row_height / 2}]
+    if { [$pin xMax] >= [$box xMax] } {
+      set x [$box xMax]
+    } elseif { [$pin xMin] <= [$box xMin] } {
+      set x [expr {[$box xMin] - [$diode getWidth]}]
+    } elseif { [$pin yMin] <= [$box yMin] } {
       set y [expr {[$box yMin] - $row_height}]
     } else {
       set y [$box yMax]

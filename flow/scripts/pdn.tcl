@@ -60,12 +60,74 @@ add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
+# straps for rows that the pitch misses
+#
+# A row cut short by macros, such as the column beside a turned SRAM, takes
+# its supply only from TopMetal1 straps that cross it, since its Metal5
+# straps end at the macros. Where the regular pitch gives such a row only
+# one net, a strap of the other net is added over the row, as far from the
+# regular straps as the row allows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top_spacing 3.5
+set added [dict create]
+foreach row [$block getRows] {
+  set x1 [expr {[[$row getBBox] xMin] / double($dbu)}]
+  set x2 [expr {[[$row getBBox] xMax] / double($dbu)}]
+  foreach net {VDD VSS} phase [list 0 [expr {$pitch / 2}]] {
+    set k [expr {int(ceil(($x1 + $top_width / 2 - $first - $phase) / $pitch))}]
+    set found [expr {$first + $phase + $k * $pitch <= $x2 - $top_width / 2}]
+    foreach key [dict keys $added] {
+      lassign $key other x
+      if { $other == $net && $x > $x1 && $x < $x2 } {
+        set found 1
+      }
+    }
+    if { $found } {
+      continue
+    }
+    set regular {}
+    set k [expr {int(floor(($x1 - $first) / ($pitch / 2))) - 1}]
+    while { $first + $k * $pitch / 2 <= $x2 + $pitch } {
+      lappend regular [expr {$first + $k * $pitch / 2}]
+      incr k
+    }
+    set candidates [list [expr {$x1 + $top_width / 2}] [expr {$x2 - $top_width / 2}]]
+    foreach a [lrange $regular 0 end-1] b [lrange $regular 1 end] {
+      set middle [expr {($a + $b) / 2}]
+      if { $middle > $x1 + $top_width / 2 && $middle < $x2 - $top_width / 2 } {
+        lappend candidates $middle
+      }
+    }
+    set best {}
+    set best_gap -1
+    foreach candidate $candidates {
+      set gap 1e9
+      foreach position $regular {
+        set gap [expr {min($gap, abs($candidate - $position) - $top_width)}]
+      }
+      if { $gap > $best_gap } {
+        set best $candidate
+        set best_gap $gap
+      }
+    }
+    if { $best_gap < $top_spacing } {
+      utl::error FLW 954 "pdn: the row [$row getName] from $x1 to $x2 um has no room for a $net strap"
+    }
+    dict set added [list $net [expr {round($best * 100) / 100.0}]] 1
+  }
+}
+dict for {key value} $added {
+  lassign $key net x
+  add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -nets $net \
+    -pitch [expr {[[$block getDieArea] dx] / double($dbu)}] -offset [expr {$x - $core_x}] -extend_to_boundary
+  puts "pdn: a $net strap at x = $x um for rows that the pitch misses"
+}
+
 # srams: a grid each, so that its Metal5 straps keep the die's phase
 #
 # The grid's halo is kept at 2 um, well inside the placement halo, so that the
 # core's Metal4 straps reach every rail that the cut rows leave beside a macro.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ::turned_bands {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -114,7 +176,7 @@ foreach inst [$block getInsts] {
   }
   set period [expr {round(1.68 * $dbu)}]
   set half [expr {round($m5_width * $dbu / 2)}]
-  set margin [expr {round(0.1 * $dbu)}]
+  set margin 0
   dict for {band net} $bands {
     lassign $band low high
     set centre [expr {(int(ceil(double($low + $half + $margin - $period / 2) / $period)) * $period) + $period / 2}]

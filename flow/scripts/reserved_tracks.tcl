@@ -47,6 +47,9 @@ foreach net [$block getNets] {
       set k [expr {int(ceil(double([$box yMin] - $half_width) / $period))}]
       if { $k * $period - $half_width < [$box yMax] } {
         incr crossing
+        if { $crossing <= 5 } {
+          puts "reserved tracks: [$net getName] shape from ([$box xMin] [$box yMin]) to ([$box xMax] [$box yMax]) on a reserved track"
+        }
       }
     }
   }

@@ -1,13 +1,16 @@
 # stitch the scan chains by location after the first global placement
 #
 # Flops are split by clock and each clock gets its share of the chains.
-# Within a clock the flops are cut into vertical strips of equal count, one
-# for each chain, and each chain runs as a serpentine over bands of two rows
-# in its strip. No chain may end on the first stage of a synchronizer, so
-# the last flop that is not one is moved to the end of the chain.
+# Within a clock the flops are cut into chains of equal count, either as
+# vertical strips, each a serpentine over bands of two rows, or along a
+# Hilbert curve over the die, which keeps each chain on a compact patch
+# whatever the shape of the free area (SCAN_ORDER = hilbert). No chain may end on the first stage of
+# a synchronizer, so the last flop that is not one is moved to the end of
+# the chain.
 
 set block [ord::get_db_block]
 set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
+set order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "strips"}]
 set band [expr {round(2 * 3.78 * [$block getDbUnitsPerMicron])}]
 set end_exclude [expr {[info exists ::env(SCAN_END_EXCLUDE)] ? $::env(SCAN_END_EXCLUDE) : {*stage\[0\]*}}]
 
@@ -18,6 +21,40 @@ proc clock_of { inst } {
     return "none"
   }
   return [get_name [lindex $clocks 0]]
+}
+
+proc hilbert_index { x y } {
+  set side 1024
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if { !$ry } {
+      if { $rx } {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc hilbert_order { insts die } {
+  set scale [expr {max([$die dx], [$die dy]) / 1023.0}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - [$die xMin]) / $scale)}]
+    set row [expr {int(($y - [$die yMin]) / $scale)}]
+    lappend keyed [list [hilbert_index $column $row] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
 }
 
 proc serpentine { insts band } {
@@ -31,6 +68,25 @@ proc serpentine { insts band } {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# vertical strips of equal count, each a serpentine over bands of two rows
+proc strip_order { insts count band } {
+  set by_x {}
+  foreach inst $insts {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set size [llength $by_x]
+  set ordered {}
+  for {set i 0} {$i < $count} {incr i} {
+    set strip {}
+    foreach item [lrange $by_x [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]] {
+      lappend strip [lindex $item 1]
+    }
+    set ordered [concat $ordered [serpentine $strip $band]]
   }
   return $ordered
 }
@@ -85,8 +141,8 @@ while { $given < $chains } {
   incr given
 }
 
-# cut each clock into strips and order each strip, clock by clock in the
-# order the constraints create them, which the shift constraints rely on
+# cut each clock's curve into chains, clock by clock in the order the
+# constraints create them, which the shift constraints rely on
 set clock_order {}
 foreach clock [all_clocks] {
   if { [dict exists $domains [get_name $clock]] } {
@@ -100,22 +156,15 @@ dict for {clock insts} $domains {
 }
 set chain_lists {}
 foreach clock $clock_order {
-  set insts [dict get $domains $clock]
   set count [dict get $shares $clock]
-  set by_x {}
-  foreach inst $insts {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  if { $order == "hilbert" } {
+    set curve [hilbert_order [dict get $domains $clock] [$block getDieArea]]
+  } else {
+    set curve [strip_order [dict get $domains $clock] $count $band]
   }
-  set by_x [lsort -integer -index 0 $by_x]
-  set size [llength $by_x]
+  set size [llength $curve]
   for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $size / $count}]
-    set last [expr {($i + 1) * $size / $count - 1}]
-    set strip {}
-    foreach item [lrange $by_x $first $last] {
-      lappend strip [lindex $item 1]
-    }
-    set ordered [serpentine $strip $band]
+    set ordered [lrange $curve [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]]
     set index [expr {[llength $ordered] - 1}]
     while { $index > 0 && [excluded_end [lindex $ordered $index] $end_exclude] } {
       incr index -1

@@ -3,8 +3,9 @@
 # A trunk pin under a Metal4 supply strap has no room for its via to Metal4,
 # and the router then runs a Metal3 jog of a few microns out from under the
 # strap. Each such cell is moved off the strap by the fewest whole sites that
-# clear all of its trunk pins and land it in free sites of its own row, a
-# site away from any other cell. It is firm while the cells are legalized,
+# clear all of its trunk pins and land it in free sites of its own row, on
+# the row's site grid, off the placement blockages and a site away from any
+# other cell. It is firm while the cells are legalized,
 # since legalization otherwise tends to put it back. A cell with no such room
 # nearby is moved off the strap all the same and left to legalization.
 
@@ -60,6 +61,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
+set ::blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set ::rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -77,12 +83,18 @@ proc free_at { inst shift } {
   set inside 0
   foreach row [dict get $::rows [$box yMin]] {
     lassign $row row_x1 row_x2
-    if { $x1 >= $row_x1 && $x2 <= $row_x2 } {
+    if { $x1 >= $row_x1 && $x2 <= $row_x2 && ($x1 - $row_x1) % $site == 0 } {
       set inside 1
     }
   }
   if { !$inside } {
     return 0
+  }
+  foreach blockage $::blockages {
+    lassign $blockage bx1 by1 bx2 by2
+    if { $x1 < $bx2 && $x2 > $bx1 && [$box yMin] < $by2 && [$box yMax] > $by1 } {
+      return 0
+    }
   }
   foreach other [dict get $::occupied [$box yMin]] {
     lassign $other other_x1 other_x2 other_name

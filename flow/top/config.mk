@@ -49,6 +49,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SCAN_CHAINS = 6
+# strips of the hub and the arm would run each chain the whole height
+export SCAN_ORDER = hilbert
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -68,8 +70,13 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# The hub's columns beside the turned SRAMs are too narrow for the SRAMs'
+# own buses on Metal2 and Metal4, so the top routes signals on TopMetal1 too,
+# over the SRAMs between the supply straps.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal1
+# the same, for the hooks of every stage
+export SIGNAL_TOP_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
 
 # finish, with plain fill cells, since decap cells break rule M1.b
