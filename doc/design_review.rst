@@ -4,7 +4,8 @@ Design review
 The plan was worked through case by case for ordinary operation, for limits,
 errors and mode changes, and for budgets. Each finding below has a failing
 case, and the specification now carries the fix. Findings R16 to R20 came from
-a second reading of the plan. The last column names the testbench run,
+a second reading of the plan, and R21 to R24 from a reading of the second
+arrangement of the top (the hub and the arm). The last column names the testbench run,
 assertion or flow run that covers the finding. The runs are described in the
 verification chapter.
 
@@ -201,3 +202,44 @@ verification chapter.
        SCALE 6, 2^31 in bin 0) drive every sum of one epoch to -32,768, and
        their records are compared with the model. Both runs fail with a
        37-bit power path.
+   * - R21
+     - critical
+     - Copies on both sides of a plain channel keep their reserved tracks only
+       if its height is a multiple of 1.68 um, so the widest one is 28.56 um,
+       with 112 horizontal tracks for the 114 east signals before any
+       repeater or the clock.
+     - An arm of 40.32 um (159 horizontal tracks) that holds top logic at
+       both ends, counted as the top's core.
+     - Global routing of the top (run 004): 4,118 tracks of overflow on the
+       east arm against the derated capacity, then detailed routing with no
+       violation. Rule report of the top with all four copies: no shape on a
+       reserved track. Floorplan check: the arm is covered 40 to 44% by top
+       cells, and a gap over 30 um with under 5% fails as a plain channel.
+   * - R22
+     - critical
+     - The east copies cover the east edge outside the arm, so all 114 east
+       pins must fit in the arm's mouth. Two tracks apart on Metal3 and Metal5
+       that gives 64 places.
+     - One pin a free track on Metal3 and Metal5 at the east mouth.
+     - Floorplan check (pin sides): 114 east pins on 68 Metal3 and 46 Metal5
+       tracks of 154 free ones, no track shared and none reserved.
+   * - R23
+     - high
+     - Counting the arm as free core while only the hub holds logic, a hub of
+       270 um gives 57.3%, and one of 280 um leaves 258,178 um2 of placeable
+       area for 203,298 um2 of cells.
+     - A hub of 260.64 um with the arm of 40.32 um, the only pair of the
+       candidates that lands within 52 to 56%.
+     - Utilization script on the routed top: 53.9% (201,974 um2 of cells).
+       Placed density of the hub's centre and steering column about 62%.
+   * - R24
+     - medium
+     - Turned, an SRAM's Metal4 supply stripes run along the Metal5 straps,
+       and only 3 to 7 of the readout SRAM's 40 stripes a net overlap a strap
+       of their net.
+     - The grid script lays one Metal5 strap in the free band inside each
+       stripe, read from the SRAM's LEF (216 stripes), and stops when a
+       stripe has no room or no via.
+     - Grid step of the top and the floorplan check (supply), each seen to
+       fail on a stripe without its via. Sign-off grid and ir of the top in
+       its whole run.

@@ -1,20 +1,23 @@
 Floorplan, power grid and clock tree
 ====================================
 
-The top level ``ddm_top`` is a rectangle of 1.62:1, against a target of
-1.7:1, that holds four copies of the partition ``ddm_point`` in two rows. The
-north row (``u_point0``, ``u_point1``) is placed upright (R0) and the south row
-(``u_point2``, ``u_point3``) mirrored about the x axis (MX), so that the pin
-edge of every copy faces the east-west spine between the rows. The spine
-holds the top's own logic, with the input FIFO beside the sample bus pins at
-its west end, the readout SRAM, the readout and the register port beside the
-other pins at its east end, and the steering SRAM in the middle. A plain
-vertical channel of 17.76 um separates the west and east copies of each row.
+The top level ``ddm_top`` is a rectangle of 3,228.00 x 1,915.20 um (1.685:1,
+6.182 mm2) that holds four copies of the partition ``ddm_point`` around a
+cross of top logic. A north-south hub column of 260.64 um runs through the
+middle of the die and holds the top's logic and both top SRAMs, turned so that
+they stand along the column. The copies stand on either side of it, turned so
+that the pin edge of every copy faces the hub: ``u_point0`` north-west (R0),
+``u_point1`` north-east (MY), ``u_point2`` south-west (MX) and ``u_point3``
+south-east (R180). An east-west arm of 40.32 um separates the north copies from
+the south ones. The arm is part of the top's core and holds top logic, with the
+input FIFO beside the sample bus pins at its west mouth and the register port
+and record output stage beside the other pins at its east mouth. It is not a
+plain channel.
 
 All sizes are derived by ``flow/scripts/floorplan.py`` from the synthesized
-netlists in every run, so they follow the RTL until it is frozen. The figures
-below come from the build of commit bc4099a (``build/ddm_point`` and
-``build/ddm_top``) unless another run is named.
+netlists in every run. The figures below come from the build of commit 771c5d4
+(``build/ddm_point`` and ``build/ddm_top``, ``make route-top``) unless another
+run is named.
 
 Grids
 -----
@@ -26,7 +29,8 @@ placement site         0.48 um by 3.78 um
 tracks, Metal1-Metal5  0.48 um in x and 0.42 um in y, from the die origin
 tracks, TopMetal1      2.28 um
 reserved Metal5 tracks every fourth, at y = 1.68 k um from the die origin
-signal layers          Metal2 to Metal5
+signal layers          Metal2 to Metal5 in the partition, Metal2 to
+                       TopMetal1 at the top
 supply layers          Metal1, Metal4, Metal5 and TopMetal1
 ====================== ================================================
 
@@ -41,25 +45,63 @@ blockage as wide as a Metal5 wire (0.20 um) across the whole die. The period is
 4 x 0.42 = 1.68 um, and the phase is 0, so the tracks lie at y = 1.68 k at both
 levels.
 
-A copy placed upright at origin Y keeps its tracks on the top's when Y is a
-multiple of 1.68 um. A copy mirrored about the x axis at origin Y with height H
-takes a partition track at y = p + 1.68 k to Y + H - p - 1.68 k, which is one of
-the top's tracks p + 1.68 j for every k only if Y + H - 2p is a multiple of
-1.68 um. With the phase p = 0, Y and H must both be multiples of 1.68 um. H must
-also be a whole number of rows, so it is a multiple of the least common
-multiple of 1.68 um and 3.78 um, which is 15.12 um. A height of 223 rows
-(842.94 um), for example, would put the mirrored copies' tracks 0.42 um, one
-Metal5 track, off the top's. Every partition origin therefore lies on the
-1.68 um period and the partition height is rounded to 15.12 um.
+A copy placed upright (R0) or mirrored about the y axis (MY) at origin Y keeps
+its tracks on the top's when Y is a multiple of 1.68 um, because both leave y
+unchanged. A copy mirrored about the x axis (MX) or turned through 180 degrees
+(R180) at origin Y with height H takes a partition track at y = 1.68 k to
+Y + H - 1.68 k, which is one of the top's tracks only if Y + H is a multiple of
+1.68 um. Y and H must therefore both be multiples of 1.68 um. H must also be a
+whole number of rows, so it is a multiple of 15.12 um, the least common
+multiple of 1.68 um and 3.78 um. The partition height is 62 x 15.12 =
+937.44 um (558 x 1.68 um), the south copies stand at Y = 0, and the arm of
+24 x 1.68 = 40.32 um puts the north copies at Y = 977.76 um (582 x 1.68 um).
+The rule report counts the shapes of all four copies, read from the
+partition's routed database and moved to their places, against the top's
+reserved tracks.
+
+Candidates
+----------
+
+The outline follows from three limits: the top's utilization of 54 +/- 2%, the
+die area of at most 6.25 mm2 and the aspect ratio of 1.7:1 within 5%. The four
+copies take 5.56 mm2, the two top SRAMs 0.244 mm2 and the top's routed cells
+about 0.20 mm2, so 54% leaves the top only about 0.37 mm2 of free core. A
+full-width spine, as in the first arrangement, can be no lower than the readout
+SRAM with its halos, which leaves at least 0.79 mm2 free and caps the top near
+37%. The hub turns the spine through 90 degrees and stands both SRAMs along it.
+
+With the partition fixed at 1,483.68 x 937.44 um, the hub width w and the arm
+height a give these outlines. The utilization uses 201,974 um2 of routed top
+cells, the figure of this build. The readout column is the room that the
+turned readout SRAM leaves beside its pins for its capture registers and
+routes (hub less the SRAM's 219.77 um, a 6 um side halo and the 10 um pin
+halo).
+
+========= ======= =================== ======= ========= ==================
+hub (um)  arm     die (um), area      aspect  top       readout column
+========= ======= =================== ======= ========= ==================
+249.60    40.32   3,216.96 x 1,915.20 1.680   57.1%     13.59 um
+                  6.161 mm2
+260.64    30.24   3,228.00 x 1,905.12 1.694   59.0%     24.63 um
+                  6.150 mm2
+260.64    40.32   3,228.00 x 1,915.20 1.685   53.9%     24.63 um
+                  6.182 mm2
+260.64    45.36   3,228.00 x 1,920.24 1.681   51.6%     24.63 um
+                  6.199 mm2
+271.68    40.32   3,239.04 x 1,915.20 1.691   51.0%     35.67 um
+                  6.203 mm2
+========= ======= =================== ======= ========= ==================
+
+Only a hub of 260.64 um with an arm of 40.32 um lands inside 52 to 56%. The
+hub width is set by the TopMetal1 strap pitch (below), which moves it in steps
+of 23 x 0.48 = 11.04 um, and the arm by the reserved-track period, which moves
+it in steps of 1.68 um with a row boundary every 15.12 um.
 
 Partition
 ---------
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
-
-The partition's width comes from the top's aspect ratio and its height from
-the area that the routed cells need at 52%.
 
 ================================== ============== =====================================================
 quantity                           value          derivation
@@ -71,163 +113,169 @@ routed cell area, estimate         473,541 um2    x 1.10 (``POINT_GROWTH`` in ``
 free core area at 52%              910,656 um2
 SRAM area                          459,645 um2    2 x 784.48 x 191.34 + 2 x 416.64 x 191.34
 core area                          1,370,300 um2  free area plus SRAMs
-die width                          1,645.44 um    top at 1.7:1 with the spine at its floor, on the site
-die height                         846.72 um      56 x 15.12 um, the nearest to the core area
+die height                         937.44 um      62 x 15.12 um, the height that brings the top
+                                                  nearest 1.7:1 with the hub and arm
+die width                          1,483.68 um    core area over the core height, on the site
+die area                           1.391 mm2      at most 1.43 mm2 (goal ``die_area_um2``)
 core inset, x and y                4.80, 3.78 um
-utilization, estimate              51.9%          473,541 um2 over the 913,087 um2 of free core
-placed utilization                 50.3%          458,933 um2 of cells, ``3_place.def``
-routed utilization                 51.8%          473,270 um2 of cells without fill, ``6_final.def``
+utilization, estimate              52.0%
+placed utilization                 50.2%          457,539 um2 of cells, ``3_place.def``
+routed utilization                 52.6%          478,911 um2 of cells without fill, ``6_final.def``
 ================================== ============== =====================================================
-
-The growth factor is the routed cell area over that of the scan netlist, since
-the clock tree, the timing repairs and the hold buffers add their cells after
-placement. In this build the placed cells are 1.066 times the scan netlist's
-area and the routed cells 1.099 times. The earlier outline of 1,622.40 x
-831.60 um, sized with the placed growth of 1.05, placed at 52.5% and routed at
-54.5%, outside the band of the floorplan check (Design checks, Results).
-
-The width W solves (2W + c) / (2H + S) = 1.7, where H is the height that the
-core area gives at that width, c is 20 um (the middle of the allowed channel)
-and S is the spine floor of 257.04 um (see the top below). The solution is
-W = 1,645.41 um, which rounds up to 1,645.44 um on the site, and there
-H = 845.23 um, which rounds to 846.72 um. W must be at least the map SRAM pair
-with the core inset and side halos, 1,590.56 um. The top builds a taller spine
-than S (347.76 um), so it comes out at 1.621:1 instead of 1.7:1.
 
 SRAMs
 ~~~~~
 
+The map SRAM pair (784.48 um each) no longer fits side by side across the
+width, so each long edge holds one map SRAM at its west end and one dump SRAM
+beside it. The south-east corner, 255 um wide, is left to the pins and the
+front end, and the partition's data flow runs from its hub edge (front end,
+correlator) toward its far edge (Doppler stage, map accumulator).
+
 ================ ===================================== ===== ================== ===============
 instance         macro                                 place lower left (um)    pins face
 ================ ===================================== ===== ================== ===============
-``u_map_ram0``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   R0    4.80, 650.16       south, the core
-``u_map_ram1``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   R0    855.84, 650.16     south, the core
-``u_dump_ram0``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   MX    4.80, 5.04         north, the core
-``u_dump_ram1``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   MX    1,224.00, 5.04     north, the core
+``u_map_ram0``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   R0    4.80, 740.88       south, the core
+``u_map_ram1``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   MX    4.80, 5.04         north, the core
+``u_dump_ram0``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   R0    801.60, 740.88     south, the core
+``u_dump_ram1``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``   MX    801.60, 5.04       north, the core
 ================ ===================================== ===== ================== ===============
 
-The map pair lies against the core's north edge, away from the spine, and the
-dump pair at the two ends of the spine edge. The SRAMs' pins are all on one long
-edge, which faces the core. Their y origins lie on the 1.68 um period, so that
-their own grids keep the die's Metal5 phase. The 66.56 um between the map
-SRAMs holds logic. The correlator's flops fill the middle band, and those of the
-Doppler stage and map accumulator settle between it and the map SRAMs.
-
-Each SRAM has a halo of 12 um on its pin side and 6 um on the others. The halo
-is written as the instance's halo and as a hard placement blockage, and the rows
-are cut 6 um around each SRAM.
+The SRAMs stay upright, so their Metal4 supply pins cross the Metal5 straps.
+Their y origins lie on the 1.68 um period, so that their own grids keep the
+die's Metal5 phase. Each SRAM has a halo of 12 um on its pin side and 6 um on
+the others, written as the instance's halo and as a hard placement blockage.
 
 The SRAMs' clock-to-output at the slow corner is 5.0 to 7.0 ns, so every
-register whose D input is an SRAM output must sit at the pins. After global
-placement each one is moved to the row just beyond the pin-side halo, under its
-own pin, and the buffers that timing-driven placement put on its net are taken
-out. Left to the placer, map capture registers ended up to 620 um from their
-pins with 0.41 ns of slack in an earlier build. In this build the 182 capture
-registers are moved and lie within 47 um of their pins (pin to cell centre, x
-plus y).
+register whose D input is an SRAM output is moved after global placement just
+beyond the pin-side halo, beside its own pin, and the buffers that
+timing-driven placement put on its net are taken out. In this build 192
+capture registers are moved in the partition and 96 at the top.
 
 Pins
 ~~~~
 
-All signal pins lie on the south edge, the spine edge, between the dump SRAMs
-and their side halos. They are on Metal4, at least two tracks apart. Distances
-are from the partition's west corner.
+All signal pins lie on the east edge, the hub edge, at its south end beside the
+arm. They are on Metal3, at least one track apart. Distances are from the
+partition's south-east corner.
 
 =============================== ================== =========================================
-ports                           x (um)             reason
+ports                           y (um)             reason
 =============================== ================== =========================================
-``smp_*``, ``str_*``, ``cfg_*`` 427.68 to 812.64   fed from the spine's west and middle
-``core_clk``                    822.72, fixed      the middle, facing the branch point
-``core_rst_n``                  827.52, fixed      beside the clock, to halve the reset tree
-``map_*``, ``scan_*``,          832.80 to 1,217.76 read out toward the spine's east end
-``test_mode``
+``core_clk``                    3.36, fixed        nearest the arm, so that the four copies'
+                                                   clock pins stand around the branch point
+``core_rst_n``                  5.04, fixed        beside the clock
+all others (254)                8.40 to 142.80     320 tracks for 254 pins, placed by the pin
+                                                   placer
 =============================== ================== =========================================
 
-The ranges run from the dump SRAMs' side halos to 10 um short of the clock
-pin, and the middle is the midpoint between the halos.
+The range ends where the mirrored south copies' pins would reach the steering
+SRAM's halo in the hub (784.48 + 6 + 4 um from the die's south edge), since
+every pin must face the hub's free centre. Two tracks apart, the 256 pins
+would need 215 um and 86 of the south copies' pins would face the steering
+SRAM.
 
 Top
 ---
 
-Top outline
-~~~~~~~~~~~
+Hub and strap pitch
+~~~~~~~~~~~~~~~~~~~
+
+The east copies are mirrored about the y axis. Their TopMetal1 straps keep the
+die's phase and their nets only if two conditions hold. Each copy holds an even
+number of half pitches between its outer straps, so that the first and last
+straps are both VDD and the mirror maps VDD onto VDD. The partition width plus
+the hub is a whole number of pitches, so that the east copies' origin lies on
+the pitch. The pitch is a multiple of the site, so that the east copies' origin
+also lies on the site grid.
 
 ========================= ========================================= =================
 quantity                  derivation                                value
 ========================= ========================================= =================
-channel                   W + c a whole number of strap pitches     17.76 um
-width                     2 x 1,645.44 + 17.76                      3,308.64 um
-spine                     readout SRAM and its two channels         347.76 um
-height                    2 x 846.72 + 347.76                       2,041.20 um
-aspect ratio                                                        1.621
+strap pitch P             multiple of 0.48 um near 75.6 um with the   75.84 um
+                          hub nearest 260 um
+hub                       23 P - 1,483.68                           260.64 um
+first strap               (1,483.68 - 19 P) / 2                     21.36 um
+straps in a copy          20 VDD, 19 VSS, the last 21.36 um from     39
+                          the east edge
+width                     2 x 1,483.68 + 260.64                     3,228.00 um
+arm                       24 x 1.68 um                              40.32 um
+height                    2 x 937.44 + 40.32                        1,915.20 um
+aspect ratio                                                        1.685
+die area                  at most 6.25 mm2 (goal ``die_area_um2``)  6.182 mm2
 ========================= ========================================= =================
-
-The channel is chosen between 10 and 30 um so that the partition width plus the
-channel is a whole number of TopMetal1 strap pitches near 75.6 um, with the
-pitch a multiple of 0.08 um. Here 1,645.44 + 17.76 = 22 x 75.60 um, so the
-east copies see the same strap phase as the west ones.
-
-The spine is the tallest of three heights, rounded up to a whole number of
-15.12 um stacks so that the north copies' origin stays on the rows and on the
-reserved-track period.
-
-=================== ============ ====================================================================
-height              value        derivation
-=================== ============ ====================================================================
-area                174.83 um    196,939 um2 of placed cells (estimate, x 1.2) at 54% plus the SRAMs,
-                                 less the two channels between the copies, over the width
-floor               257.04 um    readout SRAM (219.77 um), 6 um halo and a 30 um pin channel, on the
-                                 1.68 um period
-routed floor        345.77 um    readout SRAM with a 48 um channel above and a 78 um channel below
-spine               347.76 um    23 x 15.12 um
-=================== ============ ====================================================================
-
-The readout SRAM lies under the pins of the east copies (x from 2,090.88 to
-2,880.96 um), so it must leave room on both sides for the routes to them. The
-north channel carries the routes to the north copy's pins. The wider south
-channel carries those to the south copy's pins and also holds the SRAM's own
-pins, its capture registers and their hold buffers behind the 10 um pin-side
-halo. With the SRAM's origin rounded down to the 1.68 um period, the channels
-come out at 49.03 um above and 78.96 um below it. The floor alone is still
-what the partition's width is solved against.
-
-A halo over the whole pin channel sent the capture registers 430 to 770 um
-away in an earlier build, and the read path kept only 0.11 ns. In this build
-the channel is open, the 96 capture registers of both top SRAMs are moved to
-their pins and lie within 33 um of them, and the read path keeps 1.20 ns.
-
-================ =================================== ===== =================== ==================
-instance         cell                                place lower left (um)     pins face
-================ =================================== ===== =================== ==================
-``u_point0``     ``ddm_point``                       R0    0, 1,194.48         south, the spine
-``u_point1``     ``ddm_point``                       R0    1,663.20, 1,194.48  south, the spine
-``u_point2``     ``ddm_point``                       MX    0, 0                north, the spine
-``u_point3``     ``ddm_point``                       MX    1,663.20, 0         north, the spine
-``u_steer_ram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R0    1,261.92, 1,026.48  south, spine logic
-``u_rec_ram``    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` R0    2,502.72, 925.68    south, south channel
-================ =================================== ===== =================== ==================
-
-The readout SRAM ends 120.43 um short of the east edge, which leaves a column
-for the record and register logic beside their pins. The steering SRAM faces
-no copy's pins. It is centred between the end of the west copies' pin range
-(1,217.76 um) and the start of the east copies' (2,090.88 um), which puts it on
-the die's centre line with 44.16 um clear of each range, and it keeps the same
-48 um north channel as the readout SRAM. Its pins face the 179.76 um of spine
-logic below it.
-
-The sample bus pins (``samp_*``) lie on the west edge and all others on the east
-edge, each within the spine (y from 848.40 to 1,192.80 um), on Metal3.
 
 Utilization
 ~~~~~~~~~~~
 
-The top's placed cells cover 187,763 um2 of 936,857 um2 of free core, 20.0%
-against the target of 54%. The routed floor that the readout SRAM sets leaves
-about 0.94 mm2 free whatever the top's logic, so 54% needs about 0.51 mm2 of
-placed cells, 2.7 times what the top has. This is the case of finding R13 of
-the design review, and the arrangement or the top's share of the logic must be
-settled before the RTL is frozen. Until then the floorplan check fails the top
-on utilization.
+The core is the whole die. The free core is the die less the four copies and
+the two SRAMs, 374,991 um2, and holds the hub and the arm. Placed, the top's
+cells cover 184,196 um2 (49.1%). Routed, they cover 201,974 um2 of 9,648 cells,
+53.9% against 54 +/- 2%. The hub's centre between the SRAMs (433 x 261 um)
+held 69,600 um2 of placed cells and the steering column 60,600 um2, both near
+62%, the placement density.
+
+Instances
+~~~~~~~~~
+
+================ =================================== ===== =================== ==================
+instance         cell                                place lower left (um)     pins face
+================ =================================== ===== =================== ==================
+``u_point0``     ``ddm_point``                       R0    0, 977.76           east, the hub
+``u_point1``     ``ddm_point``                       MY    1,744.32, 977.76    west, the hub
+``u_point2``     ``ddm_point``                       MX    0, 0                east, the hub
+``u_point3``     ``ddm_point``                       R180  1,744.32, 0         west, the hub
+``u_steer_ram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R90   1,489.92, 0         east, the steering column
+``u_rec_ram``    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` R90   1,489.92, 1,228.08  east, the readout column
+================ =================================== ===== =================== ==================
+
+Both SRAMs are turned (their LEFs allow R90) and stand against the hub's west
+side, the steering SRAM at the south end (0 to 784.48 um) and the readout SRAM
+at the north end (1,228.08 to 1,913.57 um). Their pins run along the whole long
+edge, which faces east into a column of 125.4 um beside the steering SRAM and
+24.6 um beside the readout SRAM. The hub's centre, from 790.48 to 1,222.08 um,
+faces the copies' pins and holds most of the top's logic.
+
+Pins
+~~~~
+
+The sample bus pins (``samp_*``) lie at the arm's west mouth on Metal3, two
+tracks apart, and the scan pins (``scan_*``, ``test_mode``) at the hub's south
+end on Metal4, two tracks apart, in the steering column. Every other pin lies
+at the arm's east mouth, one pin a free track on Metal3 and Metal5. Metal5 loses
+every fourth track to the chip and three tracks under each of the grid's Metal5
+straps.
+
+============= ============= ============================ ======== ===========
+mouth or end  span (um)     free places                  pins     layers
+============= ============= ============================ ======== ===========
+arm, west     938.28-976.92 46 on Metal3 at two tracks   35       Metal3
+arm, east     938.28-976.92 93 on Metal3, 61 on Metal5   114      68 Metal3,
+                                                                  46 Metal5
+hub, south    1,620.00-     128 on Metal4 at two tracks  78       Metal4
+              1,743.36
+============= ============= ============================ ======== ===========
+
+Routing along the arm
+~~~~~~~~~~~~~~~~~~~~~
+
+The arm is 40.32 um high. It has 96 Metal3 tracks and 96 Metal5 tracks less 24
+reserved and 9 under three supply straps, 159 horizontal tracks in all. The
+signals that must pass along it are the 114 of the east mouth toward the hub
+and the sample FIFO's core-side outputs from the west mouth. A plain channel
+would be at most 28.56 um (17 rows less, 112 tracks) and could not carry them.
+The arm holds top logic along its length as well, since the placer spreads
+cells into it (44% of the west arm and 40% of the east arm are covered by
+cells in this build).
+
+Global routing of the top reports the east arm as its most crowded place: 4,118
+tracks of horizontal overflow on 1,122 gcell edges, against the capacity that
+the layer adjustments leave (Metal3 at 0.25, Metal5 at 0.15), and up to 147% of
+that capacity at (2,520, 936) um. The hub and the west arm together have 712
+tracks of overflow. Detailed routing of the top then finished with no
+violation. Signals at the top route on TopMetal1 as well, because the readout
+column of 24.6 um is too narrow for the readout SRAM's own buses on Metal2 and
+Metal4. Global routing used 3.2% of TopMetal1's capacity.
 
 Power grid
 ----------
@@ -236,94 +284,93 @@ Power grid
 layer            shape                     width    pitch, one net        place
 ================ ========================= ======== ===================== =================================================
 Metal1           rails along the rows      0.44 um  3.78 um               the cell rows
-Metal4           vertical straps           1.20 um  P; P/4 at the top     under the TopMetal1 straps, VSS half a pitch on
+Metal4           vertical straps           1.20 um  P; P/4 at the top     VDD under the TopMetal1 VDD straps, VSS half a pitch on
 Metal5           horizontal straps         0.96 um  30.24 um              VDD centres at 7.56 + 30.24 k um, VSS 15.12 um up
-TopMetal1        vertical straps, pins     2.20 um  P = 75.60 um          VDD centres at 10.02 + k P um, VSS P/2 on
+TopMetal1        vertical straps, pins     2.20 um  P = 75.84 um          VDD centres at 21.36 + k P um, VSS P/2 on
 ================ ========================= ======== ===================== =================================================
 
 Vias join Metal1 to Metal4 at every rail crossing, and Metal4 to Metal5 and
-Metal5 to TopMetal1 where the straps cross. The first VDD strap lies 10.02 um
-from the partition's west edge, the offset that spreads the straps of both nets
-evenly over its width. The partition holds 44 straps, 37.80 um apart, and the
-last one lies 10.02 um from the east edge, so no rail at either edge runs more
-than 43.02 um to a strap of its net. With the straps at P/4 and 3P/4 instead,
-the VSS rails at the east edge ran 64 um in an earlier build and the estimated
-drop on VSS reached 1.94%. TopMetal1 offsets count from each level's own
-origin, and the partition origins lie on the pitch P (the east copies at
-22 P), so the top's straps and the partitions' straps share one set of
-positions.
+Metal5 to TopMetal1 where the straps cross. TopMetal1 offsets count from each
+level's own origin. The west copies' origins lie at x = 0 and the east copies'
+at 23 P, so with the even count of half pitches the top's straps and all four
+copies' straps share one set of positions and nets. The top's Metal4 straps
+repeat every P/4 (18.96 um) so that every row of the hub and arm reaches both
+nets.
 
 Metal5 straps
 ~~~~~~~~~~~~~
 
-A wire of the chip on a reserved track is 0.20 um wide. A supply strap wider than
-0.39 um that runs beside it needs 0.24 um of space, so its edges must stay
-0.34 um from the track centre on either side. The free band between two reserved
-tracks therefore allows a strap of at most 1.68 - 2 x 0.34 = 1.00 um, centred
-0.84 um above a reserved track. The straps are 0.96 um wide, which leaves
-0.02 um on each side and still lands a TopVia1, which needs 0.62 um of Metal5.
-Their centres, 7.56 + 15.12 j um, are all 0.84 um above a reserved track.
+A wire of the chip on a reserved track is 0.20 um wide. A supply strap wider
+than 0.39 um beside it needs 0.24 um of space, so its edges must stay 0.34 um
+from the track centre on either side. The free band between two reserved tracks
+therefore allows a strap of at most 1.68 - 2 x 0.34 = 1.00 um, centred 0.84 um
+above a reserved track. The straps are 0.96 um wide and their centres,
+7.56 + 15.12 j um, all lie 0.84 um above a reserved track.
 
 Rails and reserved tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A rail at y = 3.78 n um lies 0.42 x (9n mod 4) um above a reserved track: on it
-for n = 4m, one track above it for 4m + 1, in the middle of the free band for
-4m + 2 and one track below the next for 4m + 3. A via stack needs at least
-0.62 um of Metal5 centred on its rail, so only one rail in four could take one.
-No rail therefore has a via to Metal5. Every rail climbs to the Metal4 straps,
-which run upright to the Metal5 straps in the free bands. This is the jog on
-Metal4 to a landing in the free band that finding R5 of the design review asks
-for, applied to every rail. The grid step stops the run if any supply shape
-touches a reserved track, and stops it if a supply net is in more than one
-piece.
+A rail at y = 3.78 n um lies 0.42 x (9n mod 4) um above a reserved track, so
+only one rail in four could take a via stack to Metal5. No rail therefore has a
+via to Metal5. Every rail climbs to the Metal4 straps, which run upright to the
+Metal5 straps in the free bands. The grid step stops the run if any supply
+shape touches a reserved track, and if a supply net is in more than one piece.
 
 SRAM grids
 ~~~~~~~~~~
 
-Each SRAM has a grid of its own with Metal5 straps at the same die-relative
-positions as the core's. They cross its Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps above. The grid's
-halo is 2 um, inside the placement halo, so that the core's Metal4 straps reach
-every rail that the cut rows leave beside a macro.
+Each SRAM has a grid of its own with a halo of 2 um. An upright SRAM's Metal5
+straps lie at the same die-relative positions as the core's and cross its
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
 
-Straps over the partitions
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Turned, an SRAM's Metal4 supply stripes run along the Metal5 straps, and for
+origins on the 1.68 um period only a few of them would overlap a strap of their
+own net. The grid script therefore reads every Metal4 supply stripe of each
+turned SRAM from its LEF, moves it to the die, and lays one Metal5 strap of the
+stripe's net along it, centred 0.84 um above the lowest reserved track that
+leaves the whole strap inside the stripe. The stripes are 2.81 um or 4.42 um
+wide, so the free band always fits. The readout SRAM has 80 stripes and the
+steering SRAM 136, and each gets its strap, which crosses the TopMetal1 straps
+above the SRAM. The grid step stops the run when a stripe has no room for a
+strap or ends without a via to it. A copy of the grid script that left out the
+strap of one readout SRAM stripe stopped the grid step of this build with that
+message (FLW-0953, the VDD stripe at 1,814.61 um).
+
+Straps over the partitions and rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's grid stops at each partition, so a full-height TopMetal1 strap of the
-top is laid over each supply strap of every copy, at the same place and width.
-These straps join the partitions to the spine's straps and are supply pins of
-the top, on which the chip's TopMetal2 lands. The partition's only shapes on
-TopMetal1 are its supply pins, so its abstract carries no TopMetal1
-obstruction. The top's channels are narrower than half the pitch, so its
-Metal4 straps repeat every P/4 (18.90 um), with VSS 9.45 um after VDD.
+top is laid over each supply strap of every copy, at the place and width that
+the copy's orientation gives it. These straps join the partitions to the arm's
+straps and are supply pins of the top, on which the chip's TopMetal2 lands. The
+partition's only shapes on TopMetal1 are its supply pins, so its abstract
+carries no TopMetal1 obstruction.
 
-With the current pitch the P/4 pattern does not give the rows of a channel
-both nets. Between x = 1,645.44 and 1,663.20 um it has a VDD strap at
-1,654.32 um, while its VSS straps fall at 1,644.87 and 1,663.77 um, on the
-copies' edges. In this build the grid builder adds straps of its own in both
-channels (Metal4 VSS at 1,652.16 um, TopMetal1 VDD at 1,652.18 um and VSS at
-1,656.74 um), and those give the channel rows VSS. Every supply shape of the
-top is connected after the grid step.
+A row cut short by macros takes its supply only from TopMetal1 straps that
+cross it, because its Metal5 straps end at the macros beside it. The grid
+script queries every row and, where the regular pitch gives a row only one net,
+adds a TopMetal1 strap of the other net over the row, as far from the regular
+straps as the row allows. In this build that is one VDD strap at x = 1,717.10
+um over the readout column (rows from 1,716.00 to 1,738.08 um), where the
+regular straps give VSS at 1,727.76 um and VDD only over the SRAM. Without it
+the grid builder added a strap of its own, which touched a reserved track at
+the die's north edge.
 
-The drop limit is shared as 2.0% inside a partition and 1.0% at the top. An
-estimate on the placed partition of an earlier build (1,622.40 x 831.60 um),
-with the typical library, the flow's default activity (42 mW) and every
-TopMetal1 strap as a feed, gave a worst static drop of 0.83% on VDD and 0.90%
-on VSS. The drop and the current limits of the routed levels are given in
-Design checks (Combined static IR drop).
+The drop limit is shared as 2.0% inside a partition and 1.0% at the top. The
+drop and the current limits of the routed levels are given in Design checks
+(Combined static IR drop).
 
 Clock tree
 ----------
 
-``core_clk`` enters on the top's east edge inside the spine. Each copy's clock
-pin sits at the middle of its spine edge, 822.72 um from its west corner, so the
-four pins lie at x = 822.72 um and 2,485.92 um on the two edges of the spine,
-and the branch point midway between them is the die centre (1,654.32 um,
-1,020.60 um). That point lies 5.88 um below the steering SRAM, inside its
-10 um pin-side halo. The partition's tree reaches its four SRAMs and all its
-flops. ``samp_clk`` and ``reg_clk`` enter at the west and east ends of the
-spine.
+``core_clk`` enters at the arm's east mouth (3,228.00, 938.28 um). Each copy's
+clock pin lies 3.36 um from the arm on its hub edge, so the four pins stand at
+x = 1,483.68 and 1,744.32 um and y = 934.08 and 981.12 um, and the branch point
+midway between them is the hub's centre on the arm (1,614.00, 957.60 um). The
+root runs 1,614 um along the arm to the branch point, 131 um on to each clock
+pin, and inside a copy up to about 1,480 + 930 um to its far corner, about
+4.2 mm in all. The partition's tree reaches its four SRAMs and all its flops.
+``samp_clk`` enters at the arm's west mouth and ``reg_clk`` at its east mouth.
 
 The tree is built after placement at both levels. Every clock net from the
 root to the last buffer level, the nets to the copies' clock pins included,
@@ -345,35 +392,38 @@ rule                                 implementation                             
 ==================================== ============================================================ ======================================
 clock trunks on Metal4 and Metal5    layer restriction of the trunk nets at the clock tree,       counted by the rule report
                                      listed again before routing
-one site of padding                  ``set_placement_padding`` by master before every placement,  26 masters, no short gap among
-                                     resize, tree and route step; every core cell with five or    15,014 padded neighbours at the
-                                     more signal pins or a setup check (flops, latches, clock     two placed levels
+one site of padding                  ``set_placement_padding`` by master before every placement,  counted by the rule report
+                                     resize, tree and route step; every core cell with five or
+                                     more signal pins or a setup check (flops, latches, clock
                                      gates), listed from the libraries
-one Metal5 track in four empty       blockages on every track at y = 1.68 k um after the grid,    held by the floorplan check
-                                     supply straps only in the free bands
-TopMetal2 belongs to the chip        grid up to TopMetal1, signals up to Metal5                   held by the floorplan check
+one Metal5 track in four empty       blockages on every track at y = 1.68 k um after the grid,    held by the floorplan check and
+                                     supply straps only in the free bands                         counted by the rule report
+TopMetal2 belongs to the chip        grid up to TopMetal1, signals up to Metal5 in the partition  held by the floorplan check and
+                                     and up to TopMetal1 at the top                               counted by the rule report
 ==================================== ============================================================ ======================================
 
 Scan chains
 -----------
 
-The flow replaces every flip-flop by its scan twin after the floorplan and before
-the grid, and stitches the chains after a first global placement. Each clock
-gets one chain, and each further chain goes to the clock whose chains are
+The flow replaces every flip-flop by its scan twin after the floorplan and
+before the grid, and stitches the chains after a first global placement. Each
+clock gets one chain, and each further chain goes to the clock whose chains are
 longest. The clocks are stitched one after another in the order in which the
 constraints create them (``core_clk``, ``samp_clk``, ``reg_clk``), so the chain
-numbers follow that order, which the shift constraints rely on. Within a clock
-the flops are cut into strips of equal count, and each chain runs as a
-serpentine over bands of two rows in its strip. The first stage of a
-synchronizer never ends a chain, because the last other flop of the strip is
-moved to the end instead. The repair gives ``scan_en`` a buffer tree.
+numbers follow that order, which the shift constraints rely on. In the
+partition the flops of a clock are cut into vertical strips of equal count,
+and each chain runs as a serpentine over bands of two rows in its strip. At
+the top the strips would run each chain the whole height of the hub and along
+the arm, so the flops are taken in the order of a Hilbert curve over the die
+and cut into chains of equal count. The first stage of a synchronizer never
+ends a chain, because the last other flop of the chain is moved to the end
+instead. The repair gives ``scan_en`` a buffer tree.
 
 ============ ======== ======================================= ========================
 level        chains   flops a chain                           ports
 ============ ======== ======================================= ========================
-partition    8        541 (chains 0 and 4) or 542             ``scan_in[7:0]``, ``scan_out[7:0]``
-                      (``core_clk``)
-top          6        496, 497, 497 (``core_clk``), 273, 274  bits 0 to 5; bits 6 to 37
+partition    8        541 or 542 (``core_clk``)               ``scan_in[7:0]``, ``scan_out[7:0]``
+top          6        496 or 497 (``core_clk``), 273 or 274   bits 0 to 5; bits 6 to 37
                       (``samp_clk``), 82 (``reg_clk``)        pass to the partitions
 ============ ======== ======================================= ========================
 
@@ -385,24 +435,23 @@ The flow runs the stock flow with the project's settings in
 ``flow/scripts``. The partition is placed and routed first, and the top is
 placed with the partition as a block, through the LEF and timing views of the
 routed partition (``build/ddm_point/final``). The views are written one corner
-a session and without the driving cell on the inputs. ``make abstract-point``
-writes the same views from the placed partition (``build/ddm_point/abstract``)
-for a top that must be placed before the partition is routed.
+a session and without the driving cell on the inputs.
 
 ============================== ===========================================================
 target                         action
 ============================== ===========================================================
-``make place-point``           synthesis if needed, floorplan to detailed placement, slow
-                               corner report, DEF and picture of the partition
-``make place-top``             the same for the top, with the routed partition's views
-``make pictures``              pictures of both placed levels
+``make route-point``           the partition from synthesis to GDS, the hold ECO, its
+                               views and the rule report
+``make route-top``             the same for the top, on the routed partition's views
+``make place-point``,          floorplan to detailed placement, slow corner report, DEF and
+``make place-top``             picture of a level
 ``make floorplan-check``       the floorplan check on every placed level
 ``make point-stage STAGE=..``  one stage of the partition again from the saved databases
 ``make top-stage STAGE=..``    the same for the top
 ============================== ===========================================================
 
-In the build of commit bc4099a, on 8 threads, the run from the floorplan to
-the placed DEF took about 25 s for each level.
+On 8 threads the partition took about 2 minutes from synthesis to its views,
+and the top about 5 minutes.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -411,15 +460,23 @@ Floorplan check
 run's ``floorplan.json`` and the level's ``config.mk``, and fails on any of
 these:
 
-* utilization more than 2 points from 52% (partition) or 54% (top),
+* utilization, projected to the routed design by the growth from placed to
+  routed cells (1.05 for the partition and 1.10 for the top, from this build,
+  ``POINT_ROUTE_GROWTH`` and ``TOP_ROUTE_GROWTH`` in ``flow/flow.mk``), more
+  than 2 points from 52% (partition) or 54% (top),
 * an SRAM without a halo, with its widest halo away from its pins, or without a
   placement blockage over the halo,
-* an SRAM whose pins face away from the logic, or a partition SRAM off the
-  core's north or south edge,
+* an SRAM whose pins face away from the logic, a partition SRAM turned or off
+  the core's north or south edge, or a top SRAM outside the hub or not turned,
 * at the top, a partition height that is not a multiple of 15.12 um, an
-  origin off the 1.68 um period, a north copy not R0 or a south copy not MX,
-  a channel wider than 30 um, or an outline more than 5% from 1.7:1,
-* a signal pin off its edge or range, or ``core_clk`` off the middle,
+  origin off the 1.68 um period, a copy in the wrong orientation for its
+  quarter (R0 north-west, MY north-east, MX south-west, R180 south-east), a gap
+  between copies wider than 30 um that top cells cover less than 5% of (a plain
+  channel), or an outline more than 5% from 1.7:1,
+* a signal pin off its edge or range, ``core_clk`` off its place, two east pins
+  on one track, or an east pin on a reserved track,
+* a row rail with no via, a row with no TopMetal1 strap of one of the nets over
+  it, or a supply stripe of a turned SRAM with no via to a Metal5 strap,
 * a flop without scan, a chain that does not run from ``scan_in[i]`` to
   ``scan_out[i]``, a scan flop in no chain, a chain count other than 8 or 6,
   or a partition chain port of the top that does not reach its copy,
@@ -427,10 +484,13 @@ these:
 * a reserved Metal5 track without a blockage across the die, or a supply or
   signal wire on one.
 
-A copy of the placed partition DEF of an earlier build with ``u_map_ram0``
-turned to MX and three reserved-track blockages deleted failed three checks
-(keep-outs, macro orientation and reserved tracks) and exited with 1. A missing
-or cut-short DEF fails with a message naming the file.
+Two altered copies of the placed top DEF of this build failed the supply check
+and exited with 1: one with the added VDD strap at x = 1,717.10 um deleted
+(183 row and net pairs without a strap) and one with the Metal4-to-Metal5 via
+of one readout SRAM stripe deleted. An earlier copy of the placed partition
+with ``u_map_ram0`` turned to MX and three reserved-track blockages deleted
+failed three checks. A missing or cut-short DEF fails with a message naming
+the file.
 
 Rule report
 ~~~~~~~~~~~
@@ -456,10 +516,11 @@ TopMetal2 or TopVia2           any shape on those layers
 
 The report exits with 1 when any count is above zero or when a file can't be
 read. Three altered copies of the routed partition DEF of an earlier build
-(1,622.40 x 831.60 um) were each seen to fail: one with a trunk segment moved
-to Metal3 and another to TopMetal2 (counts 2 and 1), one with a Metal5 signal
-wire moved onto a reserved track (count 1), and one with a scan flop placed
-against another (count 3).
+were each seen to fail: one with a trunk segment moved to Metal3 and another
+to TopMetal2 (counts 2 and 1), one with a Metal5 signal wire moved onto a
+reserved track (count 1), and one with a scan flop placed against another
+(count 3). In this build every count is zero at both levels, the top with all
+four copies.
 
 Placed results
 --------------
@@ -473,25 +534,9 @@ partition, but its own wires are still estimates.
 =========== ================================ =========== ========= ========= =====================================================
 level       cells                            utilization WNS       TNS       worst path
 =========== ================================ =========== ========= ========= =====================================================
-partition   24,454 and 4 SRAMs               50.3%       +0.37 ns  0         ``core_rst_n`` to the map capture registers' resets
-top         8,059, 2 SRAMs and 4 partitions  20.0%       +1.20 ns  0         ``u_rec_ram`` read to ``u_record_fifo``
+partition   4 SRAMs                          50.2%       +0.26 ns  0         ``core_rst_n`` to a map capture register's reset
+top         2 SRAMs and 4 partitions         49.1%       +1.20 ns  0         ``u_rec_ram`` read to ``u_record_fifo``
 =========== ================================ =========== ========= ========= =====================================================
 
-The partition's worst path is the reset's recovery check at
-``u_map.gen_map[0].captured[0]``. Of the period, 4.5 ns lie outside the port
-and 3.33 ns go to a chain of 16 buffers, which leaves 0.37 ns before the clock
-tree. The worst register path, in the Doppler stage's multiplier
-(``factor_a[0]`` to ``held_low[29]``), keeps 1.23 ns, and the SRAM read paths
-keep 1.25 ns (``u_map_ram0``) and 1.27 ns (``u_dump_ram0``).
-
-The top's worst path is the readout SRAM's read into its capture register
-``u_record_fifo.data[31]``, with 6.91 ns of clock to output and 1.20 ns of
-slack. The path from the ``test_mode`` port through the core reset
-synchronizer's bypass to each copy's ``core_rst_n`` is bounded at 8 ns and is
-not among the report's 20 worst of its group. An OpenROAD estimate on the
-placed DEF with the same libraries and constraints gives it 3.25 ns. The
-routed partition's view asks 1.30 ns of setup at ``core_rst_n``, which leaves
-6.70 ns, and the top spends 3.46 ns. The partition pins have a reset branch of
-their own (hook ``partition_inputs.tcl``). In an earlier build, buffered for
-fanout alone, they sat behind some 25 buffers and the path from
-``core_rst_n`` missed by 0.63 ns.
+The routed results of both levels, and the runs that led to this arrangement,
+are recorded in the runs folder (run 004).

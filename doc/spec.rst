@@ -166,6 +166,26 @@ Setup slack at the slow corner (1.08 V, 125 C) is the period of 8.695 ns less
 the 0.26 ns uncertainty, 5% OCV and the path. Hold is checked at the slow and
 fast corners with 50 ps of uncertainty.
 
+Floorplan
+---------
+
+The top is a rectangle near 1.7:1 of at most 6.25 mm2, and each copy of the
+partition at most 1.43 mm2. The copies stand in two rows and two columns around
+a cross of top logic. A north-south hub column in the middle of the die holds
+the top's logic and both top SRAMs, turned to stand along it, and every copy is
+turned so that its pin edge faces the hub (R0 north-west, MY north-east, MX
+south-west, R180 south-east). An east-west arm between the north and south
+copies holds top logic as well: the input FIFO at its west end, beside the
+sample bus pins, and the register port and the record output stage at its east
+end, beside the record and register pins. The arm is part of the top's core
+and is not a plain channel. A gap between copies that holds no top logic may
+be at most 30 um wide.
+
+The sample bus pins lie at the arm's west mouth, the record, register, clock
+and reset pins at its east mouth, and the scan pins at the hub's south end.
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to
+TopMetal1. The sizes, pins and grids are derived in the floorplan chapter.
+
 Timing at the boundaries
 ------------------------
 
