@@ -12,11 +12,17 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 002   top, placement                 placement    +0.48      0         --      --        --    192,755
 003   partition, first full pass     GDS          +1.301     0         +0.129  0         0     473,270
 003   top, first full pass           GDS          +1.107     0         +0.111  1 (a)     0     203,196
+004   top, hub, Metal2 to Metal5     global route --         --        --      32,873    --    --
+004   top, hub, diodes at the pins   global route --         --        --      4,852 (b) --    --
+004   partition, hub arrangement     GDS          +1.132     0         +0.106  0         0     478,911
+004   top, hub arrangement           GDS          +1.160     0         +0.104  4,852 (b) 0     201,974
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
 parasitics, hold at the fast corner. (a) one global-routing edge over its
 derated capacity, with free tracks, and no violation after detailed routing.
+(b) tracks over the derated capacity after global routing, 4,118 of them along
+the east arm, and no violation after detailed routing.
 The whole sign-off runs of run 003 are in its record. ``runs/signoff.csv``
 holds the figures that the sign-off command wrote with ``--record`` on those
 runs, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the check
