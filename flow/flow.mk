@@ -260,6 +260,7 @@ views-top: $(TOP_FINAL)/ddm_top.lef
 
 $(TOP_FINAL)/ddm_top.lef: $(TOP_FINAL)/6_final.gds
 	$(call write_views,top,$(TOP_FINAL),ddm_top)
+	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $@ --top-metal-signals
 
 rules-top:
 	$(RULES) --clocks core_clk samp_clk reg_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(TOP_FINAL)/6_final.def \
