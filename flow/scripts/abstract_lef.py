@@ -17,6 +17,7 @@ import math
 from pathlib import Path
 
 RESERVED_PERIOD = 1.68
+TRACK_WIDTH = 0.20
 # the router keeps every Metal5 shape 0.21 um from the 0.20 um blockage on
 # each reserved track, so the level's shapes lie between these heights in
 # each period, and a chip wire on the track keeps the same space to them
@@ -102,6 +103,10 @@ def main():
             layer = words[1]
             if layer == "TopMetal1" and not args.top_metal_signals:
                 continue
+            if layer == "Metal5":
+                # a router would take a band's own width and ask the wide-metal
+                # space of it, which leaves no room for the wire on the track
+                line = f"    LAYER Metal5 DESIGNRULEWIDTH {TRACK_WIDTH:.2f} ;\n"
         elif in_obs and words[:1] == ["RECT"] and layer in ("Metal5", "TopMetal1"):
             x1, y1, x2, y2 = (float(value) for value in words[1:5])
             if layer == "Metal5":
