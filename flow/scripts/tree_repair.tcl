@@ -12,17 +12,19 @@ set_propagated_clock [all_clocks]
 # The tree clocks macro pins early: the SRAMs by about 0.15 ns against the
 # partition's flops, and at the top the partitions, whose models give their
 # latest insertion, against the top's flops. One buffer in front of each of
-# these pins moves them toward the mean of the level, which keeps the skew
-# through both levels within the specification's limit.
+# these pins moves them toward the mean of the level, and the pins in
+# CLOCK_DELAY_TWICE get a second one, which keeps the skew through both
+# levels within the specification's limit.
 if { [info exists ::env(CLOCK_DELAY_PINS)] } {
   set delayed 0
-  foreach pin [get_pins $::env(CLOCK_DELAY_PINS)] {
+  set twice [expr {[info exists ::env(CLOCK_DELAY_TWICE)] ? [get_pins $::env(CLOCK_DELAY_TWICE)] : {}}]
+  foreach pin [concat [get_pins $::env(CLOCK_DELAY_PINS)] $twice] {
     set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
       -buffer_name clock_delay -net_name clock_delay]
     set_dont_touch $buffer
     incr delayed
   }
-  puts "clock delays: $delayed sinks behind a $::env(CLOCK_DELAY_CELL)"
+  puts "clock delays: $delayed buffers of $::env(CLOCK_DELAY_CELL) in front of sinks"
 }
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
