@@ -278,6 +278,8 @@ handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
 	  final=$(BUILD_DIR)/$$level/final; \
 	  cp $$final/6_final.gds $(HANDOFF)/$$level.gds; \
 	  cp $$final/6_final.v $(HANDOFF)/$$level.v; \
+	  NETLIST_DB=$$final/6_final.odb NETLIST_OUT=$(HANDOFF)/$${level}_physical.v \
+	    $(PNR_EXE) -exit $(FLOW_SCRIPTS)/physical_netlist.tcl > $(HANDOFF)/$${level}_physical.log 2>&1 || exit 1; \
 	  cp $$final/6_final.spef $(HANDOFF)/$$level.spef; \
 	  cp $$final/6_final.sdc $(HANDOFF)/$$level.sdc; \
 	  cp $$final/$$level.lef $$final/$${level}_slow.lib $$final/$${level}_typ.lib $$final/$${level}_fast.lib $(HANDOFF)/; \
