@@ -287,3 +287,11 @@ handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
 	  cp $$final/rule_report.txt $(HANDOFF)/$${level}_rules.txt; \
 	done
 	ls -l $(HANDOFF)
+
+# pin tables of the hand-off abstracts, committed under doc/
+.PHONY: pin-tables
+pin-tables: handoff
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/ddm_top.lef --title "Pins of ddm_top" \
+	  --out $(PROJECT_DIR)/doc/pins_ddm_top.rst
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/ddm_point.lef --title "Pins of ddm_point" \
+	  --out $(PROJECT_DIR)/doc/pins_ddm_point.rst
