@@ -35,6 +35,24 @@ result "insertion max" [format %.3f $latest] "<= $limit" [expr {$latest <= $limi
 set skew [expr {$latest - $earliest}]
 result "skew" [format %.3f $skew] "<= $::env(CHECK_SKEW)" [expr {$skew <= $::env(CHECK_SKEW)}]
 
+# the other clocks, for the integration notes
+foreach clock {samp_clk reg_clk} {
+  set others {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend others $arrival
+    }
+  }
+  if {[llength $others] == 0} {
+    result "$clock sinks" 0 "> 0" 0
+    continue
+  }
+  set others [lsort -real $others]
+  result "$clock insertion min" [format %.3f [lindex $others 0]] "info" 1
+  result "$clock insertion max" [format %.3f [lindex $others end]] "info" 1
+}
+
 foreach item [lrange $arrivals end-4 end] {
   puts [format "latest  %.3f %s" {*}$item]
 }
