@@ -91,18 +91,20 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/ddm_top.toml --early $(TOP_EARLY) $(call signoff_out,ddm_top.early)
 
 # sign-off of both levels from the sources: layout to GDS, the partition's
-# whole run before the top's, which needs it, then the project's own checks
+# whole run before the top's, which needs it, then the project's own checks;
+# SIGNOFF_ARGS = --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-point signoff-top
 
 signoff: signoff-point signoff-top
 	$(MAKE) --no-print-directory rules-point rules-top checks
 
 signoff-point: route-point
-	signoff run signoff/ddm_point.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ddm_point.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: route-top signoff-point
-	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # reference model
 test-model:
