@@ -80,11 +80,21 @@ amount                  each run fails unless it compared at least its stated nu
 watchdog                each run fails after 1.5 times its stream time plus 3 ms of
                         simulated time, and an access fails after 20 us without
                         ``reg_ack``
+record deadline         each run fails 2 ms after its last sample (after the sweep, in the
+                        reset sweep) unless it has ended, which leaves the last epoch's
+                        Doppler pass (under 1 ms) and the readout of its records a wide
+                        margin
 ======================= =====================================================================
 
 The first failing check ends the run. It prints the reason and
 ``BENCH FAIL``, and then calls ``$error``. A run that passes ends with
 ``BENCH PASS``.
+
+A workload run whose records never come now stops at about 12 ms of simulated
+time instead of at the watchdog's 18 ms, which shortens the mutation check. With the
+word count of the workload's expected records raised by one in a scratch copy
+of ``tests/cases/``, the workload run fails at 12,010 us with 3,092 of 3,093
+record words taken.
 
 Stimulus generator
 ------------------

@@ -13,6 +13,7 @@ module ddm_tb;
   localparam logic [31:0] RECORD_FORMAT = 32'hDD5E_0001;
   localparam logic [31:0] BLOCK_ID = 32'hDD30_0001;
   localparam real ACCESS_TIMEOUT_NS = 20000.0;
+  localparam real RECORD_DEADLINE_NS = 2.0e6;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -110,6 +111,7 @@ module ddm_tb;
   logic [31:0] expected [0:EXPECT_WORDS-1];
   int checks = 0;
   bit outputs_live = 1'b0;
+  bit stream_finished = 1'b0;
   longint core_cycles = 0;
 
   function automatic void fail(input string message);
@@ -270,6 +272,8 @@ module ddm_tb;
   real write_time [0:WRITE_RING-1];
   real last_write_time = 0.0;
   bit present_now = 1'b0;
+  event sample_presented;
+  event sample_written;
   int unsigned figure_first = NONE;
   int unsigned figure_last = NONE;
   real figure_first_time = 0.0;
@@ -292,6 +296,7 @@ module ddm_tb;
       samp_data <= sample_word(next_index);
       presented_index = next_index;
       next_index = next_index + 1;
+      -> sample_presented;
     end else begin
       samp_valid <= 1'b0;
     end
@@ -306,6 +311,7 @@ module ddm_tb;
         figure_first_time = $realtime;
       if (presented_index == figure_last)
         figure_last_time = $realtime;
+      -> sample_written;
     end
   end
 
@@ -320,8 +326,11 @@ module ddm_tb;
       samp_period = 0.92 * core_period;
   endtask
 
+  // Waits on the counts wake on an event of their own. A wait on an expression
+  // is a simulator trigger at every call site, evaluated at every time step.
   task automatic wait_written(input int unsigned count);
-    wait (written_count >= count);
+    while (written_count < count)
+      @(sample_written);
   endtask
 
   task automatic wait_until(input real moment);
@@ -377,6 +386,7 @@ module ddm_tb;
   logic [31:0] waiting_data;
   logic waiting_last;
   bit core_reset_seen = 1'b0;
+  event record_progress;
 
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
     for (int bit_index = 0; bit_index < 32; bit_index++)
@@ -410,6 +420,7 @@ module ddm_tb;
 
     checks++;
     words_taken++;
+    -> record_progress;
     if (record_position == record_length - 1) begin
       records_taken++;
       record_position = 0;
@@ -428,6 +439,7 @@ module ddm_tb;
         truncated_records++;
       record_position = 0;
       expected_total = words_taken;
+      -> record_progress;
     end
   end
 
@@ -722,7 +734,8 @@ module ddm_tb;
   endfunction
 
   task automatic wait_index(input int unsigned index);
-    wait (next_index >= index);
+    while (next_index < index)
+      @(sample_presented);
   endtask
 
   task automatic steering_event(input int unsigned number);
@@ -744,10 +757,12 @@ module ddm_tb;
     logic [31:0] data;
     int unsigned cut;
     cut = event_word(number, 3);
-    wait (words_taken + 200 >= cut);
+    while (words_taken + 200 < cut)
+      @(record_progress);
     expect_register(REG_RECORDS, event_word(number, 6), "RECORDS before the core reset");
     expect_register(REG_OVERRUNS, event_word(number, 7), "OVERRUNS before the core reset");
-    wait (words_taken >= cut);
+    while (words_taken < cut)
+      @(record_progress);
     #(real'(event_word(number, 4)) / 1000.0);
     core_rst_n = 1'b0;
     #400;
@@ -827,7 +842,9 @@ module ddm_tb;
   task automatic finish_stream();
     logic [31:0] data;
 
-    wait (words_taken >= expected_total);
+    stream_finished = 1'b1;
+    while (words_taken < expected_total)
+      @(record_progress);
     #20000;
 
     expect_register(REG_ID, BLOCK_ID, "ID");
@@ -1109,7 +1126,14 @@ module ddm_tb;
     $display("%s: %0d checks", test_name, checks);
   endtask
 
-  // watchdog
+  // watchdogs
+  initial begin
+    wait (stream_finished);
+    #(RECORD_DEADLINE_NS);
+    fail($sformatf("%0d of %0d record words taken %.0f us after the last sample", words_taken, expected_total,
+                   RECORD_DEADLINE_NS / 1000.0));
+  end
+
   initial begin
     real limit;
     wait (outputs_live);
