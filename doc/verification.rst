@@ -365,9 +365,10 @@ Mutation check
 --------------
 
 The sign-off mutation check catches 29 of the 30 mutants drawn over all
-modules and all 20 drawn in control logic. The mutants below change no
-output, so no test can catch them. The first one survives, and the check set
-the other three aside and drew others in their place.
+modules and all 20 drawn in control logic (commits ef53985 and 7a3a723). The
+mutants below change no output, so no test can catch them. The first one
+survives, the check proved the second equivalent, set the other four aside
+and drew others in their place.
 
 =============================================== ==================================================
 mutant                                          reason
@@ -377,6 +378,11 @@ mutant                                          reason
                                                 the old value, and no pass can start in that
                                                 epoch because the first sub-interval's dumps are
                                                 not written.
+``closed_parity`` of a correlator not reset     loaded at the first marker after the reset, and
+                                                read only with the dumps of that sub-interval,
+                                                which are not written
+``read_source`` of a partition's map not reset  loaded in every cycle, and read only with
+                                                ``read_valid``, which is reset
 ``setting_enable`` of the top not reset         loaded with the first sample popped after the
                                                 reset, one cycle before the spine takes it
 ``held_valid`` of the Doppler multiplier not    clocked with ``enable`` at 0 in every cycle of a
@@ -384,6 +390,16 @@ reset                                           core reset, which lasts at least
 ``smp_int`` stuck at 1 in the enable of a       the settings then load with every sample, but the
 partition's setting register                    spine changes them only at integration markers
 =============================================== ==================================================
+
+A core reset in mid-integration with the enable set does not catch the first
+one either. In a scratch copy of the RTL without that reset, the traffic run
+was carried on past its final core reset, which falls in an integration with
+enable 1, with CONTROL 1, LENGTH 10 and 11 epochs of bursts. The mutant's
+``closing_enable`` was 1 through epoch 0 after the release and the unmutated
+design's was 0, both designs started their first Doppler pass at sample
+40,979, and both gave the same 3,092 record words. The mutation check runs
+every mutant from a start of all ones, which already holds the register at 1
+through the first reset.
 
 ``closing_enable`` stuck at 1 in a partition survived until the traffic run
 had an epoch with enable 0. That epoch now ends with a Doppler pass and a
