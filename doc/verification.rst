@@ -334,32 +334,121 @@ file is kept out of the testbench file list.
 Results
 -------
 
-Measured with Verilator 5.046 in the sign-off bench check, which builds with
-``-O1`` and runs the three runs side by side, on the design with ``LAGS`` = 48.
+Measured with Verilator 5.046 in the sign-off bench check
+(``signoff run signoff/ddm_top.toml --only lock,design,bench -j 6``), which
+builds with ``-O1`` and runs the three runs side by side, on the design with
+``LAGS`` = 48 and the testbench of commit 7a3a723. The times are the
+processor time that each run reports, and their sum is the bench time.
 
-=============== =========== =========== ============ ========= =========================
-run             samples     simulated   core cycles  wall time outcome
-=============== =========== =========== ============ ========= =========================
-workload        409,328     10.2 ms     1,169,681    63.4 s    pass, 4 records,
-                                                               ``input_msps`` 40.922
-traffic         1,311,568   12.1 ms     1,386,394    114.7 s   pass, 7 records and 300
-                                                               words of the eighth
-reset_sweep     1,846 sent  0.64 ms     73,097       5.6 s     pass, 745 checks
-total                                                183.7 s
-=============== =========== =========== ============ ========= =========================
-
-The three runs take 184 s, above the 40 s allowed for them together. Most of
-the time goes to the simulator's scheduling of the gated clocks (about 350
-clock and reset events in the active region), which it repeats at every edge
-of any clock. The workload alone, which the 10 ms integration at 40.92 Msps
-fixes at about 409,000 samples, takes about 60 s.
-
-Built alike and run side by side on the same cases, the traffic run took
-161 s with bursts at 5 ns and 132 s with the sample clock at 0.92 of the core
-period.
+=============== =========== =========== ============ ============== =========================
+run             samples     simulated   core cycles  processor time outcome
+=============== =========== =========== ============ ============== =========================
+workload        409,328     10.2 ms     1,169,681    51.7 s         pass, 4 records,
+                                                                    ``input_msps`` 40.922
+traffic         1,311,568   12.1 ms     1,386,394    106.5 s        pass, 7 records and 300
+                                                                    words of the eighth
+reset_sweep     1,846 sent  0.64 ms     73,097       3.5 s          pass, 745 checks
+total                                                161.7 s
+=============== =========== =========== ============ ============== =========================
 
 In every sample reset of both runs, the word sent in the first ``samp_clk``
 cycle after the release was dropped.
+
+Bench time
+~~~~~~~~~~
+
+The three runs take about 160 to 190 s, four times the 40 s allowed for them
+together, and the workload alone, which the 10 ms integration at 40.92 Msps
+fixes at about 409,000 samples, takes 50 to 60 s. The same build varied by
+a quarter from run to run on the shared machine, so the figures below that
+compare testbenches are instruction counts.
+
+======== ========================================= ==============================
+commit   bench check alone (a), in turn            inside the mutation run (b)
+======== ========================================= ==============================
+ef53985  165 s, 170 s, 175 s                       134 s
+7a3a723  162 s, 185 s                              202 s
+======== ========================================= ==============================
+
+(a) ``signoff run signoff/ddm_top.toml --only lock,design,bench -j 6``, with
+the two commits run in turn. (b) ``signoff run signoff/ddm_top.toml --only
+lock,design,bench,coverage,mutants -j 6``, where the bench runs beside the
+coverage build and the first runs of the mutation check.
+
+The time goes to the simulator's scheduling of the design, not to the
+testbench. Between 200 and 600 us of the workload, the build of commit
+ef53985 executes 6,579 million instructions in 144,727 time steps, about
+45,000 a step. Every edge of any clock is a time step of its own, and each
+one evaluates the 352 triggers of the active region four times and runs the
+active region and the NBA region twice. 316 of the triggers are edges of the
+design's clocks, most of them gated, and resets.
+
+==================== ============== ==========================================
+share                instructions   what
+==================== ============== ==========================================
+active region        37.1%          the clock gate latches and the logic
+                                    that their enables depend on
+triggers             27.0%          edge detection of every clock and reset
+NBA region           25.5%          the registers and the logic behind them
+process scheduling   7.2%           the testbench's processes and delays
+other                3.3%           assertions and the rest
+==================== ============== ==========================================
+
+Measured with ``valgrind --tool=callgrind`` on scratch copies of the
+testbench of commit ef53985 that stop the run with a plusarg, built with the
+sign-off command's options, as the difference between stops at 200 and 600
+us:
+
+=========================================== ============== ==========
+testbench                                   instructions   change
+=========================================== ============== ==========
+as committed                                6,579 million
+waits woken by events, as in 7a3a723        6,464 million  -1.7%
+sample words of one hash instead of 12      6,567 million  -0.2%
+no check of record output changes           6,559 million  -0.3%
+``reg_clk`` stopped after 120 us            5,811 million  -11.7%
+=========================================== ============== ==========
+
+Only the waits were changed. The register clock's edges cost 12%, but the
+register port is clocked in every run as in the chip, and its synchronizers
+and reset behaviour are part of what the runs check. The sample generator and
+the monitors cost under 1% together.
+
+The sign-off command sets the build options itself (``-O1``, unique X values,
+its own cell and SRAM models) and takes only defines, the timescale and
+include folders from ``design.json``. The RTL holds no define, and a coarser
+timescale would only round the clock edges, each of which stays a time step. The runs are single-threaded, and running
+them side by side on more cores changes only the wall time, not their sum.
+The bench time therefore stays open with the frozen RTL, as
+``signoff/pending`` lists it.
+
+Mutation check time
+~~~~~~~~~~~~~~~~~~~
+
+The mutation check runs each mutant through the reset sweep, the workload and
+the traffic run in that order, until one fails, on a build of the RTL as
+Yosys reads it, which takes about one and a half times as long as the bench
+(about 80 s for the workload). Of the 55 mutants that ran in both runs below, 8 failed in the
+reset sweep, 35 in the workload and 6 in the traffic run, and 6 passed all
+three (survived, proved equivalent, or set aside). The workload compares
+records only at the end of its integration, so nearly every mutant that
+reaches it costs a whole workload.
+
+========================= ================= ============= ===============================
+command (b), commit       mutation check    whole run     simulated time of all mutants
+========================= ================= ============= ===============================
+ef53985                   1,845 s           30.8 min      666 ms
+7a3a723                   2,007 s           33.5 min      642 ms
+========================= ================= ============= ===============================
+
+The simulated time is summed over every run of every mutant, from the
+failing line of each mutant's log or from the full length of a run that
+passed. Both runs gave the same verdicts. The record deadline stopped the four
+mutants that hung in the workload at 12.0 ms instead of 18.0 ms, so the
+mutants needed 3.6% less simulated time. The wall times moved the other way
+with the machine's load. CI runs the same check on 8 threads, and most of its
+29 minutes (commit 839abfb) go to it, so CI stays above its aim of 20
+minutes. No step of CI was changed.
 
 Mutation check
 --------------

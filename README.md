@@ -69,7 +69,7 @@ Every open item stands in `signoff/pending` with its figure.
 | item | figure | why |
 |---|---|---|
 | top utilization | 21.7% against 54% +/- 2 | the outline is set by the partitions and a spine no lower than the readout SRAM with its routing channels (review finding R13) |
-| bench time | 155 s against 40 s | the workload's 10 ms integration alone takes about 60 s in Verilator |
+| bench time | 162 to 185 s against 40 s (commit 7a3a723) | the simulator's scheduling of the gated clocks, about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
 These are known weaknesses, not failures of a check:
