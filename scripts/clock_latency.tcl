@@ -35,6 +35,17 @@ result "insertion max" [format %.3f $latest] "<= $limit" [expr {$latest <= $limi
 set skew [expr {$latest - $earliest}]
 result "skew" [format %.3f $skew] "<= $::env(CHECK_SKEW)" [expr {$skew <= $::env(CHECK_SKEW)}]
 
+# the latest late arrival against the earliest early one, with both derates
+set early {}
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_min_rise]
+  if {[string is double -strict $arrival]} {
+    lappend early $arrival
+  }
+}
+set early [lsort -real $early]
+result "skew, late against early" [format %.3f [expr {$latest - [lindex $early 0]}]] "info" 1
+
 # the other clocks, for the integration notes
 foreach clock {samp_clk reg_clk} {
   set others {}

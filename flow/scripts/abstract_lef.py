@@ -120,6 +120,17 @@ def main():
         result.append(line)
     if opened["Metal5"] == 0:
         raise SystemExit(f"{path}: no Metal5 obstruction to open")
+
+    # a shape past the outline would be unknown metal to the chip
+    size = next((float(line.split()[1]), float(line.split()[3])) for line in lines
+                if line.split()[:1] == ["SIZE"])
+    for line in result:
+        words = line.split()
+        if words[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            if x1 < -1e-6 or y1 < -1e-6 or x2 > size[0] + 1e-6 or y2 > size[1] + 1e-6:
+                raise SystemExit(f"{path}: a shape ({' '.join(words[1:5])}) lies past the outline "
+                                 f"{size[0]} x {size[1]}")
     path.write_text("".join(result))
     print(f"abstract: {path.name}, Metal5 opened on the reserved tracks, TopMetal1 "
           f"{'kept beside ' + str(len(pins)) + ' supply pin shapes' if args.top_metal_signals else 'obstruction dropped'}")

@@ -30,6 +30,7 @@ PIN_SIDE = {"N": "S", "FN": "S", "S": "N", "FS": "N", "W": "E", "FE": "E", "E": 
 TURNED = {"W", "E", "FW", "FE"}
 SUPPLY_PINS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
 ROW_HEIGHT = 3.78
+RAIL_HALF = 0.22
 # top cells over this share of a gap between partitions make it part of the top's core
 CHANNEL_LOGIC_SHARE = 0.05
 
@@ -219,7 +220,9 @@ def check_utilization(report, layout, lef, plan, target, growth):
             return
         width, height = master["size"]
         if master["class"] == "BLOCK":
-            macro_area += width * height
+            box = box_of(component, lef)
+            macro_area += max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * \
+                max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
         elif not EXCLUDED_CELLS.match(component["master"]):
             area += width * height
     utilization = 100.0 * area / (core_area - macro_area)
@@ -454,6 +457,13 @@ def check_supply(report, layout, lef):
         faults.append("no rows found")
     if unfed > 3:
         faults.append(f"{unfed} rails in all have no via")
+
+    # no rail may reach past the die's edge
+    die = layout["die"]
+    outside = [y for _, y, _ in layout["rows"] if y - RAIL_HALF < die[1] - 1e-6 or
+               y + ROW_HEIGHT + RAIL_HALF > die[3] + 1e-6]
+    if outside:
+        faults.append(f"{len(outside)} rows have a rail past the die's edge, such as the row at y = {outside[0]}")
 
     # a row's Metal5 straps end at the macros beside it, so both nets need a
     # TopMetal1 strap over the row itself

@@ -342,7 +342,8 @@ def top(args, sizes):
         "hub": [hub_x, east_x],
         "arm": [arm_low, arm_high],
         "die": [0.0, 0.0, width, height],
-        "core": [0.0, 0.0, width, height],
+        # rows start one row up, so that no rail reaches past the south edge
+        "core": [0.0, ROW, width, height],
         "aspect": round(width / height, 4),
         "macro_area_um2": round(sram_area + 4 * width_p * height_p, 1),
         "halo_pin": TOP["halo_pin"],
