@@ -5,7 +5,9 @@ The plan was worked through case by case for ordinary operation, for limits,
 errors and mode changes, and for budgets. Each finding below has a failing
 case, and the specification now carries the fix. Findings R16 to R20 came from
 a second reading of the plan, and R21 to R24 from a reading of the second
-arrangement of the top (the hub and the arm). The last column names the testbench run,
+arrangement of the top (the hub and the arm). R25 to R30 came from a reading
+of the built hub arrangement against the requirements and the changed
+specification, worked on the layouts of commit 771c5d4. The last column names the testbench run,
 assertion or flow run that covers the finding. The runs are described in the
 verification chapter.
 
@@ -243,3 +245,55 @@ verification chapter.
      - Grid step of the top and the floorplan check (supply), each seen to
        fail on a stripe without its via. Sign-off grid and ir of the top in
        its whole run.
+   * - R25
+     - medium
+     - The top's lowest row stood at y = 0, so its VSS rail, seven Metal4
+       straps and the Metal1 pins of 41 cells reached 0.22 um past the south
+       edge, across the scan pins, and the abstract's obstructions started at
+       y = -0.22 um.
+     - The top's core starts one row up (3.78 um). The floorplan check fails a
+       rail past the die's edge and the abstract script fails a shape past the
+       outline.
+     - Both checks failed on the layouts of commit 771c5d4 and pass on the
+       rebuilt top (run 005).
+   * - R26
+     - medium
+     - The free core of 374,991 um2 counts 77,420 um2 that carries no rows (6 um
+       strips cut around every copy, the arm's top and bottom), so over the
+       rows' area the top is at 68%.
+     - None to the definition: utilization is the specification's, over the
+       core less the macros' footprints. The row-based figure is given in the
+       floorplan chapter, and it accounts for the arm's congestion.
+     - ``make utilization`` (specification's figure), floorplan chapter (rows).
+   * - R27
+     - medium
+     - Read as the latest late arrival against the earliest early one, the
+       core skew at the slow corner is 0.90 ns against 0.7 ns.
+     - The specification states its reading: late arrivals with the OCV derate
+       at every sink, latest less earliest, at each corner. The late against
+       early figure is reported beside it.
+     - ``make clock-latency`` reports both: 0.55 ns and 0.90 ns slow, 0.25 ns
+       and 0.39 ns fast (run 005). Listed as a weakness.
+   * - R28
+     - low
+     - The clock and drop figures that the floorplan chapter points to were
+       those of the first arrangement.
+     - The project's checks run again on the hub layouts.
+     - ``make checks`` in the final run (run 005).
+   * - R29
+     - low
+     - The top's drop share rests on a TopMetal2 landing pitch that the
+       integration notes do not give. Fed from one end only, a partition's
+       TopMetal1 strap drops about 0.59%.
+     - The integration notes give the landing pitch that the drop was
+       computed with.
+     - ``make ir-drop``.
+   * - R30
+     - low
+     - ``test_mode``, ``str_word[6]`` and ``str_word[7]`` of every copy connect
+       to nothing inside it, and the text put the whole input FIFO and record
+       stage at the arm's mouths and one clock buffer before each copy.
+     - The ports stay (the RTL is frozen and they are listed as unread inputs
+       in the partition's sign-off); the text now says where the placer put
+       the logic and that each copy's clock pin has two buffers.
+     - Partition sign-off, structure (three listed unread inputs).

@@ -10,9 +10,12 @@ that the pin edge of every copy faces the hub: ``u_point0`` north-west (R0),
 ``u_point1`` north-east (MY), ``u_point2`` south-west (MX) and ``u_point3``
 south-east (R180). An east-west arm of 40.32 um separates the north copies from
 the south ones. The arm is part of the top's core and holds top logic, with the
-input FIFO beside the sample bus pins at its west mouth and the register port
-and record output stage beside the other pins at its east mouth. It is not a
-plain channel.
+input FIFO's write side beside the sample bus pins at its west mouth and the
+register port beside the other pins at its east mouth. It is not a plain
+channel. The placer spreads the rest of the top's logic over the arm and the
+hub as timing and wire length pull it: in this build 297 of the input FIFO's
+512 word flops lie in the west arm and the rest in the hub, and the record
+stage spreads over x = 2,159 to 3,146 um of the east arm.
 
 All sizes are derived by ``flow/scripts/floorplan.py`` from the synthesized
 netlists in every run. The figures below come from the build of commit 771c5d4
@@ -208,8 +211,11 @@ die area                  at most 6.25 mm2 (goal ``die_area_um2``)  6.182 mm2
 Utilization
 ~~~~~~~~~~~
 
-The core is the whole die. The free core is the die less the four copies and
-the two SRAMs, 374,991 um2, and holds the hub and the arm. Placed, the top's
+The core is the die less its bottom row (3.78 um), so that no rail of the
+hub's lowest row reaches past the die's south edge. The free core is the core
+less the four copies and the two SRAMs, and holds the hub and the arm. Rows are
+cut 6 um around every macro and copy, so only 297,571 um2 of it carries rows
+(the arm has seven), and the cells cover 68% of the rows' area. Placed, the top's
 cells cover 184,196 um2 (49.1%). Routed, they cover 201,974 um2 of 9,648 cells,
 53.9% against 54 +/- 2%. The hub's centre between the SRAMs (433 x 261 um)
 held 69,600 um2 of placed cells and the steering column 60,600 um2, both near
@@ -374,9 +380,11 @@ pin, and inside a copy up to about 1,480 + 930 um to its far corner, about
 
 The tree is built after placement at both levels. Every clock net from the
 root to the last buffer level, the nets to the copies' clock pins included,
-is a trunk and is routed on Metal4 and Metal5 only. Each SRAM clock pin, and at
-the top each copy's ``core_clk``, gets one ``sg13g2_buf_2`` in front of it,
-because the tree clocks those pins early against the level's flops. The
+is a trunk and is routed on Metal4 and Metal5 only. Each SRAM clock pin gets one
+``sg13g2_buf_2`` in front of it, and at the top each copy's ``core_clk`` two,
+because the tree clocks those pins early against the level's flops. With one
+buffer the copies' flops came 0.69 ns before the top's latest flop at the slow
+corner, with two 0.50 ns. The
 partition's tree is built for a skew of 0.2 ns. The insertion delay (at most
 5.1 ns to every flop and SRAM through both levels) and the skew (0.7 ns) are
 given in Design checks (Core clock latency).

@@ -156,6 +156,11 @@ core insertion delay           5.1 ns at most, through both levels
 core skew                      0.7 ns, through both levels
 ============================== =============== ===============
 
+Insertion delay is the late arrival of the rising clock edge at each flip-flop
+and SRAM clock pin, through both levels, with the sign-off constraints' OCV
+derate, and skew is the latest of these arrivals less the earliest, at each
+corner. OCV acts on the timing checks themselves through the same derates.
+
 The static drop limit of 3% is shared out between the levels, because their
 drops add. Utilization is the placed standard-cell area, fill and decap
 excluded, over the core area less the footprints of macros and partitions,
