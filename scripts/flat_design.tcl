@@ -19,10 +19,28 @@ foreach partition $partitions {
 read_spef $::env(CHECK_TOP_SPEF)
 
 # The port budgets count from the mean clock arrival once the tree is built.
-# The output loads are set after the parasitics, so the top's are read again
-# to time them.
+# The top's sign-off takes that mean over the top's own registers, each copy
+# being a macro there, so the copies' clock inputs are disabled while the
+# constraints are read. The output loads are set after the parasitics, so the
+# top's are read again to time them.
 set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
+set copy_clocks {}
+foreach partition $partitions {
+  set found 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $partition/core_clk] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend copy_clocks $pin
+      incr found
+    }
+  }
+  result "$partition clock inputs out of the mean" $found "> 0" [expr {$found > 0}]
+}
+set_disable_timing $copy_clocks
 read_sdc $::env(CHECK_SDC)
+unset_disable_timing $copy_clocks
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "reference [lindex [split $key ,] 0] [get_full_name $pin]"
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

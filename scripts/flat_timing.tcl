@@ -4,24 +4,28 @@ set margin $::env(CHECK_MARGIN)
 set paths $::env(CHECK_PATHS)
 file delete $paths
 
-# register to register, both levels
-# Paths from and to the top's ports are shown but not judged here. Their
-# budgets count from the mean clock arrival at the top's registers, and a flat
-# session averages over the partitions' registers too.
+proc judge {name delay margin paths args} {
+  set found [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $found]} {
+    result $name "none" ">= $margin" 0
+    return
+  }
+  set slack [expr {[[lindex $found 0] slack] * 1e9}]
+  result $name [format %.3f $slack] ">= $margin" [expr {$slack >= $margin}]
+  report_checks {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack \
+    -fields {slew capacitance} -digits 3 >> $paths
+}
+
+# register to register, from the inputs, to the outputs, and every path
 set starts [all_registers -clock_pins]
 set ends [concat [all_registers -data_pins] [all_registers -async_pins]]
 foreach {check delay} {setup max hold min} {
-  result "$check worst with ports" [format %.3f [expr {[sta::worst_slack_cmd $delay] * 1e9}]] "info" 1
+  judge "$check register to register" $delay $margin $paths -from $starts -to $ends
+  judge "$check from inputs" $delay $margin $paths -from [all_inputs -no_clocks]
+  judge "$check to outputs" $delay $margin $paths -to [all_outputs]
+  set slack [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+  result "$check every path" [format %.3f $slack] ">= $margin" [expr {$slack >= $margin}]
   report_checks -path_delay $delay -fields {slew capacitance} -digits 3 >> $paths
-  set found [find_timing_paths -from $starts -to $ends -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $found]} {
-    result "$check worst" "none" ">= $margin" 0
-    continue
-  }
-  set slack [expr {[[lindex $found 0] slack] * 1e9}]
-  result "$check worst" [format %.3f $slack] ">= $margin" [expr {$slack >= $margin}]
-  report_checks -from $starts -to $ends -path_delay $delay -group_path_count 1 -sort_by_slack \
-    -fields {slew capacitance} -digits 3 >> $paths
 }
 
 # paths across each partition's edge, the clock pin aside
