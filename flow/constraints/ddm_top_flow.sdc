@@ -42,11 +42,17 @@ set_input_delay {*}$core -max 4.3 [get_ports rec_ready]
 set_input_delay {*}$core -min 0.0 [get_ports rec_ready]
 
 # scan chains
-# Their shift budget is timed in the shift mode only. Here the ports are bounded,
-# whichever clock a chain has.
+# Their shift budget is timed in the shift mode only. Here the ports are bounded
+# for setup, whichever clock a chain has. The input's hold is kept against its
+# chain's clock, as the shift mode times it, so that the repair pads the path
+# into each chain's first flop: left out, that path kept -0.064 ns at the fast
+# corner in flat timing.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
-# no hold relation with any clock
-set_false_path -hold -from [get_ports scan_in*]
+set chain_clocks {core core core samp samp reg}
+for {set chain 0} {$chain < 38} {incr chain} {
+  set budget [set [expr {$chain < 6 ? [lindex $chain_clocks $chain] : "core"}]]
+  set_input_delay {*}$budget -min 0.0 [get_ports [format {scan_in[%d]} $chain]]
+}
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
 # no hold relation with any clock
 set_false_path -hold -to [get_ports scan_out*]
