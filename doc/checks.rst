@@ -70,18 +70,30 @@ without parasitics.
 ======================== ==========================================================
 item                     limit
 ======================== ==========================================================
-setup and hold worst     0 ns or more, register to register over both levels
+setup and hold, every    0 ns or more, in both modes at both corners, from and to
+path                     the top's ports included
 into and out of a copy   0 ns or more, at the first leaf pins past each copy's edge,
                          every path through them
-worst with ports         shown only, see below
 ======================== ==========================================================
 
-Paths that start or end at the top's ports are shown but not judged. Their
-budgets count from the mean clock arrival at the top's registers, which the
-per-level sign-off measures, while a flat session averages over the
-partitions' registers too. Options: ``--margin NS`` raises the least slack
-that passes, and ``--modes`` and ``--corners`` run a subset. The worst paths
-go to ``build/checks/final/flat_timing/MODE_CORNER.paths``.
+The port budgets count from the mean clock arrival at the top's own
+registers, as in the top's sign-off. The copies' clock inputs are disabled
+while the constraints are read, so that the mean is not taken over the
+partitions' registers too, and the session prints the register it takes as
+the mean for each clock. Options: ``--margin NS`` raises the least slack that
+passes, ``--modes`` and ``--corners`` run a subset, and ``--sdc MODE=SDC`` runs
+a mode on other constraints. The worst paths go to
+``build/checks/final/flat_timing/MODE_CORNER.paths``.
+
+Judged with the ports, the layouts of commit e785a9e failed in ``shift`` at
+the fast corner with -0.064 ns of hold from ``scan_in[0]`` into the first flop
+of chain 0 (``u_spine2.cfg_tag[37]``), whose clock comes 0.24 ns after the mean.
+The flow's constraints bounded the scan inputs for setup only, so the hold
+repair never saw that path. They now keep each scan input's hold against its
+chain's clock, as the shift mode times it, and the rebuilt layouts pass
+(``make flat-timing`` on commit 5bb68e4: hold from inputs +0.045 ns in
+``shift`` and +0.067 ns in ``func`` at the fast corner). That failing run is
+also the check's failure on a bad input.
 
 Core clock latency
 ------------------
@@ -93,7 +105,10 @@ clock reaches through both levels. Clock gates are not sinks. The check needs
 every sink to have an arrival, all 19 SRAM clock pins (the two-port SRAM has
 two) and every clocked pin of each copy. The insertion delay is the latest
 arrival (5.1 ns at most), and the skew is the latest less the earliest (0.7 ns
-at most). Options: ``--insertion NS``, ``--skew NS`` and ``--corners``. Every
+at most), as the specification defines them. The latest late arrival less the
+earliest early one, with both derates, is shown beside it, and so are the
+earliest and latest arrivals of ``samp_clk`` and ``reg_clk`` for the
+integration notes. Options: ``--insertion NS``, ``--skew NS`` and ``--corners``. Every
 sink's arrival is written to ``build/checks/final/clock_latency/CORNER.sinks``.
 
 Utilization and outline
@@ -103,11 +118,13 @@ Utilization and outline
 and the partition's abstract. Utilization is the placed standard cell area,
 fill and decap excluded, over the core (the extent of the rows) less the
 footprints of the SRAMs and partitions inside it. It must lie within 2 points
-of 52% (partition) and 54% (top). The channel between the two copies of each
-row must be wider than 0 and at most 30 um, and the top's outline within 5% of
-1.7:1, as the floorplan check has it. Options: ``--def LEVEL=DEF`` reads
-another DEF for one level, and ``--tolerance``, ``--channel-max``, ``--aspect``
-and ``--aspect-tolerance`` change the limits.
+of 52% (partition) and 54% (top). Each gap between two copies (the hub across
+each row, the arm down each column) must be wider than 0, and one wider than
+30 um must be covered at least 5% by top cells, or it is a plain channel and
+fails. The top's outline must lie within 5% of 1.7:1, as the floorplan check
+has it. Options: ``--def LEVEL=DEF`` reads another DEF for one level, and
+``--tolerance``, ``--channel-max``, ``--logic-share``, ``--aspect`` and
+``--aspect-tolerance`` change the limits.
 
 Combined static IR drop
 -----------------------
