@@ -51,6 +51,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SCAN_CHAINS = 6
 # strips of the hub and the arm would run each chain the whole height
 export SCAN_ORDER = hilbert
+# no chain may end on any stage of a synchronizer but its last, and the input
+# FIFO's pointer synchronizers are four stages long
+export SCAN_END_EXCLUDE = *stage\[*\]*
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -67,6 +70,8 @@ export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # estimates after the tree read long nets 30% under their extracted slew
 export TREE_REPAIR_DESIGN = 1
 export SLEW_MARGIN = 30
+# design rules again on the routed top's extracted parasitics, in the hold ECO
+export ECO_REPAIR_DESIGN = 1
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAMs' hold checks at the fast corner need this margin to pass sign-off
 export HOLD_SLACK_MARGIN = 0.1
