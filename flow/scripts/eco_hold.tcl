@@ -40,12 +40,6 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 global_route -start_incremental
 
-# The top's extracted slews came out up to 0.15 ns over the 1 ns limit on two
-# long nets that the estimates before routing had passed, so its design rules
-# are repaired on the extracted parasitics first.
-if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
-  repair_design -slew_margin 10
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 source $::env(FLOW_SCRIPTS)/padding.tcl
 detailed_placement

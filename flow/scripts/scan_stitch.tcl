@@ -91,9 +91,11 @@ proc strip_order { insts count band } {
   return $ordered
 }
 
+# patterns are split on spaces, not read as a list, which would take the
+# backslashes of \[ away and leave a bracket expression
 proc excluded_end { inst patterns } {
   set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $patterns {
+  foreach pattern [split $patterns] {
     if { [string match $pattern $name] } {
       return 1
     }
