@@ -16,13 +16,17 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 004   top, hub, diodes at the pins   global route --         --        --      4,852 (b) --    --
 004   partition, hub arrangement     GDS          +1.132     0         +0.106  0         0     478,911
 004   top, hub arrangement           GDS          +1.160     0         +0.104  4,852 (b) 0     201,974
+005   partition, make signoff        sign-off     +1.020     0         +0.084  0         0     478,911
+005   top, make signoff              sign-off     +1.041     0         +0.095  --        0     203,142
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
 parasitics, hold at the fast corner. (a) one global-routing edge over its
 derated capacity, with free tracks, and no violation after detailed routing.
 (b) tracks over the derated capacity after global routing, 4,118 of them along
-the east arm, and no violation after detailed routing.
+the east arm, and no violation after detailed routing. Run 005 gives the
+whole sign-off runs' own figures: the partition passed, the top failed on two
+slews and a chain end (run record).
 The whole sign-off runs of run 003 are in its record. ``runs/signoff.csv``
 holds the figures that the sign-off command wrote with ``--record`` on those
 runs, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the check
