@@ -8,59 +8,51 @@ reflected beam against its direct beam over 48 lags, transforms each lag's
 eight 125 us sums into 16 Doppler bins of 500 Hz, and accumulates power over
 10 to 1,000 ms. The top sends every finished map as a record with a CRC-32C.
 
+The top is 3,228.00 x 1,915.20 um. Its logic and both top SRAMs stand in a
+north-south hub column, the four copies are turned toward the hub, and an
+east-west arm of top logic separates the north copies from the south ones
+(floorplan chapter).
+
 ![routed top level](runs/ddm_top_route.png)
 
-Both levels have been through a first full pass: RTL to GDS, a whole
-sign-off run at each level and the project's own checks. Both whole runs end
-in SIGNOFF PASS (the partition at commit 5c02ff9, the top at commit e8d3325,
-on the same layouts). The project's own utilization check still fails on the
-top, and the open items below stand.
+## Status
 
-## RTL freeze
+`make signoff` ran once from a clean clone of commit 5bb68e4 (run 005). The
+partition's whole run ended in SIGNOFF PASS with 29 checks. The top's whole
+run passed 28 of 30 checks, the die area goal, DRC, LVS, IR and levels among
+them, and failed electrical (two slews of 1.15 and 1.11 ns against 1 ns) and
+crossings (a scan chain ending on a synchronizer's second stage). The chain
+end is fixed in commit ae1e6fa and the top is being run again on the same
+build. The two slews stay open. The top is not signed off.
 
-The RTL is frozen as it stands at commit f9e3a64, unchanged since. From
-here on an RTL change needs a reason from a report, a review or a failing
-test. The outlines below are
-derived from the routed cell area at the utilization targets and join the
-locked limits.
-
-| level | die width | die height | die area | routed utilization |
-|---|---|---|---|---|
-| `ddm_point` | 1,645.44 um | 846.72 um | 1.3932 mm2 | 51.8% (target 52%) |
-| `ddm_top` | 3,308.64 um | 2,041.20 um | 6.7536 mm2 | 21.7% (target 54%, open) |
-
-The partition's outline is sized for its routed cell area at 52%. The top's is
-set by the four partitions at about 1.7:1 and by a spine no lower than the
-readout SRAM with its routing channels, which leaves its utilization far
-under the target (review finding R13).
+The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
+outlines stand in the locked limits as goals on the die area.
 
 ## Targets and results
 
-Figures are from the build of the commit named, at the slow corner (1.08 V,
-125 C) with 5% OCV unless stated. Runs are recorded in `runs/`.
+Figures are from `make signoff` on a clean clone (run 005) unless stated, at
+the slow corner (1.08 V, 125 C) with 5% OCV, hold at the fast corner. The
+partition's figures are from commit 5bb68e4 and the top's from commit
+2519ed5, which changes only the top's hold ECO and scan stitching.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
-| core clock setup, slow corner | >= 0 at 8.695 ns, 0.26 ns uncertainty | partition +1.301 ns, top +1.107 ns (flow, own parasitics); flat over both levels +0.957 ns | runs/003 | 5c02ff9 |
-| hold, fast corner | >= 0, 0.05 ns uncertainty | partition +0.129 ns, top +0.111 ns (flow); flat +0.096 ns | runs/003 | 5c02ff9 |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +1.276 ns, hold +0.121 ns, 10.0 mW) | runs/003, runs/signoff-ddm_point.txt | 5c02ff9 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the partition's run through its level check (setup +1.092 ns, hold +0.018 ns, 43.0 mW) | runs/003, runs/signoff-ddm_top.txt | e8d3325 |
-| core insertion delay, every flop and SRAM | at most 5.1 ns | 3.080 ns slow, 1.275 ns fast (18,845 sinks) | runs/003, checks | 5c02ff9 |
-| core skew | within 0.7 ns | 0.591 ns slow, 0.231 ns fast | runs/003, checks | 5c02ff9 |
-| utilization, partition | 52% +/- 2 | 51.8% routed | runs/003, checks | 5c02ff9 |
-| utilization, top | 54% +/- 2 | 21.7% routed, open (R13) | runs/003, checks | 5c02ff9 |
-| top outline | about 1.7:1 | 3308.64 x 2041.20 um, 1.621:1 | runs/003, checks | 5c02ff9 |
-| channel between partitions | at most 30 um | 17.76 um | runs/003, checks | 5c02ff9 |
-| static IR drop per rail | 3% (2% partition, 1% top) | sign-off's ir passes at both levels; combined 0.149% VDD, 0.196% VSS (estimate, typical corner, activity 0.1) | runs/003, checks | 5c02ff9 |
-| grid current | within the LEF's DC limits | worst 50.9% of the Metal1 limit | runs/003, checks | 5c02ff9 |
-| manufacturability rules | zero at both levels | zero for all four rules, top with the four copies | runs/003 | 5c02ff9 |
-| sustained input rate | at least 40.9 Msps | 40.922 Msps (`FIGURE input_msps`) | bench, workload | c2f63d2 |
-| direct-sample latency | at most 6 core cycles | 5, held by assertions in both levels | bench | c2f63d2 |
-| coverage | 90% of lines and branches | PASS | runs/signoff-ddm_top.txt | e8d3325 |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | runs/signoff-ddm_top.txt | e8d3325 |
-| bench time | under 40 s for all runs | 155 s, open | runs/signoff-ddm_top.txt | e8d3325 |
-| partition size | 18,000 cells, estimated | 20,746 synthesized at LAGS = 48, 26,163 routed | runs/001, runs/003 | 5c02ff9 |
-| top size | 11,000 cells, estimated | 4,910 synthesized, 9,929 routed | runs/001, runs/003 | 5c02ff9 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.020 ns, hold +0.084 ns, 10.1 mW) | 005, runs/signoff-ddm_point.txt | 5bb68e4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 30 (setup +1.041 ns, hold +0.095 ns, 43.7 mW); electrical and crossings failed | 005 | 5bb68e4 |
+| partition outline | at most 1.43 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 005 | 5bb68e4 |
+| top outline | at most 6.25 mm2, about 1.7:1 | 3,228.00 x 1,915.20 um, 6.182 mm2, 1.685:1 | 005 | 5bb68e4 |
+| utilization, partition | 52% +/- 2 | 52.6% routed (478,911 um2) | 004, `make utilization` | 5bb68e4 |
+| utilization, top | 54% +/- 2 | 53.9% routed (203,142 um2 in sign-off's count) | 004, 005 | 5bb68e4 |
+| core setup, flow | >= 0 at 8.695 ns | partition +1.132 ns, top +1.127 ns (flow's final report) | 005 | 5bb68e4 |
+| hold, fast corner, flow | >= 0 | partition +0.106 ns, top +0.111 ns | 005 | 5bb68e4 |
+| flat timing, both levels, every mode | >= 0 | pass, 156 items; hold from inputs +0.045 ns in shift, +0.067 ns in func (fast) | `make flat-timing` | 5bb68e4 |
+| core insertion delay | at most 5.1 ns | 3.40 ns slow, 1.48 ns fast | `make clock-latency` | f3d9db6 |
+| core skew | within 0.7 ns | 0.55 ns slow, 0.25 ns fast (late arrivals) | `make clock-latency` | f3d9db6 |
+| manufacturability rules | zero at both levels | zero for all four, top with the four copies | 005 | 5bb68e4 |
+| die area goals | partition 1.43, top 6.25 mm2 | pass at both levels | 005 | 5bb68e4 |
+| sustained input rate | at least 40.9 Msps | 40.922 Msps | 005 | 5bb68e4 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 at the top | 005 | 5bb68e4 |
+| bench time | under 40 s | 151 s, open | 005 | 5bb68e4 |
 
 ## Open items
 
@@ -68,25 +60,42 @@ Every open item stands in `signoff/pending` with its figure.
 
 | item | figure | why |
 |---|---|---|
-| top utilization | 21.7% against 54% +/- 2 | the outline is set by the partitions and a spine no lower than the readout SRAM with its routing channels (review finding R13) |
-| bench time | 162 to 185 s against 40 s (commit 7a3a723) | the simulator's scheduling of the gated clocks, about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| bench time | 151 s in the top's whole run (run 005) against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
 These are known weaknesses, not failures of a check:
 
-- The top is 1.621:1, within the floorplan check's 5% of 1.7:1. The
-  partition's width is solved against the spine's floor (257.04 um) rather
-  than the spine that the routing channels need (347.76 um).
-- The combined IR drop is an estimate at the typical corner from an input
-  activity of 0.1, with the chip's TopMetal2 modelled by a strap pattern.
-- In shift mode the flat timing over both levels reads -0.196 ns of hold at
-  the top's `scan_in` ports, against the mean core arrival over both levels.
-  The top's own sign-off judges them against its own mean and passes.
-- The top's Metal4 pattern gives the west-east channels their `VSS` strap
-  only because the grid generator adds one there; no script makes sure of it.
-- CI (`.ci/run` on a clean clone of commit 839abfb) passed all 10 steps in
-  29 minutes on this machine, most of it the mutants on 8 threads, against an
-  aim of 20.
+- Read as the latest late arrival less the earliest early one, the core skew
+  is 0.90 ns at the slow corner against 0.7 ns (review finding R27). The
+  specification's reading, late arrivals at every sink, gives 0.50 to 0.55 ns.
+- Global routing of the top leaves about 4,900 tracks over the derated
+  capacity, most of them along the east arm. Detailed routing closes with no
+  violation (run 004).
+- Over the rows' own area, which leaves out the strips cut round every macro
+  and copy, the top is at 68% (review finding R26).
+- One mutant survives at the top (`ddm_point.sv:91`, `setting_enable` not
+  reset). A core reset in mid-integration with the enable set was run on a copy
+  of the RTL with that reset removed and gave the same records, because the
+  old value is overwritten before it reaches any output (verification chapter,
+  Mutation). No test was added.
+- Two slews of the top's register port read 1.15 and 1.11 ns at sign-off's
+  maximum RC against 1 ns (run 005).
+- The shift budgets of `scan_in` count from the mean arrival of the block's
+  own tree, as the specification has them. A tester that launches `scan_in`
+  on the clock port's edge needs about the core insertion delay (3.4 ns slow,
+  1.5 ns fast) of hold on that path, which the chip's scan path must provide
+  (integration notes).
+- The project's IR drop check is not yet fed with the workload's activity.
+- The combined IR drop in Design checks is an estimate at the typical corner
+  from an input activity of 0.1. The workload's activity is used by the
+  sign-off command's own power and IR checks.
+- CI (`.ci/run`) was last timed at 29 minutes on a clean clone of commit
+  839abfb, most of it the mutants, against an aim of 20. Its other nine steps
+  passed on a clean clone of commit 5bb68e4.
+- `make signoff` ran once from a clean clone of commit 5bb68e4. The top's
+  whole run failed there on two slews and a chain end (run 005), and after the
+  fix in commit 2519ed5 the top was rebuilt and run again on the same build,
+  with the partition's whole run kept.
 
 ## Layout of the repository
 
