@@ -1,64 +1,168 @@
 Integration notes
 =================
 
-The block is delivered as ``ddm_top``, a hard macro with its four partitions
-already placed inside. The chip places it as one block and connects its
-supplies, clocks, sample bus, register port, record stream and scan chains.
+The block is delivered as ``ddm_top``, a hard macro of 3,228.00 x 1,915.20 um
+with its four partitions already placed inside. The chip places it as one
+block, drops its TopMetal2 supply grid onto the block's TopMetal1 straps,
+routes its own nets over the block on the reserved Metal5 tracks, and connects
+the clocks, resets, sample bus, register port, record stream and scan chains.
+
+Figures in this chapter come from the build of @BUILD@ unless another run is
+named. Figures that rest on the partition's timing view at the top (power and
+IR drop of the top) or on the kit's single set of extraction rules (the slow
+and fast parasitics) are estimates, and are marked so.
 
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff/``.
+``make handoff`` builds the views of both levels into ``build/handoff/`` from
+the routed databases. The views are built, not committed.
 
-=============================== ============================================================
-view                            content
-=============================== ============================================================
-``ddm_top.gds``                 layout, with the partitions and SRAMs merged in
-``ddm_top.lef``                 abstract with pins, obstructions and the supply straps
-``ddm_top_{slow,typ,fast}.lib`` timing views, one corner each, written in separate sessions
-``ddm_top.v``                   final netlist
-``ddm_top.spef``                extracted parasitics of the routed level
-``ddm_top.sdc``                 the constraints that the layout was closed with
-``ddm_top_{func,shift}.sdc``    sign-off constraints by mode
-``ddm_top_rules.txt``           counts of the manufacturability rules on the routed database
-=============================== ============================================================
+=================================== =======================================================================
+view                                content
+=================================== =======================================================================
+``ddm_top.gds``                     layout, merged with the standard cells, the SRAMs and the four
+                                    partition copies
+``ddm_top.lef``                     abstract: every signal pin on its edge and layer, the TopMetal1
+                                    supply straps as pins, obstructions on Metal1 to TopMetal1 that
+                                    leave every reserved Metal5 track open (with its spacing) and a
+                                    gap of 1.64 um beside each TopMetal1 supply pin
+``ddm_top_{slow,typ,fast}.lib``     timing views, one corner each, written in separate sessions from
+                                    the routed database and its parasitics, without the driving cell
+``ddm_top.v``                       routed netlist, logic cells only
+``ddm_top_physical.v``              routed netlist with supply connections, fill, tap and antenna
+                                    cells
+``ddm_top.spef``                    extracted parasitics, from the kit's only set of extraction rules
+                                    (typical); sign-off takes the maximum and minimum RC as 1.12 and
+                                    0.88 times its capacitance, which are estimates
+``ddm_top.sdc``                     the constraints that the layout was closed with
+``ddm_top_{func,shift}.sdc``        sign-off constraints by mode, with the port budgets of the
+                                    specification
+``ddm_top_rules.txt``               counts of the four manufacturability rules on the routed database,
+                                    with all four partition copies
+=================================== =======================================================================
 
 The same views exist for ``ddm_point``, for a chip team that wants to time the
-hierarchy flat.
+hierarchy flat. The partition's abstract drops its TopMetal1 obstruction,
+because it has nothing but its supply straps on that layer.
 
-Placement and power
--------------------
+Pins
+----
 
-The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). The
-chip drops onto them from TopMetal2, which belongs to the chip, and the block
-draws nothing on TopMetal2 or TopVia2. One Metal5 track in four is kept empty
-over the whole block, partitions included, for the chip's own routes. The
-reserved tracks lie at y = 1.68 k um (k a whole number) from the block's origin, so the chip must
+The pin tables of both levels, with every pin's edge, layer and position, are
+generated from the abstracts (Pins of ddm_top, Pins of ddm_point). In short:
+
+===================================== ========= ================ ======== ================
+ports                                 edge      layer            pins     span (um)
+===================================== ========= ================ ======== ================
+``samp_*``                            west      Metal3           35       y 939.12-976.92
+``rec_*``, ``reg_*``, ``core_clk``,   east      Metal3, Metal5   114      y 938.28-976.92
+``core_rst_n``
+``scan_*``, ``test_mode``             south     Metal4           78       x 1,620.48-1,742.40
+===================================== ========= ================ ======== ================
+
+The west and east pins stand at the mouths of the block's arm, the only part
+of those edges that is not a partition. The south pins stand at the foot of
+the hub column.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are full-height TopMetal1 straps, 2.20 um wide, on a pitch
+of 75.84 um for each net, VDD at x = 21.36 + 75.84 k um and VSS 37.92 um on,
+with one more VDD strap at x = 1,717.10 um in the hub. The chip drops onto them
+from TopMetal2, which belongs to the chip. The block draws nothing on TopMetal2
+or TopVia2.
+
+====== ======== ============================= =================================
+net    straps   current, workload (estimate)  static drop share
+====== ======== ============================= =================================
+VDD    @VDDN@   @CURRENT@                     2.0% in each partition, 1.0% in
+VSS    @VSSN@                                 the top, 3% in all
+====== ======== ============================= =================================
+
+The current is the whole block's power on the workload run over 1.2 V. The
+measured drops are given in Design checks (Combined static IR drop). The
+chip's own drop down to the TopMetal1 straps is not part of them.
+
+Reserved tracks
+---------------
+
+One Metal5 track in four is kept empty over the whole block, partitions
+included, for the chip's own routes. The reserved tracks lie at y = 1.68 k um
+(k a whole number) from the block's origin, each open for a wire of 0.20 um
+with 0.21 um of space to the block's shapes on either side, so the chip must
 place the block with its origin on its own 1.68 um Metal5 period to use them.
 
-The static IR drop limit of 3% is shared as 2.0% inside each partition and
-1.0% in the top. The chip's own drop down to the TopMetal1 straps is not part
-of these figures.
+Clocks
+------
 
-Clocks and resets
------------------
+======== ========= ========================= =========================
+clock    pin       insertion, slow corner    insertion, fast corner
+======== ========= ========================= =========================
+core     ``core_clk``  @CORE_SLOW@           @CORE_FAST@
+sample   ``samp_clk``  @SAMP_SLOW@           @SAMP_FAST@
+register ``reg_clk``   @REG_SLOW@            @REG_FAST@
+======== ========= ========================= =========================
 
-``core_clk`` enters on the east edge. Its insertion delay to every flip-flop
-and SRAM, through both levels, is at most 5.1 ns with a skew of at most 0.7 ns
-at the slow and fast corners, so that the telemetry block's tree can balance
-with it across the synchronous record interface. ``samp_clk`` enters on the
-west edge and ``reg_clk`` on the east edge. The three clocks are asynchronous
-to each other.
+The insertion runs from the clock pin to every flip-flop and SRAM clock pin,
+through both levels. For ``core_clk`` it is at most 5.1 ns with a skew of at
+most 0.7 ns, and it is the figure that the telemetry block's tree balances
+against across the synchronous record interface. The three clocks are
+asynchronous to each other.
 
-The three resets are asynchronous inputs and are released inside the block
-through synchronizers. Each must be held for at least 400 ns, and the
-interface chapter gives what each does alone.
+Port timing
+-----------
+
+Budgets count from the clock port at the block's edge and include no
+insertion delay. In shift mode every clock runs at 40 ns.
+
+=================================== ====== ============================ ===================
+ports                               mode   budget (ns)                  clock
+=================================== ====== ============================ ===================
+``samp_data``, ``samp_valid``       func   input 10 max, 0 min          ``samp_clk``
+``reg_req``, ``reg_we``,            func   input 16 max, 0 min          ``reg_clk``
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``          func   output 16 max, 0 min         ``reg_clk``
+``rec_data``, ``rec_valid``,        func   output 3.9 max, 0 min        ``core_clk``
+``rec_last``
+``rec_ready``                       func   input 4.3 max, 0 min         ``core_clk``
+functional ports                    shift  as in func                   as in func
+``scan_in``                         shift  input 16 max, 0 min          the chain's clock
+``scan_out``                        shift  output 16 max, 0 min         the chain's clock
+=================================== ====== ============================ ===================
+
+@SCAN_REFERENCE@
+
+Resets
+------
+
+The three resets (``core_rst_n``, ``samp_rst_n``, ``reg_rst_n``) are
+asynchronous inputs, released inside the block through synchronizers of their
+own domains. Each must be held for at least 400 ns. They may be asserted and
+released in any order, and the interface chapter (Resets) gives what each one
+does alone. In the scan modes ``test_mode`` = 1 passes every reset port
+straight to its domain's flip-flops, so the reset ports must be held inactive
+while the chains shift.
 
 Scan
 ----
 
-The block has 38 scan chains: six in the top (``scan_in[5:0]`` to
-``scan_out[5:0]``) and eight in each partition (``scan_in[6+8p+7:6+8p]`` for
-``u_point``\ p). Shift runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` =
-1 on every clock port. A chain never mixes clocks, so no lockup latch is needed
-between chains of different clocks.
+The block has 38 scan chains, each of one clock only, so no lockup latch is
+needed. Shift runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1, every
+clock port driven at 40 ns.
+
+============== ====================== ============ =========================
+chains         ports                  clock        flip-flops
+============== ====================== ============ =========================
+0 to 2         ``scan_in[2:0]``       ``core_clk`` 496 or 497
+3, 4           ``scan_in[4:3]``       ``samp_clk`` 273 or 274
+5              ``scan_in[5]``         ``reg_clk``  82
+6 to 37        ``scan_in[37:6]``      ``core_clk`` 541 or 542, eight in each
+                                                   partition, 6 + 8p to
+                                                   13 + 8p for ``u_point``\ p
+============== ====================== ============ =========================
+
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. A shift simulation
+through every chain is part of the project's checks (Design checks, Scan
+shift).
