@@ -7,7 +7,7 @@ block, drops its TopMetal2 supply grid onto the block's TopMetal1 straps,
 routes its own nets over the block on the reserved Metal5 tracks, and connects
 the clocks, resets, sample bus, register port, record stream and scan chains.
 
-Figures in this chapter come from the build of @BUILD@ unless another run is
+Figures in this chapter come from the build of commit 5bb68e4 (run 005) unless another run is
 named. Figures that rest on the partition's timing view at the top (power and
 IR drop of the top) or on the kit's single set of extraction rules (the slow
 and fast parasitics) are estimates, and are marked so.
@@ -74,15 +74,17 @@ with one more VDD strap at x = 1,717.10 um in the hub. The chip drops onto them
 from TopMetal2, which belongs to the chip. The block draws nothing on TopMetal2
 or TopVia2.
 
-====== ======== ============================= =================================
-net    straps   current, workload (estimate)  static drop share
-====== ======== ============================= =================================
-VDD    @VDDN@   @CURRENT@                     2.0% in each partition, 1.0% in
-VSS    @VSSN@                                 the top, 3% in all
-====== ======== ============================= =================================
+====== ======== ================================ ==================================
+net    straps   current, workload (estimate)     static drop share
+====== ======== ================================ ==================================
+VDD    44       36.4 mA (43.7 mW at 1.2 V)       2.0% in each partition, 1.0% in
+VSS    42                                        the top, 3% in all
+====== ======== ================================ ==================================
 
-The current is the whole block's power on the workload run over 1.2 V. The
-measured drops are given in Design checks (Combined static IR drop). The
+The current is the whole block's power on the workload run (sign-off's power
+check of the top, run 005) over 1.2 V. The project's check of the combined drop
+feeds the top from a TopMetal2 strap pattern of 160 um pitch, the landing pitch
+that the drop figures assume. The measured drops are given in Design checks (Combined static IR drop). The
 chip's own drop down to the TopMetal1 straps is not part of them.
 
 Reserved tracks
@@ -97,13 +99,16 @@ place the block with its origin on its own 1.68 um Metal5 period to use them.
 Clocks
 ------
 
-======== ========= ========================= =========================
-clock    pin       insertion, slow corner    insertion, fast corner
-======== ========= ========================= =========================
-core     ``core_clk``  @CORE_SLOW@           @CORE_FAST@
-sample   ``samp_clk``  @SAMP_SLOW@           @SAMP_FAST@
-register ``reg_clk``   @REG_SLOW@            @REG_FAST@
-======== ========= ========================= =========================
+============ ============== ====================== ======================
+clock        pin            insertion, slow corner insertion, fast corner
+============ ============== ====================== ======================
+core         ``core_clk``   2.86 to 3.40 ns        1.23 to 1.48 ns
+sample       ``samp_clk``   1.23 ns at most        0.56 ns at most
+register     ``reg_clk``    1.14 ns at most        0.51 ns at most
+============ ============== ====================== ======================
+
+These are from ``make clock-latency`` on the build of commit f3d9db6, whose
+clock tree the later builds share.
 
 The insertion runs from the clock pin to every flip-flop and SRAM clock pin,
 through both levels. For ``core_clk`` it is at most 5.1 ns with a skew of at
@@ -132,7 +137,12 @@ functional ports                    shift  as in func                   as in fu
 ``scan_out``                        shift  output 16 max, 0 min         the chain's clock
 =================================== ====== ============================ ===================
 
-@SCAN_REFERENCE@
+The budgets of both modes count from the mean arrival of the block's own
+clock tree at its port registers, as the specification has them. Referred to
+the clock port, a scan input that the tester launches on the clock port's edge
+must therefore be held for about the core insertion delay (3.4 ns slow, 1.5 ns
+fast) more than the budget says, and the chip's scan path must provide that
+hold. The scan outputs change at least that much after the clock port's edge.
 
 Resets
 ------
