@@ -107,8 +107,8 @@ sample       ``samp_clk``   1.23 ns at most        0.56 ns at most
 register     ``reg_clk``    1.14 ns at most        0.51 ns at most
 ============ ============== ====================== ======================
 
-These are from ``make clock-latency`` on the build of commit f3d9db6, whose
-clock tree the later builds share.
+These are from ``make clock-latency`` on the top built from the flow of commit
+f3d9db6. The build of run 005 was not measured with it.
 
 The insertion runs from the clock pin to every flip-flop and SRAM clock pin,
 through both levels. For ``core_clk`` it is at most 5.1 ns with a skew of at

@@ -50,7 +50,21 @@ and without the clock nets held, so it was taken out again.
 Top, second run
 ---------------
 
-The top was rebuilt from commit ae1e6fa on the same build and its whole run started again. Its result is not recorded here yet.
+The top was rebuilt from commit ae1e6fa on the same build. Its chains now end
+on no synchronizer stage, but its rule report failed, so its whole run did not
+start::
+
+  clock trunks off Metal4 and Metal5       4
+  rule report: FAIL
+
+The four shapes belong to ``clknet_leaf_0_core_clk``, the net to the first
+delay buffers in front of the copies' clock pins. One of them
+(``clock_delay3798`` at 1,489.92, 937.44 um, beside the west hub edge and the
+arm) has its input beside a Metal4 strap, and the router reaches it with a
+Metal2 and Metal3 jog of 1.7 um. The hook that moves trunk cells off the
+straps found no free site for it within twelve sites. The changed chain end
+moved the placement enough to put it there, and the layout of commit 5bb68e4
+had no such jog. This is open.
 
 Not run or unchecked
 --------------------

@@ -22,8 +22,10 @@ partition's whole run ended in SIGNOFF PASS with 29 checks. The top's whole
 run passed 28 of 30 checks, the die area goal, DRC, LVS, IR and levels among
 them, and failed electrical (two slews of 1.15 and 1.11 ns against 1 ns) and
 crossings (a scan chain ending on a synchronizer's second stage). The chain
-end is fixed in commit ae1e6fa and the top is being run again on the same
-build. The two slews stay open. The top is not signed off.
+end is fixed in commit ae1e6fa, but the top rebuilt from it failed its rule
+report on one clock trunk net (a 1.7 um jog to a delay buffer beside a Metal4
+strap), so its whole run did not start. The two slews stay open too. The top
+is not signed off, and no release is tagged.
 
 The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
 outlines stand in the locked limits as goals on the die area.
@@ -91,9 +93,9 @@ These are known weaknesses, not failures of a check:
 - CI (`.ci/run`) was last timed at 29 minutes on a clean clone of commit
   839abfb, most of it the mutants, against an aim of 20. Its other nine steps
   passed on a clean clone of commit 5bb68e4.
-- `make signoff` ran once from a clean clone of commit 5bb68e4. After the
-  chain-end fix (commit ae1e6fa) the top is rebuilt and run again on the same
-  build, with the partition's whole run kept, not from a second clean clone.
+- `make signoff` ran once from a clean clone of commit 5bb68e4. The top
+  rebuilt after the chain-end fix (commit ae1e6fa) fails the rule report on
+  one clock trunk jog (run 005).
 
 ## Layout of the repository
 
