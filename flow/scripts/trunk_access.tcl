@@ -105,6 +105,12 @@ proc free_at { inst shift } {
   return 1
 }
 
+# sites tried on either side, 12 unless TRUNK_ACCESS_SITES says more
+set reach [expr {[info exists ::env(TRUNK_ACCESS_SITES)] ? $::env(TRUNK_ACCESS_SITES) : 12}]
+set search {}
+for {set step 1} {$step <= $reach} {incr step} {
+  lappend search $step [expr {-$step}]
+}
 set moved 0
 set stuck 0
 set ::firm {}
@@ -114,7 +120,7 @@ dict for {name boxes} $pins {
   }
   set inst [$block findInst $name]
   set done 0
-  foreach steps {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+  foreach steps $search {
     set shift [expr {$steps * $site}]
     if { [under_strap $boxes $shift] || ![free_at $inst $shift] } {
       continue

@@ -66,6 +66,8 @@ export CLOCK_DELAY_PINS = u_point*/core_clk u_*_ram.u_macro/A_CLK u_rec_ram.u_ma
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 # the copies' flops came 0.69 ns before the top's latest with one buffer
 export CLOCK_DELAY_TWICE = u_point*/core_clk
+# a delay buffer beside the hub's west edge found no free site within 12
+export TRUNK_ACCESS_SITES = 40
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # estimates after the tree read long nets 30% under their extracted slew
 export TREE_REPAIR_DESIGN = 1
