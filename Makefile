@@ -25,6 +25,7 @@ TOP_NETLIST = $(TOP_SYNTH)/ddm_top.v
 TOP_SDC = $(TOP_SYNTH)/ddm_top.sdc
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/trial.mk
 
 POINT_EARLY ?= $(if $(wildcard flow/flow.mk),$(BUILD)/ddm_point/place/3_place.def,$(POINT_NETLIST))
 TOP_EARLY ?= $(TOP_NETLIST)

@@ -176,3 +176,87 @@ chains         ports                  clock        flip-flops
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. A shift simulation
 through every chain is part of the project's checks (Design checks, Scan
 shift).
+
+Integration trial
+-----------------
+
+``make integration-trial`` does with the hand-off views what the chip will
+do, and stops with an exit status of 1 on the first failure. It runs
+``scripts/integration_trial.py`` and the OpenROAD script
+``scripts/integration_trial.tcl`` on 4 threads and writes its results to
+``build/trial/good``. Every position comes from the views. The block's outline
+and pins are read from ``ddm_top.lef``, and the chip nets' tracks from the
+1.68 um period within the block's height.
+
+The trial places the block at (100.80, 100.80) um, a whole number of 3.36 um
+steps so that it keeps the chip's Metal5 period and the 0.48 um grid of the
+vertical layers, in a die 100.80 um larger on every side. It builds the
+following and fails on the conditions given.
+
+===================== ============================================= =================================================
+step                  what is built                                 fails on
+===================== ============================================= =================================================
+reserved tracks       chip nets on three bands of 32 tracks, at a   a Metal5 obstruction of the LEF within 0.31 um of
+                      quarter, a half and three quarters of the     a chip net's track
+                      block's height
+supply                TopMetal2 straps of 10 um at a 160 um pitch   a supply net without a TopVia2 onto the block
+                      for each net, with die pins, and TopVia2
+                      onto the block's TopMetal1 pins
+signal pins           every block pin to a die pin on the same      an unrouted block pin
+                      edge and layer, straight across the margin
+routing               the detailed router, with a straight guide    a router violation, or a chip net that leaves its
+                      for every net                                 track anywhere over the block
+timing                the port paths with ``ddm_top_slow.lib`` and  negative slack, or an untimed block pin that has
+                      ``ddm_top.sdc``, wires estimated              an input or output delay
+merged GDS            the chip's DEF with the block's GDS           a cell of the DEF left empty
+                      (``build/ddm_top/final/6_final.gds``)
+shorts                chip shapes against the block's polygons      a chip shape on a block shape other than its own
+                                                                    signal pin or a TopMetal1 supply pin, or a
+                                                                    TopMetal2 strap on both supply nets
+DRC                   the kit's ``run_drc.py`` on a window, 4       any marker, a missing report, or a run past 900 s
+                      parts on one thread each
+===================== ============================================= =================================================
+
+The global router takes the block's Metal5 openings of 0.62 um for blocked
+and sends the chip nets around the block, so its guides are replaced by
+straight ones. The block's port budgets count from the clock's arrival at its
+port registers, which its constraints name as pins inside the block. The trial
+drops those reference pins and the constraints on the block's own cells, and
+times the die pins against a virtual clock for each clock, late by the view's
+shortest to longest clock tree path. The timing figures are therefore
+estimates.
+
+The DRC window holds every shape of the chip and every whole polygon of the
+block on the routing layers within 5 um of a chip shape on the same or a
+neighbouring layer, with the metal on both sides of every via taken.
+Polygons are taken whole rather than clipped at the window's edge, so the
+window adds no marker of its own at a cut. The kit's main
+and extra rule sets are run. Density and antenna rules are left out, and
+FEOL and Metal1 of the block are not in the window.
+
+``make integration-trial-fault`` runs the trial on a copy of the LEF with the
+middle chip net's track obstructed, and passes only if the trial fails on that
+track. The shorts and DRC steps were seen to fail on copies of the block's GDS
+with a Metal5 box placed on a track and 0.05 um beside one. Run 004 records the
+trial, at commit 2ed31f8, which passed in 329 s.
+
+=================================== =============================
+result                              run 004
+=================================== =============================
+router violations                   0
+chip nets along their own tracks    96 of 96
+block pins routed to die pins       227 of 227
+TopVia2 onto the block              583 on VDD, 583 on VSS
+shorts                              0
+DRC markers (38 tables)             0
+port paths, setup / hold            +1.393 / +0.030 ns (estimate)
+chip net across the die             0.584 ns (estimate)
+=================================== =============================
+
+The trial does not time the 43 block inputs (resets, ``scan_en``,
+``test_mode`` and scan inputs) that the block's constraints bound only by
+8 ns, since the view carries no check for them.
+
+The trial recorded so far (run 006) ran on the views of the first
+arrangement's layouts, with abstracts opened by an earlier form of the
+abstract script. It has not been run on the hub arrangement's views.

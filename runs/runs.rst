@@ -18,6 +18,7 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 004   top, hub arrangement           GDS          +1.160     0         +0.104  4,852 (b) 0     201,974
 005   partition, make signoff        sign-off     +1.020     0         +0.084  0         0     478,911
 005   top, make signoff              sign-off     +1.041     0         +0.095  --        0     203,142
+006   top of run 003, chip trial     chip trial   +1.393     0         +0.030  --        0     --
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own

@@ -128,6 +128,7 @@ the machine's `signoff` command, which is the project's sign-off. Only its
 | `make checks` | the project's own checks across both levels (Design checks) |
 | `make signoff` | both levels from the sources to GDS, a whole sign-off run of each, the rule reports and the checks |
 | `make handoff` | the views of both levels in `build/handoff/` (Integration notes) |
+| `make integration-trial` | the top's views placed, powered, routed, timed and checked in a chip of their own, outside CI (Integration notes); `make integration-trial-fault` shows it failing on a blocked track |
 | `make bench` | the testbench in the sign-off command (`--only lock,design,bench`) |
 | `make func` | the testbench with coverage and mutants |
 | `make ci` | the test command that CI runs (`.ci/run`) |
