@@ -72,6 +72,8 @@ export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # estimates after the tree read long nets 30% under their extracted slew
 export TREE_REPAIR_DESIGN = 1
 export SLEW_MARGIN = 30
+# design rules again on the routed top's extracted parasitics, in the hold ECO
+export ECO_REPAIR_DESIGN = 1
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAMs' hold checks at the fast corner need this margin to pass sign-off
 export HOLD_SLACK_MARGIN = 0.1
