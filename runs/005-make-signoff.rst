@@ -47,30 +47,59 @@ hold ECO on the extracted parasitics (margin 35%) mended them but moved a
 clock leaf net off Metal4 and Metal5 (rule report: 4 trunk shapes), both with
 and without the clock nets held, so it was taken out again.
 
-Top, second run
----------------
+Top, second and later runs
+--------------------------
 
-The top was rebuilt from commit ae1e6fa on the same build. Its chains now end
-on no synchronizer stage, but its rule report failed, so its whole run did not
-start::
+The top was rebuilt on the same build three more times, the partition's
+build and whole run kept (its files untouched), each with ``make route-top``
+and then the top's whole run with ``--record``.
+
+From commit ae1e6fa the chains ended on no synchronizer stage, but the rule
+report failed on ``clknet_leaf_0_core_clk``, the net to the first delay
+buffers in front of the copies' clock pins::
 
   clock trunks off Metal4 and Metal5       4
-  rule report: FAIL
 
-The four shapes belong to ``clknet_leaf_0_core_clk``, the net to the first
-delay buffers in front of the copies' clock pins. One of them
-(``clock_delay3798`` at 1,489.92, 937.44 um, beside the west hub edge and the
-arm) has its input beside a Metal4 strap, and the router reaches it with a
-Metal2 and Metal3 jog of 1.7 um. The hook that moves trunk cells off the
-straps found no free site for it within twelve sites. The changed chain end
-moved the placement enough to put it there, and the layout of commit 5bb68e4
-had no such jog. This is open.
+One of those buffers (``clock_delay3798``, beside the west hub edge at the
+arm) had its input beside a Metal4 strap, and the router reached it with a
+Metal2 and Metal3 jog of 1.7 um. The hook that moves trunk cells off the straps
+found no free site within twelve sites of it. The top now looks 40 sites
+either side (commit 38ceea5), and the rule report passed again.
+
+The whole run from commit 38ceea5 passed crossings and failed electrical on
+six slews at the slow corner, the worst 1.32 ns on ``rebuffer2425/A``. These are
+nets of the register port's outputs that the timing repair buffered with an
+``sg13g2_inv_4`` 1.07 mm from an ``sg13g2_inv_1`` at the ``reg_rdata`` pins.
+A design-rule repair in the hold ECO on the extracted parasitics (commit
+1a9c2d2, margin 35%, clock nets held) inserted 16 buffers and resized 45 cells
+but left these nets as they were, and sign-off read them again at its maximum
+RC::
+
+  FAIL  electrical   15 of 19 items passed, 155 s
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst rebuffer2425/A 1.314 ns (at most 1),
+        rebuffer2431/A 1.179 ns (at most 1)
+
+The same run ended LVS in an error, not a failure of the layout::
+
+  ERROR lvs          12 of 13 items passed, 1010 s
+        error inside/ddm_point: nothing shows that this macro is clean: give its SPICE
+        as netlist, or give its gds and sign that off first
+
+The build from commit ae1e6fa had rebuilt the partition, because a hook that
+both levels share had changed, and its GDS is no longer the one that the
+partition's whole run of run 005 passed on. The partition's own files were
+then left untouched by the later runs, but its whole run was not repeated on
+the rebuilt GDS, so the top's LVS and levels checks can't pass on this build.
+The top's remaining checks of this run (DRC, mutants) and the project's checks
+were still running when this record was written.
 
 Not run or unchecked
 --------------------
 
-``make signoff`` ran once from the clean clone. The second run of the top used
-the same build after the fix (``make route-top``, then the top's whole run with
-``--record``, the rule reports and ``make checks``), not a second clean clone,
-because a whole rerun of both levels would not have finished within the
-session.
+``make signoff`` ran once from the clean clone. The later runs of the top used
+the same build after each fix (``make route-top``, then the top's whole run
+with ``--record``, the rule reports and ``make checks``), not a second clean
+clone, because a whole rerun of both levels would not have finished within
+the session. The slews of the register port's outputs are open: the next step
+is a design-rule repair after the timing repair at global routing, or weak
+cells kept out of the output buffering, and neither was tried.

@@ -21,11 +21,12 @@ east-west arm of top logic separates the north copies from the south ones
 partition's whole run ended in SIGNOFF PASS with 29 checks. The top's whole
 run passed 28 of 30 checks, the die area goal, DRC, LVS, IR and levels among
 them, and failed electrical (two slews of 1.15 and 1.11 ns against 1 ns) and
-crossings (a scan chain ending on a synchronizer's second stage). The chain
-end is fixed in commit ae1e6fa, but the top rebuilt from it failed its rule
-report on one clock trunk net (a 1.7 um jog to a delay buffer beside a Metal4
-strap), so its whole run did not start. The two slews stay open too. The top
-is not signed off, and no release is tagged.
+crossings (a scan chain ending on a synchronizer's second stage). Rebuilt on
+the same build after fixes, the top passes crossings and the rule report
+(commit 38ceea5 and later), but six slews of the register port's output nets
+(worst 1.31 ns) remain, and its LVS can't pass until the partition's whole run
+is repeated on the partition GDS that that build rewrote. The top is not
+signed off, and no release is tagged.
 
 The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
 outlines stand in the locked limits as goals on the die area.
@@ -39,7 +40,7 @@ fast corner.
 | target | specification | result | run | commit |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.020 ns, hold +0.084 ns, 10.1 mW) | 005, runs/signoff-ddm_point.txt | 5bb68e4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 30 (setup +1.041 ns, hold +0.095 ns, 43.7 mW); electrical and crossings failed | 005 | 5bb68e4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 30 (setup +1.041 ns, hold +0.095 ns, 43.7 mW); electrical and crossings failed. Rebuilt: crossings pass, electrical fails on six slews (run 005) | 005 | 5bb68e4, 1a9c2d2 |
 | partition outline | at most 1.43 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 005 | 5bb68e4 |
 | top outline | at most 6.25 mm2, about 1.7:1 | 3,228.00 x 1,915.20 um, 6.182 mm2, 1.685:1 | 005 | 5bb68e4 |
 | utilization, partition | 52% +/- 2 | 52.6% routed (478,911 um2) | 004, `make utilization` | 5bb68e4 |
@@ -79,8 +80,9 @@ These are known weaknesses, not failures of a check:
   of the RTL with that reset removed and gave the same records, because the
   old value is overwritten before it reaches any output (verification chapter,
   Mutation). No test was added.
-- Two slews of the top's register port read 1.15 and 1.11 ns at sign-off's
-  maximum RC against 1 ns (run 005).
+- Six slews of the top's register port outputs read up to 1.31 ns at
+  sign-off's maximum RC against 1 ns (run 005). A design-rule repair in the
+  hold ECO did not reach them.
 - The shift budgets of `scan_in` count from the mean arrival of the block's
   own tree, as the specification has them. A tester that launches `scan_in`
   on the clock port's edge needs about the core insertion delay (3.4 ns slow,
@@ -93,9 +95,8 @@ These are known weaknesses, not failures of a check:
 - CI (`.ci/run`) was last timed at 29 minutes on a clean clone of commit
   839abfb, most of it the mutants, against an aim of 20. Its other nine steps
   passed on a clean clone of commit 5bb68e4.
-- `make signoff` ran once from a clean clone of commit 5bb68e4. The top
-  rebuilt after the chain-end fix (commit ae1e6fa) fails the rule report on
-  one clock trunk jog (run 005).
+- `make signoff` ran once from a clean clone of commit 5bb68e4. The top's later
+  runs used the same build, not a second clean clone (run 005).
 
 ## Layout of the repository
 
