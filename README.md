@@ -62,6 +62,7 @@ Every open item stands in `signoff/pending` with its figure.
 
 | item | figure | why |
 |---|---|---|
+| top slews (`ddm_top:electrical`) | six pins up to 1.31 ns against 1 ns (run 005) | long nets of the register port's outputs buffered by the timing repair with weak cells; the ECO's design-rule repair did not reach them |
 | bench time | 151 s in the top's whole run (run 005) against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
