@@ -90,8 +90,10 @@ both levels share had changed, and its GDS is no longer the one that the
 partition's whole run of run 005 passed on. The partition's own files were
 then left untouched by the later runs, but its whole run was not repeated on
 the rebuilt GDS, so the top's LVS and levels checks can't pass on this build.
-The top's remaining checks of this run (DRC, mutants) and the project's checks
-were still running when this record was written.
+In that run mutants passed again (29 of 30, 20 of 20), and slack, crossings,
+clocks, power, IR, routing, gate-level simulation and coverage passed. Its
+macros and DRC checks, and the project's checks on that build, had not
+finished when this record was written, so they are unchecked here.
 
 Not run or unchecked
 --------------------
