@@ -87,6 +87,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the same, for the hooks of every stage
 export SIGNAL_TOP_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
+# the stage's timing repair leaves long nets behind it, so the design rules
+# are repaired once more on the global routes, with a limit on wire length
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_REPAIR_DESIGN = 1
+export GRT_MAX_WIRE_LENGTH = 600
 
 # finish, with plain fill cells, since decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
