@@ -130,15 +130,20 @@ Combined static IR drop
 -----------------------
 
 ``make ir-drop`` runs the OpenROAD grid analysis twice at the typical corner
-(1.2 V). The partition is analysed alone, fed along its TopMetal1 pins, with
-its own power from an input activity of 0.1 propagated through the design
-(scan inputs held). The top is then analysed with each copy drawing that
-power, fed from a TopMetal2 strap pattern of 160 um pitch, because the chip
-lands TopMetal2 on the top's straps and its own pitch is not known yet. The
-combined drop at a copy is the partition's worst drop plus the top's worst drop
-at that copy's pins, for ``VDD`` and ``VSS``, and must stay within 3% of 1.2 V.
-The shares of the levels are shown, since the sign-off command judges each
-against its budget.
+(1.2 V), after the sign-off runs of both levels. Every instance draws the power
+that the sign-off run's power check gave it on the simulated workload at the
+typical corner (its table ``power/instances.tsv`` under each level's sign-off
+folder, ``--power`` names another folder). An instance of a table that the
+layout lacks stops the analysis, and a cell of the layout other than fill
+that the table lacks fails the check. The partition is analysed alone, fed
+along its TopMetal1 pins. The top is then analysed with each copy drawing the
+partition's whole workload power, since its abstract has none, fed from a
+TopMetal2 strap pattern of 160 um pitch, because the chip lands TopMetal2 on
+the top's straps and its own pitch is not known yet. The combined drop at a
+copy is the partition's worst drop plus the top's worst drop at that copy's
+pins, for ``VDD`` and ``VSS``, and must stay within 3% of 1.2 V. The shares of
+the levels are shown, since the sign-off command judges each against its
+budget.
 
 The current of every grid segment and via of both levels is held against the
 ``DCCURRENTDENSITY AVERAGE`` limits of the kit's technology LEF, in mA/um of
@@ -276,6 +281,12 @@ utilization    top DEF with ``u_point1`` moved 20.16 um east ``north channel 45.
                                                              (and the two utilization failures)
 IR drop        ``--limit 0.1``                               ``VDD u_point0 combined 0.163% <= 0.1% FAIL`` and
                                                              seven more, ``FAIL, 8 of 26 items failed``
+IR drop        ``--power`` naming a folder without the       ``FAIL, .../ddm_point/power/instances.tsv is
+               sign-off runs' power tables (layouts of run   missing or empty``
+               007)
+IR drop        the top's power table without ``u_rec_ram.*`` ``ddm_top instances without workload power 258 0
+               and ``clkbuf_0_core_clk`` (layouts of run     FAIL``, ``FAIL, 1 of 28 items failed``
+               007)
 scan shift     partition netlist with ``SCE`` of             ``ddm_point chain 5 of 542 flops 53 wrong FAIL``,
                ``closing_enable`` tied to 0                  and the four top chains through it, first wrong bit
                                                              at cycle 542 to 553
@@ -296,8 +307,8 @@ Not covered
 
 The flat sessions time both corners with the one SPEF that the flow extracts
 for each level, and leave out the antenna diodes' pins. Paths at the top's
-ports are not judged. The IR drop is static, from a propagated input activity
-of 0.1 rather than a simulated workload, and the chip's TopMetal2 is modelled
+ports are not judged. The IR drop is static, from the workload's average
+power of each instance, and the chip's TopMetal2 is modelled
 by the analysis's own strap pattern. The scan shift simulation has no delays,
 so it proves the connections of the chains and leaves their timing to the
 ``shift`` sessions. The reset check runs on the RTL, not on the netlists.

@@ -8,7 +8,6 @@ from pathlib import Path
 import checklib
 from checklib import CheckError, Results
 
-ACTIVITY = 0.1
 CORNER = "typ"
 SUPPLY = 1.2
 COMBINED_PCT = 3.0
@@ -26,9 +25,32 @@ VIA_REACH = 3.0
 STRAP_TRACKS = 40
 
 
+def workload_power(folder, level):
+    """Power of each instance in watts on the workload, from the sign-off run's power table of the level."""
+    path = folder / level / "power" / "instances.tsv"
+    checklib.need(path)
+    power = {}
+    with open(path) as text:
+        reader = csv.DictReader(text, delimiter="\t")
+        if not reader.fieldnames or not {"instance", "total_w"} <= set(reader.fieldnames):
+            raise CheckError(f"{path} has no instance and total_w columns")
+        for row in reader:
+            try:
+                power[row["instance"]] = float(row["total_w"])
+            except (TypeError, ValueError):
+                raise CheckError(f"{path}: unread power {row.get('total_w')!r} of {row.get('instance')!r}")
+    if not power:
+        raise CheckError(f"{path} holds no instance")
+    return path, power
+
+
 def session(stage, level, instance_power):
     out = stage.work / "ir_drop" / level
     out.mkdir(parents=True, exist_ok=True)
+    power_file = out / "instance_power.tsv"
+    with open(power_file, "w") as text:
+        for name, power in instance_power.items():
+            text.write(f"{name}\t{power!r}\n")
     libs = [checklib.std_lib(CORNER)] + checklib.sram_libs(CORNER, [level])
     if level == "ddm_top":
         libs.append(stage.view_lib(CORNER))
@@ -37,17 +59,21 @@ def session(stage, level, instance_power):
     checklib.need(stage.layout[level], sdc, *libs, *stage.lefs(level))
     env = {"CHECK_LEFS": " ".join(map(str, stage.lefs(level))), "CHECK_LIBS": " ".join(map(str, libs)),
            "CHECK_DEF": str(stage.layout[level]), "CHECK_SDC": str(sdc), "CHECK_SPEF": str(spef),
-           "CHECK_ACTIVITY": str(ACTIVITY), "CHECK_FEED": FEED[level], "CHECK_STRAP_TRACKS": str(STRAP_TRACKS), "CHECK_OUT": str(out),
-           "CHECK_INSTANCE_POWER": " ".join(f"{name} {power}" for name, power in instance_power.items()),
+           "CHECK_FEED": FEED[level], "CHECK_STRAP_TRACKS": str(STRAP_TRACKS), "CHECK_OUT": str(out),
+           "CHECK_POWER_FILE": str(power_file),
            "PLATFORM_DIR": str(checklib.PLATFORM)}
     log = out / "session.log"
     status = checklib.run([checklib.OPENROAD, "-no_init", "-exit", checklib.ROOT / "scripts" / "ir_drop.tcl"],
                           log, 1800, env)
-    power = re.findall(r"^POWER (\S+)", log.read_text(), re.M)
+    text = log.read_text()
+    power = re.findall(r"^POWER (\S+)", text, re.M)
+    counts = re.findall(r"^INSTANCES (\d+) UNPOWERED (\d+)(.*)$", text, re.M)
     files = [out / f"{net}.{kind}.csv" for net in ("VDD", "VSS") for kind in ("voltage", "current")]
     if status != 0 or not power or not all(path.is_file() for path in files + [out / "shapes.csv"]):
         raise CheckError(f"the {level} grid analysis stopped (exit {status}), see {log}")
-    return float(power[-1]), out
+    if not counts:
+        raise CheckError(f"the {level} grid analysis gave no count of powered instances, see {log}")
+    return float(power[-1]), out, counts[-1]
 
 
 def drops(path, net):
@@ -177,6 +203,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="final")
     parser.add_argument("--limit", type=float, default=COMBINED_PCT, help="combined drop, percent of the supply")
+    parser.add_argument("--power", type=Path, default=checklib.BUILD / "signoff",
+                        help="folder of the sign-off runs whose power tables give the workload's power")
     args = parser.parse_args()
 
     results = Results("ir-drop")
@@ -185,14 +213,28 @@ def main():
         stage = checklib.Stage(args.stage)
         checklib.need(tech)
         limits, cuts = read_limits(tech)
-        point_power, point_out = session(stage, "ddm_point", {})
-        top_power, top_out = session(stage, "ddm_top", {name: point_power for name in checklib.PARTITIONS})
+        point_table, point_instances = workload_power(args.power, "ddm_point")
+        top_table, top_instances = workload_power(args.power, "ddm_top")
+        # each copy draws the partition's whole power, which its abstract leaves out
+        point_total = sum(point_instances.values())
+        copies = {name: top_instances.get(name) for name in checklib.PARTITIONS}
+        for name in checklib.PARTITIONS:
+            top_instances[name] = point_total
+        point_power, point_out, point_counts = session(stage, "ddm_point", point_instances)
+        top_power, top_out, top_counts = session(stage, "ddm_top", top_instances)
     except CheckError as error:
         checklib.stop("ir-drop", str(error))
-    print(f"ir-drop: estimate at the typical corner ({SUPPLY} V), input activity {ACTIVITY} propagated, "
-          f"scan held, {stage.parasitics_note()}")
-    print(f"ir-drop: partition {1e3 * point_power:.1f} mW fed along its TopMetal1 pins, top {1e3 * top_power:.1f} mW "
-          f"with the four copies, fed from the solver's TopMetal2 strap pattern")
+    print(f"ir-drop: at the typical corner ({SUPPLY} V), each instance drawing its power on the workload from "
+          f"{point_table} and {top_table}, {stage.parasitics_note()}")
+    print(f"ir-drop: partition {1e3 * point_power:.2f} mW fed along its TopMetal1 pins, top {1e3 * top_power:.2f} mW "
+          f"with the four copies at {1e3 * point_total:.2f} mW each (the top's table gave them "
+          + ", ".join("none" if value is None else f"{1e3 * value:.2f} mW" for value in copies.values())
+          + "), fed from the solver's TopMetal2 strap pattern")
+
+    # every cell of the layout but fill draws its workload power
+    for level, (given, unpowered, names) in (("ddm_point", point_counts), ("ddm_top", top_counts)):
+        results.item(f"{level} instances without workload power", unpowered, "0", unpowered == "0",
+                     f"{given} given; {names.strip()}")
 
     # the partition's own drop plus the top's at its pins
     for net in ("VDD", "VSS"):

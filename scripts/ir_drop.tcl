@@ -16,22 +16,46 @@ if {$::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# stated activity, propagated from the inputs
-set_power_activity -input -activity $::env(CHECK_ACTIVITY)
-set_power_activity -input_ports [get_ports {scan_en test_mode scan_in*}] -activity 0
-
-# each partition's own power, which its abstract leaves out
+# every instance draws its power on the workload, as the sign-off run's power
+# table gives it; an instance of the table that the layout lacks, or one of
+# the layout that the table lacks, stops the analysis
 set block [ord::get_db_block]
-foreach {instance power} $::env(CHECK_INSTANCE_POWER) {
-  set_pdnsim_inst_power -inst $instance -power $power
+set table [open $::env(CHECK_POWER_FILE)]
+set total 0.0
+set given [dict create]
+set missing {}
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] name power
+  # the table drops the escapes in front of brackets that the DEF keeps
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $power
+  dict set given [$inst getName] 1
+  set total [expr {$total + $power}]
 }
-
-with_output_to_variable report {report_power}
-foreach line [split $report "\n"] {
-  if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
-    puts "POWER $total"
+close $table
+if {[llength $missing] > 0} {
+  puts "Error: [llength $missing] instances of the power table are not in the layout: [lrange $missing 0 4]"
+  exit 1
+}
+set unpowered {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  if {![dict exists $given [$inst getName]]} {
+    lappend unpowered [$inst getName]
   }
 }
+puts "INSTANCES [dict size $given] UNPOWERED [llength $unpowered] [lrange $unpowered 0 4]"
+puts "POWER $total"
 
 # The chip lands TopMetal2 on the top's straps, so the top is fed from the
 # solver's TopMetal2 strap pattern rather than along the whole of its pins.
