@@ -218,14 +218,27 @@ def physical_cells(layout):
     return names
 
 
-def spef_warnings(log, stage):
-    """Parasitic pins and nodes that the session dropped: (of omitted cells, of anything else)."""
-    omitted = physical_cells(stage.layout["ddm_top"])
-    omitted |= {f"{partition}/{name}" for name in physical_cells(stage.layout["ddm_point"]) for partition in PARTITIONS}
+def spef_warnings(log, stage, point_spef):
+    """Parasitic pins and nodes that the session dropped: (of omitted cells, of anything else).
+
+    A name under a copy's path is the partition's. The partition's own SPEF is
+    read once under each copy's path, and its warnings may leave that path out,
+    so their names are the partition's too. Names of the partition are held
+    against its own cells, without the path, and the others against the top's."""
+    omitted = {"ddm_top": physical_cells(stage.layout["ddm_top"]),
+               "ddm_point": physical_cells(stage.layout["ddm_point"])}
+    point_spef = Path(point_spef).resolve()
+    copy_path = re.compile(r"^(?:%s)/" % "|".join(PARTITIONS))
     dropped, unknown = set(), set()
-    for name in re.findall(r"^Warning \d+: \S+\.spef line \d+, (?:instance|net|pin) (\S+) not found", log.read_text(), re.M):
+    for path, name in re.findall(r"^Warning \d+: (\S+\.spef) line \d+, (?:instance|net|pin) (\S+) not found",
+                                 log.read_text(), re.M):
         name = name.split(":")[0].replace("\\", "")
-        (dropped if name in omitted else unknown).add(name)
+        if copy_path.match(name) or Path(path).resolve() == point_spef:
+            level, name = "ddm_point", copy_path.sub("", name)
+        else:
+            level = "ddm_top"
+        shown = name if level == "ddm_top" else f"ddm_point:{name}"
+        (dropped if name in omitted[level] else unknown).add(shown)
     return dropped, unknown
 
 
@@ -246,7 +259,7 @@ def flat_session(script, corner, netlists, spef, env, log, stage, timeout=3600):
         raise CheckError(f"the {corner} session stopped (exit {status}), see {log}")
 
     # the flow's netlists leave antenna diodes out, so their parasitic pins are dropped
-    dropped, unknown = spef_warnings(log, stage)
+    dropped, unknown = spef_warnings(log, stage, spef["ddm_point"])
     items.insert(0, ("parasitic pins of cells not in the netlists", str(len(dropped)), "info", True))
     items.insert(1, ("parasitic pins or nodes not found otherwise", str(len(unknown)), "0", not unknown,
                      ", ".join(sorted(unknown)[:3])))
