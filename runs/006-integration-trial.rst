@@ -2,7 +2,8 @@ Run 006: the top's hand-off views placed in a chip of their own
 ================================================================
 
 This run used the layouts of the first arrangement (run 003), before the hub
-arrangement of runs 004 and 005, and has not been repeated on the new views.
+arrangement of runs 004 and 005. The trial was repeated on the views of run
+007 (hub arrangement) and passed; that repeat is recorded in run 007.
 
 ``make integration-trial`` was run at commit 2ed31f8 on the layouts of run 003
 (the top's GDS from ``build/ddm_top/final/6_final.gds``) and its hand-off views

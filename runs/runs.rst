@@ -19,6 +19,9 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 005   partition, make signoff        sign-off     +1.020     0         +0.084  0         0     478,911
 005   top, make signoff              sign-off     +1.041     0         +0.095  --        0     203,142
 006   top of run 003, chip trial     chip trial   +1.393     0         +0.030  --        0     --
+007   partition, make signoff        sign-off     +1.020     0         +0.084  0         0     478,911
+007   top, make signoff, wire limit  sign-off     +0.552     0         +0.094  4,356 (b) 0     203,790
+007   top of run 007, chip trial     chip trial   +0.688     0         +0.012  --        0     --
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -27,8 +30,10 @@ derated capacity, with free tracks, and no violation after detailed routing.
 (b) tracks over the derated capacity after global routing, 4,118 of them along
 the east arm, and no violation after detailed routing. Run 005 gives the
 whole sign-off runs' own figures: the partition passed, the top failed on two
-slews and a chain end (run record).
-The whole sign-off runs of run 003 are in its record. ``runs/signoff.csv``
-holds the figures that the sign-off command wrote with ``--record`` on those
-runs, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the check
-lines of each.
+slews and a chain end (run record). Run 007 gives the whole sign-off runs'
+figures too, both ``SIGNOFF PASS``; its trial row gives the port paths of the
+chip trial.
+The whole sign-off runs of each run are in its record. ``runs/signoff.csv``
+holds the figures that the sign-off command wrote with ``--record`` on the
+runs of run 007, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the
+check lines of each.

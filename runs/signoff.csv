@@ -19,16 +19,16 @@ ddm_top,bench_cycles,1.16968e+06
 ddm_top,bench_first_sample_ns,7727
 ddm_top,bench_input_msps,40.922
 ddm_top,bench_last_sample_ns,1.00073e+07
-ddm_top,cell_area_um2,203142
+ddm_top,cell_area_um2,203790
 ddm_top,core_area_um2,6.16193e+06
 ddm_top,die_area_um2,6.18227e+06
-ddm_top,excepted_endpoints,4332
+ddm_top,excepted_endpoints,4334
 ddm_top,exceptions,28
-ddm_top,hold_slack_ns,0.095098
+ddm_top,hold_slack_ns,0.094073
 ddm_top,max_delays_ns,8
 ddm_top,period_ns,8.695
-ddm_top,power_mw,43.6776
-ddm_top,setup_slack_ns,1.04053
+ddm_top,power_mw,43.543
+ddm_top,setup_slack_ns,0.552438
 ddm_top,synth_cells,4909
-ddm_top,timed_endpoints,13729
-ddm_top,wire_length_um,1.11036e+06
+ddm_top,timed_endpoints,13730
+ddm_top,wire_length_um,1.12318e+06
