@@ -186,75 +186,77 @@ a copy of one design file in its place.
 Results
 -------
 
-``make checks`` ran on the layouts built at commit ``5c02ff9``
-(``build/ddm_point/final/``, ``build/ddm_top/final/``) in 8 minutes. Five
-checks passed and utilization failed on the top.
+``make checks`` ran inside ``make signoff`` on a clean clone of commit
+8939758 (run 007), on the layouts of that run. Four checks passed, and flat
+timing and clock latency failed on one item each, a dropped parasitic pin of
+the partition's ``ANTENNA_20`` that the scripts held against the top's cells
+only. With the scripts of commit 49a9bb3, which hold such names against the
+partition's cells, and the IR drop on the workload's power of commit a874e15,
+all six were run again on the same layouts and passed. The figures below are
+from those runs.
 
 =============== ====== ============================================================
 check           result figures
 =============== ====== ============================================================
-flat timing     pass   124 items
-clock latency   pass   24 items
-utilization     FAIL   partition 51.8%, top 21.7%
-IR drop         pass   26 items
+flat timing     pass   156 items (49a9bb3); in run 007 itself, FAIL 4 of 156
+clock latency   pass   42 items (49a9bb3); in run 007 itself, FAIL 2 of 42
+utilization     pass   7 items: partition 52.6%, top 54.5%
+IR drop         pass   28 items (a874e15); in run 007, the earlier script passed
 scan shift      pass   48 items, 46 chains
 reset x-check   pass   18 items
 =============== ====== ============================================================
 
-Worst slack in ns, register to register over both levels, and with the top's
-ports (shown, not judged):
+Worst slack in ns over both levels, each judged at 0:
 
-====== ====== ====== ====== =========== ==========
-mode   corner setup  hold   setup, with hold, with
-                            ports       ports
-====== ====== ====== ====== =========== ==========
-func   slow   0.957  0.308  0.957       0.097
-func   fast   5.284  0.096  3.199       0.034
-shift  slow   3.205  0.308  2.638       -0.196
-shift  fast   6.054  0.096  5.763       -0.099
-====== ====== ====== ====== =========== ==========
+====== ====== =========== ========= =========== ========= ======= =========
+mode   corner setup,      setup,    setup, to   hold,     hold,   hold, to
+              reg to reg  from      outputs     reg to    from    outputs
+                          inputs                reg       inputs
+====== ====== =========== ========= =========== ========= ======= =========
+func   slow   0.754       0.584     2.091       0.244     0.275   0.780
+func   fast   5.048       2.672     3.564       0.089     0.068   0.298
+shift  slow   0.796       1.017     20.041      0.244     0.275   0.719
+shift  fast   5.048       5.121     22.238      0.089     0.063   0.260
+====== ====== =========== ========= =========== ========= ======= =========
 
-In ``shift`` the worst hold paths with ports start at ``scan_in``. Their input
-delay counts from the mean core arrival, which over both levels is earlier
-than over the top's own registers, since the partitions' sinks arrive
-earlier. The top's own sign-off judges these ports against its own mean and
-passes.
+The port paths count from the mean clock arrival at the top's port registers,
+as the top's constraints have them.
 
 ======================== ============ ============
 clock latency            slow         fast
 ======================== ============ ============
 sinks                    18,845       18,845
-earliest arrival         2.488 ns     1.044 ns
-latest arrival           3.080 ns     1.275 ns
-skew                     0.591 ns     0.231 ns
+earliest arrival         2.917 ns     1.242 ns
+latest arrival           3.375 ns     1.435 ns
+skew                     0.458 ns     0.192 ns
+late against early       0.848 ns     0.362 ns
 ======================== ============ ============
 
-The earliest sinks are the partitions' SRAM clock pins and the latest the
-top's steering and register flops.
+The earliest sinks are flops of ``u_point3`` and the latest the top's record
+FIFO and core reset synchronizer.
 
 ================================ ============ ======================================
 item                             value        limit
 ================================ ============ ======================================
-partition utilization            51.8%        52% +/- 2 (473,270 um2 of cells)
-top utilization                  21.7%        54% +/- 2 (203,196 um2 of cells)
-channels, north and south        17.76 um     30 um at most
-top outline                      1.621:1      1.7:1 +/- 5% (3,308.64 x 2,041.20 um)
+partition utilization            52.6%        52% +/- 2 (478,911 um2 of cells)
+top utilization                  54.5%        54% +/- 2 (203,790 um2 of cells)
+hub, north and south             260.64 um    top logic (21.6% and 37.8% covered)
+arm, west and east               40.32 um     top logic (45.3% and 41.5% covered)
+top outline                      1.685:1      1.7:1 +/- 5% (3,228.00 x 1,915.20 um)
 ================================ ============ ======================================
 
-The top's shortfall is finding R13 of the design review.
-
-IR drop at the typical corner, with a partition power of 38.0 mW and 22.0 mW
-for the top's own cells:
+IR drop at the typical corner, each instance at its workload power from the
+sign-off runs (partition 10.13 mW, top 43.54 mW with the four copies):
 
 =================== =========== =========== ==================
 net                 partition   top, worst  combined, worst
 =================== =========== =========== ==================
-``VDD``             0.138%      0.011%      0.149% (``u_point2``, ``u_point3``)
-``VSS``             0.185%      0.011%      0.196% (``u_point2``, ``u_point3``)
+``VDD``             0.217%      0.007%      0.224%
+``VSS``             0.261%      0.007%      0.268%
 =================== =========== =========== ==================
 
-The highest current against its limit is 50.9% of the Metal1 limit at the top
-(0.224 mA in a 0.44 um wide rail) and 15.1% in the partition.
+The highest current against its limit is 64.0% of the Metal1 limit at the top
+(0.166 mA in a 0.26 um wide ``VSS`` rail) and 28.0% in the partition.
 
 The scan chains of the partition hold 541 or 542 flops. The top's own chains
 hold 496, 497 and 497 (``core_clk``), 273 and 274 (``samp_clk``) and 82
@@ -262,7 +264,11 @@ hold 496, 497 and 497 (``core_clk``), 273 and 274 (``samp_clk``) and 82
 flops each. No chain inverts, and every bit came out as it went in.
 
 The bad inputs below were run on the layouts of an earlier build (partition
-1622.40 x 831.60 um), with the same scripts.
+1622.40 x 831.60 um), with the scripts of that time, except the rows that name
+run 007, which ran on that run's layouts with the scripts of commit a874e15.
+The dropped-pin item of the flat sessions was seen to fail on the layouts of
+run 007 itself (``ANTENNA_20``, before commit 49a9bb3), and, after that commit,
+on a made-up log naming ``u_point1/_12345_`` and ``ANTENNA_999``.
 
 Bad inputs
 ----------

@@ -7,8 +7,8 @@ block, drops its TopMetal2 supply grid onto the block's TopMetal1 straps,
 routes its own nets over the block on the reserved Metal5 tracks, and connects
 the clocks, resets, sample bus, register port, record stream and scan chains.
 
-Figures in this chapter come from the build of commit 5bb68e4 (run 005) unless another run is
-named. Figures that rest on the partition's timing view at the top (power and
+Figures in this chapter come from ``make signoff`` on a clean clone of commit
+8939758 (run 007) unless another run is named. Figures that rest on the partition's timing view at the top (power and
 IR drop of the top) or on the kit's single set of extraction rules (the slow
 and fast parasitics) are estimates, and are marked so.
 
@@ -77,15 +77,28 @@ or TopVia2.
 ====== ======== ================================ ==================================
 net    straps   current, workload (estimate)     static drop share
 ====== ======== ================================ ==================================
-VDD    44       36.4 mA (43.7 mW at 1.2 V)       2.0% in each partition, 1.0% in
+VDD    44       36.3 mA (43.5 mW at 1.2 V)       2.0% in each partition, 1.0% in
 VSS    42                                        the top, 3% in all
 ====== ======== ================================ ==================================
 
 The current is the whole block's power on the workload run (sign-off's power
-check of the top, run 005) over 1.2 V. The project's check of the combined drop
-feeds the top from a TopMetal2 strap pattern of 160 um pitch, the landing pitch
-that the drop figures assume. The measured drops are given in Design checks (Combined static IR drop). The
-chip's own drop down to the TopMetal1 straps is not part of them.
+check of the top, run 007, typical corner) over 1.2 V. The project's check of
+the combined drop gives every instance its power on that workload and feeds
+the top from a TopMetal2 strap pattern of 160 um pitch, the landing pitch that
+the drop figures assume. On the layouts of run 007 (scripts of commit
+a874e15) it reads, at the typical corner:
+
+====== ============== ============== ===============
+net    partition      top, at a copy combined, worst
+====== ============== ============== ===============
+VDD    0.217%         0.007%         0.224%
+VSS    0.261%         0.007%         0.268%
+====== ============== ============== ===============
+
+The block thus takes about 0.27% of the supply, against the 3% budget. The
+chip's own drop down to the TopMetal1 straps is not part of these figures.
+The top's share rests on each copy drawing the partition's whole workload
+power as one instance through its supply pins (an estimate).
 
 Reserved tracks
 ---------------
@@ -102,13 +115,15 @@ Clocks
 ============ ============== ====================== ======================
 clock        pin            insertion, slow corner insertion, fast corner
 ============ ============== ====================== ======================
-core         ``core_clk``   2.86 to 3.40 ns        1.23 to 1.48 ns
-sample       ``samp_clk``   1.23 ns at most        0.56 ns at most
-register     ``reg_clk``    1.14 ns at most        0.51 ns at most
+core         ``core_clk``   2.92 to 3.38 ns        1.24 to 1.44 ns
+sample       ``samp_clk``   1.39 to 1.64 ns        0.60 to 0.71 ns
+register     ``reg_clk``    1.16 to 1.23 ns        0.50 to 0.53 ns
 ============ ============== ====================== ======================
 
-These are from ``make clock-latency`` on the top built from the flow of commit
-f3d9db6. The build of run 005 was not measured with it.
+These are late arrivals from ``make clock-latency`` (scripts of commit 49a9bb3)
+on the layouts of run 007. The ``core_clk`` skew by the specification's
+reading is 0.458 ns slow and 0.192 ns fast; the latest late arrival less the
+earliest early one is 0.848 and 0.362 ns.
 
 The insertion runs from the clock pin to every flip-flop and SRAM clock pin,
 through both levels. For ``core_clk`` it is at most 5.1 ns with a skew of at
@@ -140,7 +155,7 @@ functional ports                    shift  as in func                   as in fu
 The budgets of both modes count from the mean arrival of the block's own
 clock tree at its port registers, as the specification has them. Referred to
 the clock port, a scan input that the tester launches on the clock port's edge
-must therefore be held for about the core insertion delay (3.4 ns slow, 1.5 ns
+must therefore be held for about the core insertion delay (3.4 ns slow, 1.4 ns
 fast) more than the budget says, and the chip's scan path must provide that
 hold. The scan outputs change at least that much after the clock port's edge.
 
@@ -237,26 +252,26 @@ FEOL and Metal1 of the block are not in the window.
 ``make integration-trial-fault`` runs the trial on a copy of the LEF with the
 middle chip net's track obstructed, and passes only if the trial fails on that
 track. The shorts and DRC steps were seen to fail on copies of the block's GDS
-with a Metal5 box placed on a track and 0.05 um beside one. Run 004 records the
-trial, at commit 2ed31f8, which passed in 329 s.
+with a Metal5 box placed on a track and 0.05 um beside one. Run 007 records the
+trial on its own views, at commit 8939758, which passed in 133 s, and the
+fault run, which failed on the obstructed track as it must.
 
 =================================== =============================
-result                              run 004
+result                              run 007
 =================================== =============================
 router violations                   0
 chip nets along their own tracks    96 of 96
 block pins routed to die pins       227 of 227
-TopVia2 onto the block              583 on VDD, 583 on VSS
+TopVia2 onto the block              528 on VDD, 504 on VSS
 shorts                              0
 DRC markers (38 tables)             0
-port paths, setup / hold            +1.393 / +0.030 ns (estimate)
-chip net across the die             0.584 ns (estimate)
+port paths, setup / hold            +0.688 / +0.012 ns (estimate)
+chip net across the die             0.566 ns (estimate)
 =================================== =============================
 
 The trial does not time the 43 block inputs (resets, ``scan_en``,
 ``test_mode`` and scan inputs) that the block's constraints bound only by
 8 ns, since the view carries no check for them.
 
-The trial recorded so far (run 006) ran on the views of the first
-arrangement's layouts, with abstracts opened by an earlier form of the
-abstract script. It has not been run on the hub arrangement's views.
+The first trial (run 006) ran on the views of the first arrangement's
+layouts.
