@@ -17,87 +17,97 @@ east-west arm of top logic separates the north copies from the south ones
 
 ## Status
 
-`make signoff` ran once from a clean clone of commit 5bb68e4 (run 005). The
-partition's whole run ended in SIGNOFF PASS with 29 checks. The top's whole
-run passed 28 of 30 checks, the die area goal, DRC, LVS, IR and levels among
-them, and failed electrical (two slews of 1.15 and 1.11 ns against 1 ns) and
-crossings (a scan chain ending on a synchronizer's second stage). Rebuilt on
-the same build after fixes, the top passes crossings and the rule report
-(commit 38ceea5 and later), but six slews of the register port's output nets
-(worst 1.31 ns) remain, and its LVS can't pass until the partition's whole run
-is repeated on the partition GDS that that build rewrote. The top is not
-signed off, and no release is tagged.
+`make signoff` ran from a clean clone of commit 8939758 on an empty `build/`
+(run 007): both levels from the sources to GDS, a whole sign-off run of each,
+the rule reports and the project's checks, in 52 minutes. Both levels are
+signed off:
+
+- `ddm_point`: SIGNOFF PASS, 29 checks (`runs/signoff-ddm_point.txt`)
+- `ddm_top`: SIGNOFF PASS, 30 checks, the partition's run included through
+  its levels check (`runs/signoff-ddm_top.txt`)
+
+Both rule reports passed, the top's with its four copies. Of the project's
+six checks, four passed inside the run; flat timing and clock latency failed
+there on a fault of their own (a dropped parasitic pin of the partition held
+against the top's cells), fixed in commit 49a9bb3 and then passed on the same
+layouts, as did the IR drop check fed with the workload's power (commit
+a874e15). The hand-off views were built and placed in a chip of their own by
+`make integration-trial`, which passed (run 007).
 
 The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
 outlines stand in the locked limits as goals on the die area.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean clone of commit 5bb68e4 (run 005)
+Figures are from run 007 (`make signoff` on a clean clone of commit 8939758)
 unless stated, at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the
-fast corner.
+fast corner. Figures of the top's power and IR drop rest on the partition's
+own run for each copy, and the slow and fast parasitics on the kit's single
+set of extraction rules scaled by sign-off (estimates).
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.020 ns, hold +0.084 ns, 10.1 mW) | 005, runs/signoff-ddm_point.txt | 5bb68e4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 30 (setup +1.041 ns, hold +0.095 ns, 43.7 mW); electrical and crossings failed. Rebuilt: crossings pass, electrical fails on six slews (run 005) | 005 | 5bb68e4, 1a9c2d2 |
-| partition outline | at most 1.43 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 005 | 5bb68e4 |
-| top outline | at most 6.25 mm2, about 1.7:1 | 3,228.00 x 1,915.20 um, 6.182 mm2, 1.685:1 | 005 | 5bb68e4 |
-| utilization, partition | 52% +/- 2 | 52.6% routed (478,911 um2) | 004, `make utilization` | 5bb68e4 |
-| utilization, top | 54% +/- 2 | 53.9% routed (203,142 um2 in sign-off's count) | 004, 005 | 5bb68e4 |
-| core setup, flow | >= 0 at 8.695 ns | partition +1.132 ns, top +1.127 ns (flow's final report) | 005 | 5bb68e4 |
-| hold, fast corner, flow | >= 0 | partition +0.106 ns, top +0.111 ns | 005 | 5bb68e4 |
-| flat timing, both levels, every mode | >= 0 | pass, 156 items; hold from inputs +0.045 ns in shift, +0.067 ns in func (fast) | `make flat-timing` | 5bb68e4 |
-| core insertion delay | at most 5.1 ns | 3.40 ns slow, 1.48 ns fast | `make clock-latency` | f3d9db6 |
-| core skew | within 0.7 ns | 0.55 ns slow, 0.25 ns fast (late arrivals) | `make clock-latency` | f3d9db6 |
-| manufacturability rules | zero at both levels | zero for all four, top with the four copies | 005 | 5bb68e4 |
-| die area goals | partition 1.43, top 6.25 mm2 | pass at both levels | 005 | 5bb68e4 |
-| sustained input rate | at least 40.9 Msps | 40.922 Msps | 005 | 5bb68e4 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 at the top | 005 | 5bb68e4 |
-| bench time | under 40 s | 151 s, open | 005 | 5bb68e4 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.020 ns, hold +0.084 ns, 10.13 mW) | 007, runs/signoff-ddm_point.txt | 8939758 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.552 ns, hold +0.094 ns, 43.54 mW) | 007, runs/signoff-ddm_top.txt | 8939758 |
+| partition outline | at most 1.43 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 007 | 8939758 |
+| top outline | at most 6.25 mm2, about 1.7:1 | 3,228.00 x 1,915.20 um, 6.182 mm2, 1.685:1 | 007 | 8939758 |
+| utilization, partition | 52% +/- 2 | 52.6% routed (478,911 um2) | 007, `make utilization` | 8939758 |
+| utilization, top | 54% +/- 2 | 54.5% routed (203,790 um2) | 007, `make utilization` | 8939758 |
+| core setup, flow | >= 0 at 8.695 ns | partition +1.132 ns, top +0.741 ns (flow's final report, `core_clk`) | 007 | 8939758 |
+| hold, fast corner, flow | >= 0 | partition +0.106 ns, top +0.111 ns | 007 | 8939758 |
+| slews, top | at most 1 ns | none over (sign-off electrical) | 007 | 8939758 |
+| flat timing, both levels, every mode | >= 0 | pass, 156 items; worst setup +0.584 ns (func, from inputs), worst hold +0.063 ns (shift, fast, from inputs) | `make flat-timing` on run 007's layouts | 49a9bb3 |
+| core insertion delay | at most 5.1 ns | 3.375 ns slow, 1.435 ns fast | `make clock-latency` on run 007's layouts | 49a9bb3 |
+| core skew | within 0.7 ns | 0.458 ns slow, 0.192 ns fast (late arrivals) | `make clock-latency` on run 007's layouts | 49a9bb3 |
+| static IR drop, combined | within 3% per rail | VDD 0.224%, VSS 0.268% at the workload's power (typical corner) | `make ir-drop` on run 007's layouts | a874e15 |
+| manufacturability rules | zero at both levels | zero for all four, top with the four copies | 007 | 8939758 |
+| die area goals | partition 1.43, top 6.25 mm2 | pass at both levels | 007 | 8939758 |
+| sustained input rate | at least 40.9 Msps | 40.922 Msps | 007 | 8939758 |
+| mutants | 85% of 30, 70% of 20 | pass at both levels; one survivor at the top | 007 | 8939758 |
+| integration trial | zero DRC, no rule waived | pass: 0 router violations, 0 DRC markers, 96 of 96 chip nets on their tracks | 007, `make integration-trial` | 8939758 |
+| bench time | under 40 s | 102 s in the top's run, open | 007 | 8939758 |
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. None of them
+fails a sign-off check.
 
 | item | figure | why |
 |---|---|---|
-| top slews (`ddm_top:electrical`) | six pins up to 1.31 ns against 1 ns (run 005) | long nets of the register port's outputs buffered by the timing repair with weak cells; the ECO's design-rule repair did not reach them |
-| bench time | 151 s in the top's whole run (run 005) against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| bench time | 102 s in the top's whole run (run 007), 151 to 185 s in earlier runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
 These are known weaknesses, not failures of a check:
 
 - Read as the latest late arrival less the earliest early one, the core skew
-  is 0.90 ns at the slow corner against 0.7 ns (review finding R27). The
-  specification's reading, late arrivals at every sink, gives 0.50 to 0.55 ns.
-- Global routing of the top leaves about 4,900 tracks over the derated
-  capacity, most of them along the east arm. Detailed routing closes with no
-  violation (run 004).
+  is 0.848 ns at the slow corner against 0.7 ns (review finding R27). The
+  specification's reading, late arrivals at every sink, gives 0.458 ns.
+- Global routing of the top leaves 4,356 tracks over the derated capacity,
+  most of them along the east arm. Detailed routing closes with no violation
+  (run 007).
 - Over the rows' own area, which leaves out the strips cut round every macro
-  and copy, the top is at 68% (review finding R26).
+  and copy, the top is at about 68% (review finding R26).
 - One mutant survives at the top (`ddm_point.sv:91`, `setting_enable` not
   reset). A core reset in mid-integration with the enable set was run on a copy
   of the RTL with that reset removed and gave the same records, because the
   old value is overwritten before it reaches any output (verification chapter,
   Mutation). No test was added.
-- Six slews of the top's register port outputs read up to 1.31 ns at
-  sign-off's maximum RC against 1 ns (run 005). A design-rule repair in the
-  hold ECO did not reach them.
+- The top's worst setup path at sign-off (+0.552 ns) is the recovery check of a
+  record FIFO flop, whose reset runs from the core reset synchronizer through a
+  chain of about twenty buffers, most of them `sg13g2_buf_1` with eight loads.
 - The shift budgets of `scan_in` count from the mean arrival of the block's
   own tree, as the specification has them. A tester that launches `scan_in`
   on the clock port's edge needs about the core insertion delay (3.4 ns slow,
-  1.5 ns fast) of hold on that path, which the chip's scan path must provide
+  1.4 ns fast) of hold on that path, which the chip's scan path must provide
   (integration notes).
-- The project's IR drop check is not yet fed with the workload's activity.
-- The combined IR drop in Design checks is an estimate at the typical corner
-  from an input activity of 0.1. The workload's activity is used by the
-  sign-off command's own power and IR checks.
+- The combined IR drop is static, at the typical corner, and each copy at the
+  top draws the partition's whole workload power as one instance (estimate).
+- The integration trial runs the kit's DRC on a window of the merged layout
+  round the chip's shapes, without density and antenna rules.
 - CI (`.ci/run`) was last timed at 29 minutes on a clean clone of commit
-  839abfb, most of it the mutants, against an aim of 20. Its other nine steps
-  passed on a clean clone of commit 5bb68e4.
-- `make signoff` ran once from a clean clone of commit 5bb68e4. The top's later
-  runs used the same build, not a second clean clone (run 005).
+  839abfb, most of it the mutants, against an aim of 20.
+- Flat timing and clock latency with the fixed scripts, and the IR drop on the
+  workload, ran on run 007's layouts after the run, not inside it.
 
 ## Layout of the repository
 
