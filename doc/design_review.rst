@@ -217,6 +217,10 @@ verification chapter.
        violation. Rule report of the top with all four copies: no shape on a
        reserved track. Floorplan check: the arm is covered 40 to 44% by top
        cells, and a gap over 30 um with under 5% fails as a plain channel.
+       Run 007: 4,356 tracks over the derated capacity, no violation after
+       detailed routing, rule report zero, top SIGNOFF PASS. Long nets along
+       the arm come out of the router with many jogs, which a 600 um limit on
+       unbuffered wire after the last timing repair accounts for.
    * - R22
      - critical
      - The east copies cover the east edge outside the arm, so all 114 east
@@ -232,8 +236,9 @@ verification chapter.
        area for 203,298 um2 of cells.
      - A hub of 260.64 um with the arm of 40.32 um, the only pair of the
        candidates that lands within 52 to 56%.
-     - Utilization script on the routed top: 53.9% (201,974 um2 of cells).
-       Placed density of the hub's centre and steering column about 62%.
+     - Utilization script on the routed top: 53.9% (201,974 um2 of cells),
+       and 54.5% (203,790 um2) in run 007. Placed density of the hub's centre
+       and steering column about 62%.
    * - R24
      - medium
      - Turned, an SRAM's Metal4 supply stripes run along the Metal5 straps,
@@ -273,13 +278,16 @@ verification chapter.
        at every sink, latest less earliest, at each corner. The late against
        early figure is reported beside it.
      - ``make clock-latency`` reports both: 0.55 ns and 0.90 ns slow, 0.25 ns
-       and 0.39 ns fast (run 005). Listed as a weakness.
+       and 0.39 ns fast (run 005); 0.458 and 0.848 ns slow, 0.192 and 0.362 ns
+       fast on run 007's layouts. Listed as a weakness.
    * - R28
      - low
      - The clock and drop figures that the floorplan chapter points to were
        those of the first arrangement.
      - The project's checks run again on the hub layouts.
-     - ``make checks`` in the final run (run 005).
+     - ``make checks`` in run 005, and in run 007 with flat timing, clock
+       latency and IR drop run again on its layouts after their scripts'
+       fixes (commits 49a9bb3, a874e15).
    * - R29
      - low
      - The top's drop share rests on a TopMetal2 landing pitch that the
