@@ -217,7 +217,8 @@ less the four copies and the two SRAMs, and holds the hub and the arm. Rows are
 cut 6 um around every macro and copy, so only 297,571 um2 of it carries rows
 (the arm has seven), and the cells cover 68% of the rows' area. Placed, the top's
 cells cover 184,196 um2 (49.1%). Routed, they cover 201,974 um2 of 9,648 cells,
-53.9% against 54 +/- 2%. The hub's centre between the SRAMs (433 x 261 um)
+53.9% against 54 +/- 2% (run 004), and 203,790 um2 of 10,006 cells, 54.5%, in
+run 007, after the wire-length repair at global routing. The hub's centre between the SRAMs (433 x 261 um)
 held 69,600 um2 of placed cells and the steering column 60,600 um2, both near
 62%, the placement density.
 
