@@ -22,6 +22,8 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 007   partition, make signoff        sign-off     +1.020     0         +0.084  0         0     478,911
 007   top, make signoff, wire limit  sign-off     +0.552     0         +0.094  4,356 (b) 0     203,790
 007   top of run 007, chip trial     chip trial   +0.688     0         +0.012  --        0     --
+008   partition, release 187fb69     sign-off     +1.020     0         +0.084  0         0     478,911
+008   top, release 187fb69           sign-off     +0.552     0         +0.094  4,356 (b) 0     203,790
 ===== ============================= ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own

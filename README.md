@@ -37,6 +37,20 @@ a874e15). The hand-off views were built and placed in a chip of their own by
 The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
 outlines stand in the locked limits as goals on the die area.
 
+## Release 1.0
+
+The release commit is 187fb69, tagged `v1.0`. `make signoff` ran once from a
+clean clone of it on an empty `build/` (run 008): SIGNOFF PASS at both
+levels, both rule reports zero, all six of the project's checks passed, and
+the integration trial passed on the views it built. Its figures equal those
+below figure by figure, and its layouts are byte for byte those of run 007;
+the one difference is the bench's wall-clock time (95 s against 102 s),
+which the table now gives as a range. `.ci/run` passed on a clean clone of
+the release commit with an empty `HOME`: 10 steps passed in 1,371 s (22.9 minutes).
+
+What is open at the release is listed under Open items; none of it fails a
+sign-off check.
+
 ## Targets and results
 
 Figures are from run 007 (`make signoff` on a clean clone of commit 8939758)
@@ -65,7 +79,7 @@ set of extraction rules scaled by sign-off (estimates).
 | sustained input rate | at least 40.9 Msps | 40.922 Msps | 007 | 8939758 |
 | mutants | 85% of 30, 70% of 20 | pass at both levels; one survivor at the top | 007 | 8939758 |
 | integration trial | zero DRC, no rule waived | pass: 0 router violations, 0 DRC markers, 96 of 96 chip nets on their tracks | 007, `make integration-trial` | 8939758 |
-| bench time | under 40 s | 102 s in the top's run, open | 007 | 8939758 |
+| bench time | under 40 s | 95 to 102 s in the top's whole run, open | 007, 008 | 8939758, 187fb69 |
 
 ## Open items
 
@@ -74,7 +88,7 @@ fails a sign-off check.
 
 | item | figure | why |
 |---|---|---|
-| bench time | 102 s in the top's whole run (run 007), 151 to 185 s in earlier runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| bench time | 95 to 102 s in the top's whole run (runs 007 and 008), 151 to 185 s in earlier runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
 These are known weaknesses, not failures of a check:
@@ -104,8 +118,8 @@ These are known weaknesses, not failures of a check:
   top draws the partition's whole workload power as one instance (estimate).
 - The integration trial runs the kit's DRC on a window of the merged layout
   round the chip's shapes, without density and antenna rules.
-- CI (`.ci/run`) was last timed at 29 minutes on a clean clone of commit
-  839abfb, most of it the mutants, against an aim of 20.
+- CI (`.ci/run`) took 22.9 minutes on a clean clone of the release commit
+  187fb69, most of it the mutants, against an aim of 20.
 - Flat timing and clock latency with the fixed scripts, and the IR drop on the
   workload, ran on run 007's layouts after the run, not inside it.
 
