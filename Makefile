@@ -77,8 +77,10 @@ bench:
 bench-point:
 	signoff run signoff/ddm_point.toml --only lock,design,bench $(call signoff_out,ddm_point.bench)
 
-# the bench with coverage and mutants, which repeat it many times
-FUNC_JOBS ?= 8
+# the bench with coverage and mutants, which repeat it many times; the mutants'
+# runs are independent, and on this machine's 15 cores 14 jobs took 872 s
+# against 1,185 s with 8 (commit 187fb69)
+FUNC_JOBS ?= 14
 func:
 	signoff run signoff/ddm_top.toml --only lock,design,bench,coverage,mutants -j $(FUNC_JOBS) $(call signoff_out,ddm_top.func)
 
