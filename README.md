@@ -119,7 +119,9 @@ These are known weaknesses, not failures of a check:
 - The integration trial runs the kit's DRC on a window of the merged layout
   round the chip's shapes, without density and antenna rules.
 - CI (`.ci/run`) took 22.9 minutes on a clean clone of the release commit
-  187fb69, most of it the mutants, against an aim of 20.
+  187fb69, 19.8 of them the mutants on 8 jobs, against an aim of 20. With the
+  mutants on 14 jobs (commit 964060e) it took 950 s (15.8 minutes) on a clean
+  clone with an empty `HOME`.
 - Flat timing and clock latency with the fixed scripts, and the IR drop on the
   workload, ran on run 007's layouts after the run, not inside it.
 
