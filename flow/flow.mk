@@ -295,3 +295,33 @@ pin-tables: handoff
 	  --out $(PROJECT_DIR)/doc/pins_ddm_top.rst
 	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/ddm_point.lef --title "Pins of ddm_point" \
 	  --out $(PROJECT_DIR)/doc/pins_ddm_point.rst
+
+# routing along the top's arm: overflow by place at global routing, the nets
+# across the arms, and the nets along them as sign-off extracted them against
+# the global routes' estimate, once the top's sign-off run has written its
+# parasitics
+.PHONY: arm-report grt-estimates
+TOP_REPORTS = $(TOP_DIR)/orfs/reports/ihp-sg13g2/ddm_top/base
+ARM_CONGESTION = global=$(TOP_REPORTS)/congestion.rpt after_repair=$(TOP_REPORTS)/congestion_post_grt_repair.rpt
+ARM_ESTIMATES ?= $(TOP_REPORTS)/grt_estimates.tsv
+ARM_SPEF ?= $(BUILD_DIR)/signoff/ddm_top/parasitics/slow_1p08V_125C.spef
+ARM_DEF ?= $(TOP_FINAL)/6_final.def
+ARM_OUT ?= $(TOP_FINAL)/arm_report.txt
+
+arm-report:
+	set -o pipefail; $(PYTHON) $(PROJECT_DIR)/scripts/arm_report.py --floorplan $(TOP_DIR)/floorplan/floorplan.json \
+	  $(foreach report,$(ARM_CONGESTION),--congestion $(report)) --def $(ARM_DEF) \
+	  --spef $(ARM_SPEF) --estimates $(ARM_ESTIMATES) | tee $(ARM_OUT)
+
+# the same estimates from a saved global-route database and its guides, such
+# as an earlier run's: make grt-estimates GRT_DB=.../5_1_grt.odb
+GRT_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+GRT_ESTIMATES_DIR ?= $(TOP_DIR)/estimates
+
+grt-estimates:
+	mkdir -p $(GRT_ESTIMATES_DIR)
+	GRT_DB=$(GRT_DB) GRT_GUIDES=$(dir $(GRT_DB))route.guide REPORTS_DIR=$(GRT_ESTIMATES_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	  PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
+	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/grt_estimates_db.tcl > $(GRT_ESTIMATES_DIR)/grt_estimates.log 2>&1 \
+	  || { tail -5 $(GRT_ESTIMATES_DIR)/grt_estimates.log; exit 1; }
+	tail -1 $(GRT_ESTIMATES_DIR)/grt_estimates.log

@@ -62,3 +62,5 @@ if { [info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN) } {
   report_worst_slack -min
   write_guides $::env(RESULTS_DIR)/route.guide
 }
+
+source $::env(FLOW_SCRIPTS)/grt_estimates.tcl
