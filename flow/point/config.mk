@@ -42,7 +42,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# the reset trees are planned before the resize stage, which then leaves them alone
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
+export RESET_TREE_ROOTS = core_rst_n
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100

@@ -16,7 +16,11 @@ set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
 proc add_diode { block diode net x y } {
   set name "partition_diode_[incr ::partition_diodes]"
   set inst [odb::dbInst_create $block $diode $name]
+  # a held net, such as a reset tree's branch, takes no new pin
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }

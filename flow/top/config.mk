@@ -30,7 +30,6 @@ export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/partition_inputs.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 # the macro hook draws the halos, so the macro placer adds no soft blockages
 export MACRO_PLACE_HALO = 0 0
@@ -46,7 +45,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# the reset trees are planned before the resize stage, which then leaves them alone
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
+export RESET_TREE_ROOTS = u_core_reset_sync u_samp_reset_sync u_reg_reset_sync
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SCAN_CHAINS = 6
 # strips of the hub and the arm would run each chain the whole height
