@@ -4,7 +4,7 @@
 CHECK_STAGE ?= final
 CHECK_SEED ?= 1
 CHECK_ARGS ?=
-CHECKS = flat-timing clock-latency utilization ir-drop scan-shift reset-xcheck
+CHECKS = flat-timing clock-latency reset-tree utilization ir-drop scan-shift reset-xcheck
 
 include tools/checks_tools.mk
 
@@ -26,6 +26,9 @@ flat-timing:
 
 clock-latency:
 	$(CHECK_PYTHON) scripts/clock_latency.py --stage $(CHECK_STAGE) $(CHECK_ARGS)
+
+reset-tree:
+	$(CHECK_PYTHON) scripts/reset_tree.py --stage $(CHECK_STAGE) $(CHECK_ARGS)
 
 utilization:
 	$(CHECK_PYTHON) scripts/utilization.py --stage $(CHECK_STAGE) $(CHECK_ARGS)
