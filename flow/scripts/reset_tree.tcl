@@ -20,16 +20,16 @@ set ::max_wire [expr {round(600 * [$::block getDbUnitsPerMicron])}]
 # on the way to the root buffer
 set ::level_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-set ::rows {}
+set ::reset_rows {}
 foreach row [$::block getRows] {
   set box [$row getBBox]
-  lappend ::rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]]
+  lappend ::reset_rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]]
 }
 
 # nearest place on a row, since a centre may fall on a macro or a partition
 proc row_place { x y width } {
   set best ""
-  foreach row $::rows {
+  foreach row $::reset_rows {
     lassign $row x1 y1 x2 site
     set px [expr {min(max($x, $x1), $x2 - $width)}]
     set px [expr {$x1 + ($px - $x1) / $site * $site}]

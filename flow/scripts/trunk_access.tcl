@@ -27,14 +27,21 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# A wide pin, such as the output of an sg13g2_inv_16, spans more than the
+# gap between two straps, so it counts as under a strap only when less than a
+# site of it is left clear.
 proc under_strap { boxes shift } {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
+    set covered 0
     foreach strap $::metal4_straps {
       lassign $strap sx1 sy1 sx2 sy2
       if { $x1 + $shift < $sx2 && $x2 + $shift > $sx1 && $y1 < $sy2 && $y2 > $sy1 } {
-        return 1
+        incr covered [expr {min($x2 + $shift, $sx2) - max($x1 + $shift, $sx1)}]
       }
+    }
+    if { $covered > 0 && $x2 - $x1 - $covered < $::trunk_site } {
+      return 1
     }
   }
   return 0
