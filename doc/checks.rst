@@ -111,6 +111,24 @@ earliest and latest arrivals of ``samp_clk`` and ``reg_clk`` for the
 integration notes. Options: ``--insertion NS``, ``--skew NS`` and ``--corners``. Every
 sink's arrival is written to ``build/checks/final/clock_latency/CORNER.sinks``.
 
+Reset trees
+-----------
+
+``make reset-tree`` reads the design as above in the ``func`` mode, at the
+slow and fast corners, and follows each reset from its root through buffers to
+its loads: the output mux of each of the top's three reset synchronizers, and
+each copy's ``core_rst_n`` pin. The top's core reset stops at the copies'
+pins, which it counts as partition pins. For each tree it gives the depth (the
+buffers from the root to the farthest load), the worst recovery and removal
+slack and the late arrival of the rising edge at the reset pins, whose latest
+less earliest is the arrival spread. Recovery and removal must be at least 0
+(``--margin``), every net of the tree must drive at most 8 loads
+(``--fanout``), every pin of the tree must see at most 1 ns of slew
+(``--slew``), and every reset pin must have an arrival. A tree or a figure
+missing from a session's results fails, and so does a result line that does
+not parse. The worst pins and a table of the figures follow the items, and the
+sessions' logs are kept in ``build/checks/final/reset_tree/``.
+
 Utilization and outline
 -----------------------
 
@@ -298,6 +316,10 @@ scan shift     partition netlist with ``SCE`` of             ``ddm_point chain 5
                                                              at cycle 542 to 553
 scan shift     partition netlist with the ``SCD`` of         ``FAIL, ddm_point chain 5: after 183 flops from
                ``closing_enable`` tied to 0                  scan_in[5], 0 next stages (none)``
+reset tree     ``CHECK_INPUTS`` at a copy of run 007's       ``FAIL, .../ddm_top/final/6_final.v is missing or
+               layouts without the top's netlist             empty``
+reset tree     the same with the partition's SPEF cut at     ``FAIL, joining .../6_final.spef and
+               12 MB                                         .../6_final.spef failed``
 reset x-check  ``rtl/top/ddm_top_record_fifo.sv`` with the   ``rec_valid 689918 unknown FAIL``, also ``rec_last``,
                reset of ``rec_valid`` removed                ``reg_rdata`` and ``u_point0.map_rvalid``,
                                                              ``rec_data`` never sampled, and the bench stopped at

@@ -390,6 +390,109 @@ partition's tree is built for a skew of 0.2 ns. The insertion delay (at most
 5.1 ns to every flop and SRAM through both levels) and the skew (0.7 ns) are
 given in Design checks (Core clock latency).
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Every asynchronous reset is distributed by a planned buffer tree, built before
+the resize stage by ``flow/scripts/reset_tree.tcl`` at both levels. The roots
+are listed in ``RESET_TREE_ROOTS``: in the partition the input port
+``core_rst_n``, since the partition has no synchronizer of its own, and at the
+top the output mux of each of ``u_core_reset_sync``, ``u_samp_reset_sync`` and
+``u_reg_reset_sync``, which the last stage ``stage[1]`` drives. The loads are
+found from the root through the buffers that timing-driven placement put on
+the net, and those buffers are taken out. The loads are cut into clusters of
+at most 8 (the kit's fanout limit) by halving the set across the longer side
+of its box, each half keeping its share of clusters, and a buffer is placed at
+the centre of each cluster, moved to the nearest row when the centre falls on
+a macro or a partition. The buffers are clustered again, level by level, until
+at most 8 remain, and these are driven by one root buffer. The root buffer
+stands beside the port in the partition, so that the top sees one buffer input
+on the pin. At the top it stands at the centre of the level below, and both
+stage flops, the tie cell and the mux of the synchronizer are moved beside it.
+The four partition pins of the core reset have a branch buffer of their own
+on the root buffer. A load more than 600 um (Manhattan) from its driver is
+reached through repeaters of the driver's cell, the same bound as
+``GRT_MAX_WIRE_LENGTH``. The tree's nets and buffers are held
+(``set_dont_touch``), so the later repairs leave them alone, and the antenna
+hook lifts the hold while it connects its diode to the branch.
+
+======================= ======= ============ ====== ====== ====== ====== =========
+reset                   loads   partition    level  level  level  level  depth
+                                pins         1      2      3      4
+======================= ======= ============ ====== ====== ====== ====== =========
+``core_rst_n``          4,334   --           542    68     9      2      7
+(partition)
+``u_core_reset_sync``   1,490   4            187    24     3      --     5
+``u_samp_reset_sync``   34      --           5      --     --     --     2
+``u_reg_reset_sync``    81      --           11     2      --     --     4
+======================= ======= ============ ====== ====== ====== ====== =========
+
+Loads are flop reset pins, except two ``D`` pins at the top's core reset and
+one each at the sample and register resets, which are the inputs of the other
+domains' reset synchronizers. Depth is the number of buffers from the root to
+the farthest load, root buffer and repeaters included. The partition's pin lies
+in its south-east corner, 2,390 um (Manhattan) from the far corner, so its two
+level 4 buffers are reached through three repeaters. The top's core reset has
+six repeaters and the register reset two. Counts are from the build of commit
+934791b.
+
+The cell of each level follows from its load at the slow corner, where the
+limit is 1 ns of slew. Every level is held to half of that, 0.5 ns, at the far
+end of its longest wire. Wire lengths are the star lengths (buffer to each load)
+of the clusters on the sink positions of run 007, at the flow's 0.173 fF/um,
+and slews are read from the kit's slow tables at 0.3 ns input slew.
+
+=================== ================= ==================== ============== ========== ==========
+level               cell              pins driven          wire           load       slew
+=================== ================= ==================== ============== ========== ==========
+1                   ``sg13g2_buf_4``  8 reset pins, 38 fF  160 to 430 um  66 to      0.13 to
+                                                                          113 fF     0.20 ns
+2                   ``sg13g2_buf_8``  8 level 1 inputs,    460 to 660 um  107 to     0.11 to
+                                      28 fF                               143 fF     0.14 ns
+3, 4, root, branch  ``sg13g2_buf_16`` 8 level 2 inputs,    up to          up to      0.17 ns
+and repeaters                         64 fF, or 5 level 3  1,700 um       0.37 pF
+above level 2                         inputs, 80 fF
+=================== ================= ==================== ============== ========== ==========
+
+The wires are the partition's, from its mean cluster to its widest. The top's
+clusters are sparser, and their far loads are reached through repeaters. An
+``sg13g2_buf_2`` at level 1 would reach 0.37 ns on the widest clusters, and an
+``sg13g2_buf_4`` at level 2 0.25 ns. The wire adds its own ramp: 600 um at the
+arm's extracted 3.4 ohm and 0.29 fF per um (run 007) is 2.0 kohm and 0.17 pF, a
+time constant of 0.35 ns, which adds about 0.32 ns at the far end (0.9 RC),
+so a load at the bound sees at most about 0.5 ns with the driver's own slew.
+At the flow's estimate of 2.07 ohm/um the same run adds 0.12 ns.
+
+The reset check (Design checks, Reset trees) gave these figures, in ns, on the
+flat design in the ``func`` mode with the flow's own parasitics. Before is the
+layout of run 007 (commit 8939758), after the build of commit 934791b. The four
+copies differ by at most 0.33 ns in recovery before and 0.02 ns after, and the
+worst copy is shown. The worst slew in any tree after the change is 0.438 ns
+(register reset, slow corner).
+
+Each pair gives the figure before and after the change.
+
+===================== ====== ============ =============== ============= ==============
+reset                 corner depth        recovery        removal       arrival spread
+===================== ====== ============ =============== ============= ==============
+``u_core_reset_sync`` slow   18 / 5       1.008 / 5.279   2.407 / 1.518 4.514 / 0.850
+``u_core_reset_sync`` fast   18 / 5       5.363 / 7.066   0.950 / 0.592 1.867 / 0.434
+``u_samp_reset_sync`` slow   1 / 2        22.291 / 22.909 1.362 / 0.892 0.029 / 0.018
+``u_samp_reset_sync`` fast   1 / 2        23.409 / 23.650 0.516 / 0.322 0.014 / 0.008
+``u_reg_reset_sync``  slow   11 / 4       35.522 / 37.235 0.971 / 1.129 2.675 / 0.918
+``u_reg_reset_sync``  fast   11 / 4       37.998 / 38.699 0.353 / 0.429 1.120 / 0.396
+partition, worst copy slow   20 / 7       2.093 / 5.021   3.351 / 2.123 1.565 / 0.301
+partition, worst copy fast   20 / 7       5.769 / 7.004   1.334 / 0.818 0.673 / 0.145
+===================== ====== ============ =============== ============= ==============
+
+Removal slack falls because the shorter trees deliver the reset earlier, and
+it stays above 0.3 ns everywhere. The partition's recovery in its own final
+report, against the 4.5 ns that its constraints leave outside, rose from
++1.092 to +2.276 ns, so 2.3 ns of the 3.9 ns left to its tree is spare. In
+sign-off's timing check of the top on the same build, the worst recovery slack
+is +4.614 ns at the slow corner, where run 007 had +0.552 ns on the record
+FIFO, then the top's worst setup path.
+
 Manufacturability rules
 -----------------------
 
