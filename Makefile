@@ -101,7 +101,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-point signoff-top
 
 signoff: signoff-point signoff-top
-	$(MAKE) --no-print-directory rules-point rules-top checks
+	$(MAKE) --no-print-directory rules-point rules-top arm-report checks
 
 signoff-point: route-point
 	signoff run signoff/ddm_point.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -1,26 +1,22 @@
 Floorplan, power grid and clock tree
 ====================================
 
-The top level ``ddm_top`` is a rectangle of 3,228.00 x 1,915.20 um (1.685:1,
-6.182 mm2) that holds four copies of the partition ``ddm_point`` around a
-cross of top logic. A north-south hub column of 260.64 um runs through the
+The top level ``ddm_top`` is a rectangle of 3,216.96 x 1,921.92 um (1.674:1,
+6.183 mm2) that holds four copies of the partition ``ddm_point`` around a
+cross of top logic. A north-south hub column of 249.60 um runs through the
 middle of the die and holds the top's logic and both top SRAMs, turned so that
 they stand along the column. The copies stand on either side of it, turned so
 that the pin edge of every copy faces the hub: ``u_point0`` north-west (R0),
 ``u_point1`` north-east (MY), ``u_point2`` south-west (MX) and ``u_point3``
-south-east (R180). An east-west arm of 40.32 um separates the north copies from
+south-east (R180). An east-west arm of 47.04 um separates the north copies from
 the south ones. The arm is part of the top's core and holds top logic, with the
 input FIFO's write side beside the sample bus pins at its west mouth and the
 register port beside the other pins at its east mouth. It is not a plain
 channel. The placer spreads the rest of the top's logic over the arm and the
-hub as timing and wire length pull it: in this build 297 of the input FIFO's
-512 word flops lie in the west arm and the rest in the hub, and the record
-stage spreads over x = 2,159 to 3,146 um of the east arm.
+hub as timing and wire length pull it.
 
 All sizes are derived by ``flow/scripts/floorplan.py`` from the synthesized
-netlists in every run. The figures below come from the build of commit 771c5d4
-(``build/ddm_point`` and ``build/ddm_top``, ``make route-top``) unless another
-run is named.
+netlists in every run. Figures name the run that measured them (runs folder).
 
 Grids
 -----
@@ -57,7 +53,7 @@ Y + H - 1.68 k, which is one of the top's tracks only if Y + H is a multiple of
 whole number of rows, so it is a multiple of 15.12 um, the least common
 multiple of 1.68 um and 3.78 um. The partition height is 62 x 15.12 =
 937.44 um (558 x 1.68 um), the south copies stand at Y = 0, and the arm of
-24 x 1.68 = 40.32 um puts the north copies at Y = 977.76 um (582 x 1.68 um).
+28 x 1.68 = 47.04 um puts the north copies at Y = 984.48 um (586 x 1.68 um).
 The rule report counts the shapes of all four copies, read from the
 partition's routed database and moved to their places, against the top's
 reserved tracks.
@@ -65,40 +61,58 @@ reserved tracks.
 Candidates
 ----------
 
-The outline follows from three limits: the top's utilization of 54 +/- 2%, the
-die area of at most 6.25 mm2 and the aspect ratio of 1.7:1 within 5%. The four
-copies take 5.56 mm2, the two top SRAMs 0.244 mm2 and the top's routed cells
-about 0.20 mm2, so 54% leaves the top only about 0.37 mm2 of free core. A
-full-width spine, as in the first arrangement, can be no lower than the readout
-SRAM with its halos, which leaves at least 0.79 mm2 free and caps the top near
-37%. The hub turns the spine through 90 degrees and stands both SRAMs along it.
+The outline follows from four limits: the top's utilization of 54 +/- 2%, the
+die area of at most 6.25 mm2, the aspect ratio of 1.7:1 within 5%, and the
+horizontal tracks that the arm must give the signals between the east mouth
+and the hub (Routing along the arm). The four copies take 5.56 mm2, the two
+top SRAMs 0.244 mm2 and the top's routed cells about 0.20 mm2, so 54% leaves
+the top only about 0.37 mm2 of free core. A full-width spine, as in the first
+arrangement, can be no lower than the readout SRAM with its halos, which
+leaves at least 0.79 mm2 free and caps the top near 37%. The hub turns the
+spine through 90 degrees and stands both SRAMs along it.
+
+The hub width is set by the TopMetal1 strap pitch P (Hub and strap pitch). The
+east copies' origin must lie a whole number of pitches from the west copies',
+and P must be a multiple of the 0.48 um site, so near 255 um the hub can only
+be 249.60 um (23 x 75.36 um less the partition width), 255.84 um
+(24 x 72.48 um less it) or 260.64 um (23 x 75.84 um less it). The arm moves in
+steps of 1.68 um, the reserved-track period. Each step gives the arm 4 Metal3
+and 3 Metal5 tracks, 5.6 after the global router's layer adjustments, and adds
+about 5,400 um2 of free core, 0.8 points of the top's utilization.
 
 With the partition fixed at 1,483.68 x 937.44 um, the hub width w and the arm
-height a give these outlines. The utilization uses 201,974 um2 of routed top
-cells, the figure of this build. The readout column is the room that the
-turned readout SRAM leaves beside its pins for its capture registers and
-routes (hub less the SRAM's 219.77 um, a 6 um side halo and the 10 um pin
-halo).
+height a give these outlines. Utilization is that of the routed cells, by
+``make utilization``, where the candidate was routed, and otherwise run 007's
+203,790 um2 of cells over the candidate's free core (estimate). The readout
+column is the room that the turned readout SRAM leaves beside its pins for its
+capture registers and routes. Overflow is the global router's, in tracks over
+the adjusted capacity after its last repair (runs 007 and 009).
 
-========= ======= =================== ======= ========= ==================
-hub (um)  arm     die (um), area      aspect  top       readout column
-========= ======= =================== ======= ========= ==================
-249.60    40.32   3,216.96 x 1,915.20 1.680   57.1%     13.59 um
-                  6.161 mm2
-260.64    30.24   3,228.00 x 1,905.12 1.694   59.0%     24.63 um
-                  6.150 mm2
-260.64    40.32   3,228.00 x 1,915.20 1.685   53.9%     24.63 um
+========= ======= =================== ======= ============== ======== ==========
+hub (um)  arm     die (um), area      aspect  top            readout  overflow
+                                                             column
+========= ======= =================== ======= ============== ======== ==========
+260.64    40.32   3,228.00 x 1,915.20 1.685   54.5%          24.63    4,356
                   6.182 mm2
-260.64    45.36   3,228.00 x 1,920.24 1.681   51.6%     24.63 um
-                  6.199 mm2
-271.68    40.32   3,239.04 x 1,915.20 1.691   51.0%     35.67 um
-                  6.203 mm2
-========= ======= =================== ======= ========= ==================
+260.64    43.68   3,228.00 x 1,918.56 1.683   52.9% estimate 24.63    2,187
+                  6.193 mm2
+255.84    47.04   3,223.20 x 1,921.92 1.677   52.3%          19.83    1,456
+                  6.195 mm2
+249.60    47.04   3,216.96 x 1,921.92 1.674   53.7%          17.43    1,305
+                  6.183 mm2
+========= ======= =================== ======= ============== ======== ==========
 
-Only a hub of 260.64 um with an arm of 40.32 um lands inside 52 to 56%. The
-hub width is set by the TopMetal1 strap pitch (below), which moves it in steps
-of 23 x 0.48 = 11.04 um, and the arm by the reserved-track period, which moves
-it in steps of 1.68 um with a row boundary every 15.12 um.
+A hub of 249.60 um with an arm of 47.04 um gives the arm 16 more tracks on
+each horizontal layer than run 007's outline and keeps the top's utilization
+near 54%. Its readout column stays above the 16.8 um that the capture
+registers need only because both top SRAMs stand 2.40 um from the west copies
+rather than a halo's 6 um. The gap holds no rows, since rows stop 6 um short of
+every copy, and the SRAMs' own grids reach 2 um past their edges.
+
+A taller arm with a hub of 254.88 um takes the partition to another outline,
+since its height is chosen for the top's aspect ratio: an arm of 48.72 um made
+it 1,507.68 x 922.32 um, with 1,101 tracks of overflow at 52.2% (run 009).
+The partition's outline was kept.
 
 Partition
 ---------
@@ -195,17 +209,17 @@ also lies on the site grid.
 ========================= ========================================= =================
 quantity                  derivation                                value
 ========================= ========================================= =================
-strap pitch P             multiple of 0.48 um near 75.6 um with the   75.84 um
-                          hub nearest 260 um
-hub                       23 P - 1,483.68                           260.64 um
-first strap               (1,483.68 - 19 P) / 2                     21.36 um
-straps in a copy          20 VDD, 19 VSS, the last 21.36 um from     39
+strap pitch P             multiple of 0.48 um near 75.6 um with the   75.36 um
+                          hub nearest 250 um
+hub                       23 P - 1,483.68                           249.60 um
+first strap               (1,483.68 - 19 P) / 2                     25.92 um
+straps in a copy          20 VDD, 19 VSS, the last 25.92 um from     39
                           the east edge
-width                     2 x 1,483.68 + 260.64                     3,228.00 um
-arm                       24 x 1.68 um                              40.32 um
-height                    2 x 937.44 + 40.32                        1,915.20 um
-aspect ratio                                                        1.685
-die area                  at most 6.25 mm2 (goal ``die_area_um2``)  6.182 mm2
+width                     2 x 1,483.68 + 249.60                     3,216.96 um
+arm                       28 x 1.68 um                              47.04 um
+height                    2 x 937.44 + 47.04                        1,921.92 um
+aspect ratio                                                        1.674
+die area                  at most 6.25 mm2 (goal ``die_area_um2``)  6.183 mm2
 ========================= ========================================= =================
 
 Utilization
@@ -228,20 +242,21 @@ Instances
 ================ =================================== ===== =================== ==================
 instance         cell                                place lower left (um)     pins face
 ================ =================================== ===== =================== ==================
-``u_point0``     ``ddm_point``                       R0    0, 977.76           east, the hub
-``u_point1``     ``ddm_point``                       MY    1,744.32, 977.76    west, the hub
+``u_point0``     ``ddm_point``                       R0    0, 984.48           east, the hub
+``u_point1``     ``ddm_point``                       MY    1,733.28, 984.48    west, the hub
 ``u_point2``     ``ddm_point``                       MX    0, 0                east, the hub
-``u_point3``     ``ddm_point``                       R180  1,744.32, 0         west, the hub
-``u_steer_ram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R90   1,489.92, 0         east, the steering column
-``u_rec_ram``    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` R90   1,489.92, 1,228.08  east, the readout column
+``u_point3``     ``ddm_point``                       R180  1,733.28, 0         west, the hub
+``u_steer_ram``  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` R90   1,486.08, 0         east, the steering column
+``u_rec_ram``    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` R90   1,486.08, 1,234.80  east, the readout column
 ================ =================================== ===== =================== ==================
 
 Both SRAMs are turned (their LEFs allow R90) and stand against the hub's west
-side, the steering SRAM at the south end (0 to 784.48 um) and the readout SRAM
-at the north end (1,228.08 to 1,913.57 um). Their pins run along the whole long
-edge, which faces east into a column of 125.4 um beside the steering SRAM and
-24.6 um beside the readout SRAM. The hub's centre, from 790.48 to 1,222.08 um,
-faces the copies' pins and holds most of the top's logic.
+side, 2.40 um from the west copies, the steering SRAM at the south end (0 to
+784.48 um) and the readout SRAM at the north end (1,234.80 to 1,920.29 um).
+Their pins run along the whole long edge, which faces east into a column of
+118.4 um beside the steering SRAM and 17.4 um beside the readout SRAM. The
+hub's centre, from 790.48 to 1,228.80 um, faces the copies' pins and holds
+most of the top's logic.
 
 Pins
 ~~~~
@@ -256,33 +271,76 @@ straps.
 ============= ============= ============================ ======== ===========
 mouth or end  span (um)     free places                  pins     layers
 ============= ============= ============================ ======== ===========
-arm, west     938.28-976.92 46 on Metal3 at two tracks   35       Metal3
-arm, east     938.28-976.92 93 on Metal3, 61 on Metal5   114      68 Metal3,
+arm, west     938.28-983.64 55 on Metal3 at two tracks   35       Metal3
+arm, east     938.28-983.64 109 on Metal3, 73 on Metal5  114      68 Metal3,
                                                                   46 Metal5
-hub, south    1,620.00-     128 on Metal4 at two tracks  78       Metal4
-              1,743.36
+hub, south    1,616.16-     122 on Metal4 at two tracks  78       Metal4
+              1,732.32
 ============= ============= ============================ ======== ===========
 
 Routing along the arm
 ~~~~~~~~~~~~~~~~~~~~~
 
-The arm is 40.32 um high. It has 96 Metal3 tracks and 96 Metal5 tracks less 24
-reserved and 9 under three supply straps, 159 horizontal tracks in all. The
-signals that must pass along it are the 114 of the east mouth toward the hub
-and the sample FIFO's core-side outputs from the west mouth. A plain channel
-would be at most 28.56 um (17 rows less, 112 tracks) and could not carry them.
-The arm holds top logic along its length as well, since the placer spreads
-cells into it (44% of the west arm and 40% of the east arm are covered by
-cells in this build).
+Every signal between the east mouth and the hub runs along the east arm,
+because the copies fill Metal2 to Metal5 on either side and TopMetal1 runs
+upright. The arm's horizontal layers are Metal3 and Metal5. The global router
+derates Metal3 by 0.25 and Metal5 by 0.15, which keeps room for the pin access
+of the cells in the arm and for the router's detours.
 
-Global routing of the top reports the east arm as its most crowded place: 4,118
-tracks of horizontal overflow on 1,122 gcell edges, against the capacity that
-the layer adjustments leave (Metal3 at 0.25, Metal5 at 0.15), and up to 147% of
-that capacity at (2,520, 936) um. The hub and the west arm together have 712
-tracks of overflow. Detailed routing of the top then finished with no
-violation. Signals at the top route on TopMetal1 as well, because the readout
-column of 24.6 um is too narrow for the readout SRAM's own buses on Metal2 and
-Metal4. Global routing used 3.2% of TopMetal1's capacity.
+================================== ================ ================
+horizontal tracks                  arm of 40.32 um  arm of 47.04 um
+================================== ================ ================
+Metal3                             96               112
+Metal5                             96               112
+Metal5, reserved for the chip      24               28
+Metal5, under three supply straps  9                9
+free                               159              187
+after the layer adjustments        125              147
+================================== ================ ================
+
+The demand at the hub's end of the east arm is set by the pins, since every
+east pin's signal must reach the hub whatever the stages in the arm do with
+it. The clock trunks of the gated registers that the placer puts in the arm
+come on top, because the trunk rule keeps them on Metal4 and Metal5.
+
+======================================================== =========
+signals past the hub's end of the east arm               tracks
+======================================================== =========
+register port (``reg_req``, ``reg_we``, ``reg_addr``,    75
+``reg_wdata``, ``reg_ack``, ``reg_rdata``)
+records (``rec_valid``, ``rec_ready``, ``rec_last``,     35
+``rec_data``)
+clocks and resets (``core_clk``, ``core_rst_n``,         4
+``reg_clk``, ``reg_rst_n``)
+gated clock trunks of the records and the register port  about 15
+total                                                    about 130
+======================================================== =========
+
+A net that runs the whole arm is driven again at most every 600 um by the
+wire-length repair at global routing, so each of the 114 needs two repeaters, about 230
+cells of 7 to 15 um2 in the arm's rows. Repeaters stand in series on their
+nets and add no track to a cut across the arm, but the cells that the placer
+puts there add their own local wires: in run 007 the placer covered 40% of
+the east arm with cells, and 121 to 146 routed nets crossed cuts across the
+east arm (``make arm-report``) against 125 tracks after adjustment. Global
+routing then left 3,443 tracks over the adjusted capacity in the east arm and
+4,356 in all, and the router closed the arm by detours.
+
+The arm of 47.04 um gives 147 tracks after adjustment, 13% more than the
+demand. Three changes were tried at global routing (run 009): the taller arm
+against the narrower hub, regions that held the records' output stage and the
+register port at the two ends of the east arm, and a lower placement density
+in the east arm. Only the first lowered the overflow. The regions kept other
+cells out of their area and drew the stages' own logic outside them (16,499
+tracks of overflow), and a density of at most 30 to 45% in the east arm
+cleared it but moved its cells into the hub, whose vertical overflow rose to
+2,039 to 4,710 tracks. With the taller arm, global routing leaves 1,305
+tracks over the adjusted capacity (729 of them in the east arm and 522
+vertical ones in the hub at the steering SRAM's north end), and detailed
+routing closes with no violation.
+
+Signals at the top route on TopMetal1 as well, because the readout column is
+too narrow for the readout SRAM's own buses on Metal2 and Metal4.
 
 Power grid
 ----------
@@ -293,7 +351,7 @@ layer            shape                     width    pitch, one net        place
 Metal1           rails along the rows      0.44 um  3.78 um               the cell rows
 Metal4           vertical straps           1.20 um  P; P/4 at the top     VDD under the TopMetal1 VDD straps, VSS half a pitch on
 Metal5           horizontal straps         0.96 um  30.24 um              VDD centres at 7.56 + 30.24 k um, VSS 15.12 um up
-TopMetal1        vertical straps, pins     2.20 um  P = 75.84 um          VDD centres at 21.36 + k P um, VSS P/2 on
+TopMetal1        vertical straps, pins     2.20 um  P = 75.36 um          VDD centres at 25.92 + k P um, VSS P/2 on
 ================ ========================= ======== ===================== =================================================
 
 Vias join Metal1 to Metal4 at every rail crossing, and Metal4 to Metal5 and
@@ -301,7 +359,7 @@ Metal5 to TopMetal1 where the straps cross. TopMetal1 offsets count from each
 level's own origin. The west copies' origins lie at x = 0 and the east copies'
 at 23 P, so with the even count of half pitches the top's straps and all four
 copies' straps share one set of positions and nets. The top's Metal4 straps
-repeat every P/4 (18.96 um) so that every row of the hub and arm reaches both
+repeat every P/4 (18.84 um) so that every row of the hub and arm reaches both
 nets.
 
 Metal5 straps
@@ -357,9 +415,9 @@ A row cut short by macros takes its supply only from TopMetal1 straps that
 cross it, because its Metal5 straps end at the macros beside it. The grid
 script queries every row and, where the regular pitch gives a row only one net,
 adds a TopMetal1 strap of the other net over the row, as far from the regular
-straps as the row allows. In this build that is one VDD strap at x = 1,717.10
-um over the readout column (rows from 1,716.00 to 1,738.08 um), where the
-regular straps give VSS at 1,727.76 um and VDD only over the SRAM. Without it
+straps as the row allows. At the top that is one VDD strap at x = 1,713.26 um
+over the readout column, where the regular straps give VSS at 1,721.52 um and
+VDD only over the SRAM (run 009). Without such a strap
 the grid builder added a strap of its own, which touched a reserved track at
 the die's north edge.
 
@@ -370,12 +428,13 @@ drop and the current limits of the routed levels are given in Design checks
 Clock tree
 ----------
 
-``core_clk`` enters at the arm's east mouth (3,228.00, 938.28 um). Each copy's
+``core_clk`` enters at the arm's east mouth (3,216.96, 938.28 um). Each copy's
 clock pin lies 3.36 um from the arm on its hub edge, so the four pins stand at
-x = 1,483.68 and 1,744.32 um and y = 934.08 and 981.12 um, and the branch point
-midway between them is the hub's centre on the arm (1,614.00, 957.60 um). The
-root runs 1,614 um along the arm to the branch point, 131 um on to each clock
-pin, and inside a copy up to about 1,480 + 930 um to its far corner, about
+x = 1,483.68 and 1,733.28 um and y = 934.08 and 987.84 um, and the branch point
+midway between them is the hub's centre on the arm (1,608.48, 960.96 um). The
+root runs 1,608 um along the arm to the branch point, 125 um across and 27 um
+up or down to each clock pin, and inside a copy up to about 1,480 + 930 um to
+its far corner, about
 4.2 mm in all. The partition's tree reaches its four SRAMs and all its flops.
 ``samp_clk`` enters at the arm's west mouth and ``reg_clk`` at its east mouth.
 
@@ -596,7 +655,7 @@ these:
 * a reserved Metal5 track without a blockage across the die, or a supply or
   signal wire on one.
 
-Two altered copies of the placed top DEF of this build failed the supply check
+Two altered copies of the placed top DEF of run 007's outline failed the supply check
 and exited with 1: one with the added VDD strap at x = 1,717.10 um deleted
 (183 row and net pairs without a strap) and one with the Metal4-to-Metal5 via
 of one readout SRAM stripe deleted. An earlier copy of the placed partition

@@ -302,7 +302,7 @@ pin-tables: handoff
 # parasitics
 .PHONY: arm-report grt-estimates
 TOP_REPORTS = $(TOP_DIR)/orfs/reports/ihp-sg13g2/ddm_top/base
-ARM_CONGESTION = global=$(TOP_REPORTS)/congestion.rpt after_repair=$(TOP_REPORTS)/congestion_post_grt_repair.rpt
+ARM_CONGESTION ?= global=$(TOP_REPORTS)/congestion.rpt
 ARM_ESTIMATES ?= $(TOP_REPORTS)/grt_estimates.tsv
 ARM_SPEF ?= $(BUILD_DIR)/signoff/ddm_top/parasitics/slow_1p08V_125C.spef
 ARM_DEF ?= $(TOP_FINAL)/6_final.def

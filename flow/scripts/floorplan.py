@@ -47,9 +47,10 @@ TOP = {
     "aspect": 1.7,
     "halo_pin": 10.0,
     "halo_side": 6.0,
-    "hub": 260.0,
-    "hub_range": (250.0, 280.0),
-    "arm": 24 * RESERVED,
+    "hub": 250.0,
+    "hub_range": (240.0, 280.0),
+    "sram_gap": 2.4,
+    "arm": 28 * RESERVED,
     "capture_column": 16.8,
     "pin_margin": 4.0,
 }
@@ -295,7 +296,7 @@ def top(args, sizes):
     # both SRAMs turned, against the hub's west side with their pins east:
     # the steering SRAM at the south end, the readout SRAM at the north end
     hub_x = width_p
-    sram_x = snap(hub_x + TOP["halo_side"], SITE, "up")
+    sram_x = snap(hub_x + TOP["sram_gap"], SITE, "up")
     record_y = snap(height - record_w, RESERVED, "down")
     macros = {
         "record": {"master": RECORD_SRAM, "places": [[sram_x, record_y, "R90"]]},

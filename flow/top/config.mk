@@ -88,10 +88,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the same, for the hooks of every stage
 export SIGNAL_TOP_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
-# the stage's timing repair leaves long nets behind it, so the design rules
-# are repaired once more on the global routes, with a limit on wire length
+# The hook writes the global routes' estimate of every net. Its wire-length
+# repair served the arm of 40.32 um, where the router jogged long nets along
+# the crowded arm (326 buffers, run 007). With the arm of 47.04 um sign-off
+# read a worst slew of 0.75 ns without it (run 009), so it is off.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-export GRT_REPAIR_DESIGN = 1
+export GRT_REPAIR_DESIGN = 0
 export GRT_MAX_WIRE_LENGTH = 600
 
 # finish, with plain fill cells, since decap cells break rule M1.b
