@@ -130,8 +130,10 @@ routed cell area, estimate         473,541 um2    x 1.10 (``POINT_GROWTH`` in ``
 free core area at 52%              910,656 um2
 SRAM area                          459,645 um2    2 x 784.48 x 191.34 + 2 x 416.64 x 191.34
 core area                          1,370,300 um2  free area plus SRAMs
-die height                         937.44 um      62 x 15.12 um, the height that brings the top
-                                                  nearest 1.7:1 with the hub and arm
+die height                         937.44 um      62 x 15.12 um, held (``stacks`` in the
+                                                  floorplan script), the height that brought
+                                                  the top nearest 1.7:1 with its first hub
+                                                  and arm
 die width                          1,483.68 um    core area over the core height, on the site
 die area                           1.391 mm2      at most 1.43 mm2 (goal ``die_area_um2``)
 core inset, x and y                4.80, 3.78 um
@@ -254,7 +256,10 @@ Both SRAMs are turned (their LEFs allow R90) and stand against the hub's west
 side, 2.40 um from the west copies, the steering SRAM at the south end (0 to
 784.48 um) and the readout SRAM at the north end (1,234.80 to 1,920.29 um).
 Their pins run along the whole long edge, which faces east into a column of
-118.4 um beside the steering SRAM and 17.4 um beside the readout SRAM. The
+118.4 um beside the steering SRAM and 17.4 um beside the readout SRAM,
+measured from the SRAM to the copies. At the top the pin-side halo is 6 um and
+the rows stop 2.40 um short of the copies' sides, so the readout column holds
+19.03 um of rows for its capture registers. The
 hub's centre, from 790.48 to 1,228.80 um, faces the copies' pins and holds
 most of the top's logic.
 

@@ -35,6 +35,7 @@ PARTITION = {
     "inset_y": ROW,
     "halo_pin": 12.0,
     "halo_side": 6.0,
+    "stacks": 62,
     "strap_pitch": 75.6,
     "strap_edge": 7.0,
     "pin_start": 8.4,
@@ -45,13 +46,15 @@ PARTITION = {
 TOP = {
     "utilization": 0.54,
     "aspect": 1.7,
-    "halo_pin": 10.0,
+    "halo_pin": 6.0,
     "halo_side": 6.0,
+    "row_gap": 2.4,
     "hub": 250.0,
     "hub_range": (240.0, 280.0),
     "sram_gap": 2.4,
     "arm": 28 * RESERVED,
-    "capture_column": 16.8,
+    # a scan flop of 16.80 um with a site of padding on either side
+    "capture_column": 17.76,
     "pin_margin": 4.0,
 }
 
@@ -185,18 +188,11 @@ def partition(args, sizes):
     inset_x = PARTITION["inset_x"]
     inset_y = PARTITION["inset_y"]
 
-    # The height is the whole number of 15.12 um stacks at which the top,
-    # two copies wide with the hub and two high with the arm, comes nearest
-    # to its aspect ratio. The width follows from the area.
-    best = None
-    height = STACK * 40
-    while height <= STACK * 80:
-        width = snap(core_needed / (height - 2 * inset_y) + 2 * inset_x, SITE, "up")
-        aspect = (2 * width + TOP["hub"]) / (2 * height + TOP["arm"])
-        if best is None or abs(aspect - TOP["aspect"]) < best[0]:
-            best = (abs(aspect - TOP["aspect"]), round(height, 4), width)
-        height += STACK
-    _, height, width = best
+    # The height is held at a whole number of 15.12 um stacks, so that the
+    # outline stays put when the top trades its arm against its hub. The
+    # width follows from the area.
+    height = round(STACK * PARTITION["stacks"], 4)
+    width = snap(core_needed / (height - 2 * inset_y) + 2 * inset_x, SITE, "up")
     core_w = width - 2 * inset_x
     core_h = height - 2 * inset_y
     utilization = placed / (core_w * core_h - sram_area)
@@ -252,6 +248,7 @@ def partition(args, sizes):
         "core": core,
         "macro_area_um2": round(sram_area, 1),
         "halo_pin": PARTITION["halo_pin"],
+        "row_gap": PARTITION["halo_side"],
         "halo_side": PARTITION["halo_side"],
         "macros": macros,
         "pins": pins,
@@ -302,7 +299,7 @@ def top(args, sizes):
         "record": {"master": RECORD_SRAM, "places": [[sram_x, record_y, "R90"]]},
         "steer": {"master": STEER_SRAM, "places": [[sram_x, 0.0, "R90"]]},
     }
-    capture_room = east_x - (sram_x + record_h + TOP["halo_pin"])
+    capture_room = east_x - TOP["row_gap"] - (sram_x + record_h + TOP["halo_pin"])
     if capture_room < TOP["capture_column"]:
         sys.exit(f"floorplan: {capture_room:.2f} um beside the readout SRAM, "
                  f"less than the capture column of {TOP['capture_column']} um")
@@ -348,6 +345,7 @@ def top(args, sizes):
         "aspect": round(width / height, 4),
         "macro_area_um2": round(sram_area + 4 * width_p * height_p, 1),
         "halo_pin": TOP["halo_pin"],
+        "row_gap": TOP["row_gap"],
         "halo_side": TOP["halo_side"],
         "partition_size": [width_p, height_p],
         "instances": instances,
