@@ -325,3 +325,10 @@ grt-estimates:
 	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/grt_estimates_db.tcl > $(GRT_ESTIMATES_DIR)/grt_estimates.log 2>&1 \
 	  || { tail -5 $(GRT_ESTIMATES_DIR)/grt_estimates.log; exit 1; }
 	tail -1 $(GRT_ESTIMATES_DIR)/grt_estimates.log
+
+# the top's crowded gcell edges at global routing over its floorplan
+.PHONY: congestion-map
+congestion-map:
+	$(PYTHON) $(PROJECT_DIR)/scripts/congestion_map.py --floorplan $(TOP_DIR)/floorplan/floorplan.json \
+	  --congestion $(TOP_REPORTS)/congestion.rpt --out $(TOP_FINAL)/congestion_map.png \
+	  --lef $(PLATFORM_COPY)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_COPY)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
