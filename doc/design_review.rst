@@ -7,7 +7,10 @@ case, and the specification now carries the fix. Findings R16 to R20 came from
 a second reading of the plan, and R21 to R24 from a reading of the second
 arrangement of the top (the hub and the arm). R25 to R30 came from a reading
 of the built hub arrangement against the requirements and the changed
-specification, worked on the layouts of commit 771c5d4. The last column names the testbench run,
+specification, worked on the layouts of commit 771c5d4. R31 to R34 came from
+a reading of the taller arm and the narrower hub (commit 4d0c4b4) against the
+requirements and the changed specification, worked on a build of that
+commit. The last column names the testbench run,
 assertion or flow run that covers the finding. The runs are described in the
 verification chapter.
 
@@ -305,3 +308,43 @@ verification chapter.
        in the partition's sign-off); the text now says where the placer put
        the logic and that each copy's clock pin has two buffers.
      - Partition sign-off, structure (three listed unread inputs).
+   * - R31
+     - high
+     - The readout column of the 249.60 um hub held 11.04 um of rows
+       (1,712.16 to 1,727.04 um once the 10 um pin halo and the 6 um row cut
+       at the copies are taken off), less than an ``sg13g2_sdfrbpq_1``
+       (16.80 um, 17.76 um padded). All 32 record capture registers were
+       placed in the hub's centre, 64 to 797 um from their ``B_DOUT`` pins, and
+       the worst core path in the flow became ``u_rec_ram`` to
+       ``u_record_fifo.data[22]`` at +0.244 ns.
+     - The top's SRAMs get a 6 um pin halo and the top's rows stop 2.40 um
+       short of the copies, which leaves 19.03 um of rows. The floorplan
+       script now holds those rows, not the SRAM's distance to the copy, to a
+       padded scan flop (commit b90de03).
+     - Run 009 (capture registers at x = 1,712 to 1,714 um, setup +1.107 ns at
+       sign-off's timing) and run 010.
+   * - R32
+     - medium
+     - The arm's derivation set the demand at about 130 tracks, but 158 routed
+       nets crossed the east arm at x = 1,760 um against 147 tracks after the
+       layer adjustments, so the arm closes on the tracks that the
+       adjustments hold back.
+     - The floorplan chapter gives the measured crossings and says that the
+       overflow is not cleared. It stands in ``signoff/pending``.
+     - ``make arm-report`` in run 010.
+   * - R33
+     - medium
+     - The floorplan script chose the partition's height as the one that
+       brings the top nearest 1.7:1. With the new hub and arm, 62 stacks won
+       over 61 by 0.0002 in aspect, so a loss of about 250 um2 of estimated
+       partition area would have changed the partition's outline, pitch and
+       pin range unnoticed.
+     - The partition's height is held at 62 stacks (commit b90de03).
+     - The floorplan of run 010 (1,483.68 x 937.44 um).
+   * - R34
+     - medium
+     - The integration notes gave run 007's outline, strap positions
+       (21.36 + 75.84 k um) and pin spans. A TopMetal2 landing placed from the
+       notes misses the VDD straps by 4.56 um at the first strap.
+     - The integration notes are brought to run 010.
+     - ``make integration-trial`` on run 010's views.
