@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. The figures are from the run's
 own reports, at the slow corner unless stated.
 
-===== ============================= ============ ========== ========= ======= ========= ===== ================
-run   level and change              stage        WNS (ns)   TNS (ns)  hold    overflow  DRC   cell area (um2)
-===== ============================= ============ ========== ========= ======= ========= ===== ================
+===== ============================== ============ ========== ========= ======= ========= ===== ================
+run   level and change               stage        WNS (ns)   TNS (ns)  hold    overflow  DRC   cell area (um2)
+===== ============================== ============ ========== ========= ======= ========= ===== ================
 001   both, first synthesis          synthesis    -0.71      -4.56     --      --        --    367,704 / 117,418
 002   partition, placement           placement    +0.03      0         --      --        --    456,389
 002   top, placement                 placement    +0.48      0         --      --        --    192,755
@@ -24,7 +24,14 @@ run   level and change              stage        WNS (ns)   TNS (ns)  hold    ov
 007   top of run 007, chip trial     chip trial   +0.688     0         +0.012  --        0     --
 008   partition, release 187fb69     sign-off     +1.020     0         +0.084  0         0     478,911
 008   top, release 187fb69           sign-off     +0.552     0         +0.094  4,356 (b) 0     203,790
-===== ============================= ============ ========== ========= ======= ========= ===== ================
+009   top, arm 47.04, hub 255.84     global route --         --        --      1,456 (b) 0     --
+009   top, arm 47.04, hub 249.60     global route --         --        --      1,305 (b) 0     --
+009   top, regions in the east arm   global route --         --        --      16,499    --    --
+009   top, east arm at 30% density   global route --         --        --      2,590 (c) --    --
+010   partition, make signoff        sign-off     +1.265     0         +0.102  0         0     476,278
+010   top, make signoff              sign-off     +1.107     0         +0.111  1,288 (b) 0     202,710
+010   top of run 010, chip trial     chip trial   +1.876     0         +0.114  --        0     --
+===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
 parasitics, hold at the fast corner. (a) one global-routing edge over its
@@ -35,7 +42,10 @@ whole sign-off runs' own figures: the partition passed, the top failed on two
 slews and a chain end (run record). Run 007 gives the whole sign-off runs'
 figures too, both ``SIGNOFF PASS``; its trial row gives the port paths of the
 chip trial.
+(c) the stage's repair then stopped with 17,202 tracks over. Run 009 judged
+three attempts on the arm at global routing (run record); run 010 is the
+whole make signoff of the taller arm with the planned reset trees.
 The whole sign-off runs of each run are in its record. ``runs/signoff.csv``
 holds the figures that the sign-off command wrote with ``--record`` on the
-runs of run 007, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the
+runs of run 010, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the
 check lines of each.
