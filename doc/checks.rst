@@ -205,21 +205,18 @@ Results
 -------
 
 ``make checks`` ran inside ``make signoff`` on a clean clone of commit
-8939758 (run 007), on the layouts of that run. Four checks passed, and flat
-timing and clock latency failed on one item each, a dropped parasitic pin of
-the partition's ``ANTENNA_20`` that the scripts held against the top's cells
-only. With the scripts of commit 49a9bb3, which hold such names against the
-partition's cells, and the IR drop on the workload's power of commit a874e15,
-all six were run again on the same layouts and passed. The figures below are
-from those runs.
+b90de03 (run 010), on the layouts of that run, and all seven checks passed.
+The figures below are from that run. Run 007's checks, on the outline of hub
+260.64 um and arm 40.32 um, are recorded in its run record.
 
 =============== ====== ============================================================
 check           result figures
 =============== ====== ============================================================
-flat timing     pass   156 items (49a9bb3); in run 007 itself, FAIL 4 of 156
-clock latency   pass   42 items (49a9bb3); in run 007 itself, FAIL 2 of 42
-utilization     pass   7 items: partition 52.6%, top 54.5%
-IR drop         pass   28 items (a874e15); in run 007, the earlier script passed
+flat timing     pass   156 items
+clock latency   pass   42 items
+reset trees     pass   182 items, depth 5 at the top's core reset, 7 in the partition
+utilization     pass   7 items: partition 52.3%, top 54.1%
+IR drop         pass   28 items
 scan shift      pass   48 items, 46 chains
 reset x-check   pass   18 items
 =============== ====== ============================================================
@@ -231,10 +228,10 @@ mode   corner setup,      setup,    setup, to   hold,     hold,   hold, to
               reg to reg  from      outputs     reg to    from    outputs
                           inputs                reg       inputs
 ====== ====== =========== ========= =========== ========= ======= =========
-func   slow   0.754       0.584     2.091       0.244     0.275   0.780
-func   fast   5.048       2.672     3.564       0.089     0.068   0.298
-shift  slow   0.796       1.017     20.041      0.244     0.275   0.719
-shift  fast   5.048       5.121     22.238      0.089     0.063   0.260
+func   slow   0.953       1.588     2.995       0.272     0.307   0.698
+func   fast   5.276       3.049     3.898       0.095     0.079   0.267
+shift  slow   2.588       5.057     20.761      0.272     0.307   0.698
+shift  fast   5.765       6.718     22.519      0.095     0.061   0.267
 ====== ====== =========== ========= =========== ========= ======= =========
 
 The port paths count from the mean clock arrival at the top's port registers,
@@ -244,37 +241,37 @@ as the top's constraints have them.
 clock latency            slow         fast
 ======================== ============ ============
 sinks                    18,845       18,845
-earliest arrival         2.917 ns     1.242 ns
-latest arrival           3.375 ns     1.435 ns
-skew                     0.458 ns     0.192 ns
-late against early       0.848 ns     0.362 ns
+earliest arrival         2.644 ns     1.142 ns
+latest arrival           3.178 ns     1.373 ns
+skew                     0.535 ns     0.231 ns
+late against early       0.891 ns     0.397 ns
 ======================== ============ ============
-
-The earliest sinks are flops of ``u_point3`` and the latest the top's record
-FIFO and core reset synchronizer.
 
 ================================ ============ ======================================
 item                             value        limit
 ================================ ============ ======================================
-partition utilization            52.6%        52% +/- 2 (478,911 um2 of cells)
-top utilization                  54.5%        54% +/- 2 (203,790 um2 of cells)
-hub, north and south             260.64 um    top logic (21.6% and 37.8% covered)
-arm, west and east               40.32 um     top logic (45.3% and 41.5% covered)
-top outline                      1.685:1      1.7:1 +/- 5% (3,228.00 x 1,915.20 um)
+partition utilization            52.3%        52% +/- 2 (476,278 um2 of cells)
+top utilization                  54.1%        54% +/- 2 (202,710 um2 of cells)
+hub, north and south             249.60 um    top logic (21.8% and 38.1% covered)
+arm, west and east               47.04 um     top logic (39.8% and 39.5% covered)
+top outline                      1.674:1      1.7:1 +/- 5% (3,216.96 x 1,921.92 um)
 ================================ ============ ======================================
 
 IR drop at the typical corner, each instance at its workload power from the
-sign-off runs (partition 10.13 mW, top 43.54 mW with the four copies):
+sign-off runs (partition 10.00 mW, top 42.98 mW with the four copies):
 
 =================== =========== =========== ==================
 net                 partition   top, worst  combined, worst
 =================== =========== =========== ==================
-``VDD``             0.217%      0.007%      0.224%
-``VSS``             0.261%      0.007%      0.268%
+``VDD``             0.209%      0.007%      0.215%
+``VSS``             0.262%      0.007%      0.269%
 =================== =========== =========== ==================
 
-The highest current against its limit is 64.0% of the Metal1 limit at the top
-(0.166 mA in a 0.26 um wide ``VSS`` rail) and 28.0% in the partition.
+The highest current against its limit is 58.5% of the Metal1 limit at the top
+(0.152 mA in a 0.26 um wide ``VSS`` rail) and 24.7% in the partition.
+
+The reset trees' figures by tree and corner are in the floorplan chapter
+(Reset distribution).
 
 The scan chains of the partition hold 541 or 542 flops. The top's own chains
 hold 496, 497 and 497 (``core_clk``), 273 and 274 (``samp_clk``) and 82

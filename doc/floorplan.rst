@@ -84,35 +84,43 @@ With the partition fixed at 1,483.68 x 937.44 um, the hub width w and the arm
 height a give these outlines. Utilization is that of the routed cells, by
 ``make utilization``, where the candidate was routed, and otherwise run 007's
 203,790 um2 of cells over the candidate's free core (estimate). The readout
-column is the room that the turned readout SRAM leaves beside its pins for its
-capture registers and routes. Overflow is the global router's, in tracks over
-the adjusted capacity after its last repair (runs 007 and 009).
+rows are the width of the rows that the turned readout SRAM leaves beside its
+pins for its capture registers, which need a padded scan flop of 17.76 um.
+Overflow is the global router's, in tracks over the adjusted capacity after
+its last repair (runs 007, 009 and 010).
 
 ========= ======= =================== ======= ============== ======== ==========
 hub (um)  arm     die (um), area      aspect  top            readout  overflow
-                                                             column
+                                                             rows
 ========= ======= =================== ======= ============== ======== ==========
-260.64    40.32   3,228.00 x 1,915.20 1.685   54.5%          24.63    4,356
+260.64    40.32   3,228.00 x 1,915.20 1.685   54.5%          18.63    4,356
                   6.182 mm2
-260.64    43.68   3,228.00 x 1,918.56 1.683   52.9% estimate 24.63    2,187
+260.64    43.68   3,228.00 x 1,918.56 1.683   52.9% estimate 18.63    2,187
                   6.193 mm2
-255.84    47.04   3,223.20 x 1,921.92 1.677   52.3%          19.83    1,456
+255.84    47.04   3,223.20 x 1,921.92 1.677   52.3%          13.83    1,456
                   6.195 mm2
-249.60    47.04   3,216.96 x 1,921.92 1.674   53.7%          17.43    1,305
+249.60    47.04   3,216.96 x 1,921.92 1.674   53.7%          11.04    1,305
                   6.183 mm2
+249.60    47.04   3,216.96 x 1,921.92 1.674   54.1%          19.03    1,288
+(run 010)         6.183 mm2
 ========= ======= =================== ======= ============== ======== ==========
 
 A hub of 249.60 um with an arm of 47.04 um gives the arm 16 more tracks on
 each horizontal layer than run 007's outline and keeps the top's utilization
-near 54%. Its readout column stays above the 16.8 um that the capture
-registers need only because both top SRAMs stand 2.40 um from the west copies
-rather than a halo's 6 um. The gap holds no rows, since rows stop 6 um short of
-every copy, and the SRAMs' own grids reach 2 um past their edges.
+near 54%. Its readout column holds a padded scan flop only because three
+sizes shrink at the top. Both top SRAMs stand 2.40 um from the west copies
+rather than a halo's 6 um, their pin-side halo is 6 um rather than 10 um, and
+the rows stop 2.40 um short of the copies' sides rather than 6 um. The gap
+beside the SRAMs holds no rows, and the SRAMs' own grids reach 2 um past their
+edges. The first build of this outline kept the old halo and row cut, and its
+32 record capture registers were placed up to 797 um from their pins (design
+review R31).
 
-A taller arm with a hub of 254.88 um takes the partition to another outline,
-since its height is chosen for the top's aspect ratio: an arm of 48.72 um made
+A taller arm with a hub of 254.88 um takes the partition to another outline
+when its height is chosen for the top's aspect ratio: an arm of 48.72 um made
 it 1,507.68 x 922.32 um, with 1,101 tracks of overflow at 52.2% (run 009).
-The partition's outline was kept.
+The partition's height is therefore held at 62 stacks, and its outline is
+unchanged.
 
 Partition
 ---------
@@ -138,8 +146,9 @@ die width                          1,483.68 um    core area over the core height
 die area                           1.391 mm2      at most 1.43 mm2 (goal ``die_area_um2``)
 core inset, x and y                4.80, 3.78 um
 utilization, estimate              52.0%
-placed utilization                 50.2%          457,539 um2 of cells, ``3_place.def``
-routed utilization                 52.6%          478,911 um2 of cells without fill, ``6_final.def``
+placed utilization                 50.3%          458,717 um2 of cells, ``3_place.def``, run 010
+routed utilization                 52.3%          476,278 um2 of cells without fill, ``6_final.def``,
+                                                  run 010
 ================================== ============== =====================================================
 
 SRAMs
@@ -168,8 +177,8 @@ the others, written as the instance's halo and as a hard placement blockage.
 The SRAMs' clock-to-output at the slow corner is 5.0 to 7.0 ns, so every
 register whose D input is an SRAM output is moved after global placement just
 beyond the pin-side halo, beside its own pin, and the buffers that
-timing-driven placement put on its net are taken out. In this build 192
-capture registers are moved in the partition and 96 at the top.
+timing-driven placement put on its net are taken out. In run 010, 192
+capture registers are moved in the partition and 89 at the top.
 
 Pins
 ~~~~
@@ -230,13 +239,12 @@ Utilization
 The core is the die less its bottom row (3.78 um), so that no rail of the
 hub's lowest row reaches past the die's south edge. The free core is the core
 less the four copies and the two SRAMs, and holds the hub and the arm. Rows are
-cut 6 um around every macro and copy, so only 297,571 um2 of it carries rows
-(the arm has seven), and the cells cover 68% of the rows' area. Placed, the top's
-cells cover 184,196 um2 (49.1%). Routed, they cover 201,974 um2 of 9,648 cells,
-53.9% against 54 +/- 2% (run 004), and 203,790 um2 of 10,006 cells, 54.5%, in
-run 007, after the wire-length repair at global routing. The hub's centre between the SRAMs (433 x 261 um)
-held 69,600 um2 of placed cells and the steering column 60,600 um2, both near
-62%, the placement density.
+cut 6 um above and below every macro and copy and 2.40 um beside them, so only
+304,044 um2 of it carries rows (the arm has nine), and the routed cells cover
+67% of the rows' area. In run 010 the top's cells cover 186,586 um2 placed
+(49.8%) and 202,710 um2 of 9,493 cells routed, 54.1% against 54 +/- 2%
+(run 007, on the outline of hub 260.64 um and arm 40.32 um: 203,790 um2 of
+10,006 cells, 54.5%).
 
 Instances
 ~~~~~~~~~
@@ -321,28 +329,37 @@ gated clock trunks of the records and the register port  about 15
 total                                                    about 130
 ======================================================== =========
 
-A net that runs the whole arm is driven again at most every 600 um by the
-wire-length repair at global routing, so each of the 114 needs two repeaters, about 230
-cells of 7 to 15 um2 in the arm's rows. Repeaters stand in series on their
-nets and add no track to a cut across the arm, but the cells that the placer
-puts there add their own local wires: in run 007 the placer covered 40% of
-the east arm with cells, and 121 to 146 routed nets crossed cuts across the
-east arm (``make arm-report``) against 125 tracks after adjustment. Global
-routing then left 3,443 tracks over the adjusted capacity in the east arm and
-4,356 in all, and the router closed the arm by detours.
+A net that runs the whole arm needs a repeater about every 600 um to stay
+well inside the slew limit, so each of the 114 needs two, about 230 cells of
+7 to 15 um2 in the arm's rows. Repeaters stand in series on their nets and add
+no track to a cut across the arm, but the cells that the placer puts there
+add their own local wires. In run 007 the placer covered 40% of the east arm
+with cells, and 121 to 146 routed nets crossed cuts across the east arm
+(``make arm-report``) against 125 tracks after adjustment. Global routing then
+left 3,443 tracks over the adjusted capacity in the east arm and 4,356 in all,
+and the router closed the arm by detours.
 
-The arm of 47.04 um gives 147 tracks after adjustment, 13% more than the
-demand. Three changes were tried at global routing (run 009): the taller arm
+The arm of 47.04 um gives 147 tracks after adjustment. That is not enough for
+the measured demand either: on the new outline 158 routed nets crossed the
+east arm beside the hub (design review R32), and in run 010 121 to 142
+crossed the east arm's cuts. Three changes were tried at global routing
+(run 009): the taller arm
 against the narrower hub, regions that held the records' output stage and the
 register port at the two ends of the east arm, and a lower placement density
 in the east arm. Only the first lowered the overflow. The regions kept other
 cells out of their area and drew the stages' own logic outside them (16,499
 tracks of overflow), and a density of at most 30 to 45% in the east arm
 cleared it but moved its cells into the hub, whose vertical overflow rose to
-2,039 to 4,710 tracks. With the taller arm, global routing leaves 1,305
-tracks over the adjusted capacity (729 of them in the east arm and 522
-vertical ones in the hub at the steering SRAM's north end), and detailed
-routing closes with no violation.
+2,039 to 4,710 tracks. With the taller arm, global routing of run 010 leaves
+1,288 tracks over the adjusted capacity (491 in the east arm and 793 in the
+hub, most of them vertical at the steering SRAM's north end), against 4,223
+in run 007, and detailed routing closes with no violation. The overflow is
+not cleared, since no arm height within the utilization band gives the east
+arm a margin over its demand, so the router still closes the arm on the
+tracks that the layer adjustments hold back. It stands in
+``signoff/pending``. The nets that run 300 um or more along an arm (400 in
+run 010, 515 in run 007) were extracted at a median of 1.14 times their
+global-route estimate and at most 2.38 times (1.17 and 2.61 in run 007).
 
 Signals at the top route on TopMetal1 as well, because the readout column is
 too narrow for the readout SRAM's own buses on Metal2 and Metal4.
@@ -420,9 +437,9 @@ A row cut short by macros takes its supply only from TopMetal1 straps that
 cross it, because its Metal5 straps end at the macros beside it. The grid
 script queries every row and, where the regular pitch gives a row only one net,
 adds a TopMetal1 strap of the other net over the row, as far from the regular
-straps as the row allows. At the top that is one VDD strap at x = 1,713.26 um
+straps as the row allows. At the top that is one VDD strap at x = 1,729.78 um
 over the readout column, where the regular straps give VSS at 1,721.52 um and
-VDD only over the SRAM (run 009). Without such a strap
+VDD only over the SRAM (run 010). Without such a strap
 the grid builder added a strap of its own, which touched a reserved track at
 the die's north edge.
 
@@ -480,25 +497,24 @@ reached through repeaters of the driver's cell, the same bound as
 (``set_dont_touch``), so the later repairs leave them alone, and the antenna
 hook lifts the hold while it connects its diode to the branch.
 
-======================= ======= ============ ====== ====== ====== ====== =========
-reset                   loads   partition    level  level  level  level  depth
-                                pins         1      2      3      4
-======================= ======= ============ ====== ====== ====== ====== =========
-``core_rst_n``          4,334   --           542    68     9      2      7
+======================= ======= ============ ======= ======== =========
+reset                   loads   partition    levels  buffers  depth
+                                pins
+======================= ======= ============ ======= ======== =========
+``core_rst_n``          4,334   --           5       625      7
 (partition)
-``u_core_reset_sync``   1,490   4            187    24     3      --     5
-``u_samp_reset_sync``   34      --           5      --     --     --     2
-``u_reg_reset_sync``    81      --           11     2      --     --     4
-======================= ======= ============ ====== ====== ====== ====== =========
+``u_core_reset_sync``   1,490   4            4       221      5
+``u_samp_reset_sync``   34      --           2       6        2
+``u_reg_reset_sync``    81      --           3       14       3
+======================= ======= ============ ======= ======== =========
 
 Loads are flop reset pins, except two ``D`` pins at the top's core reset and
 one each at the sample and register resets, which are the inputs of the other
-domains' reset synchronizers. Depth is the number of buffers from the root to
-the farthest load, root buffer and repeaters included. The partition's pin lies
-in its south-east corner, 2,390 um (Manhattan) from the far corner, so its two
-level 4 buffers are reached through three repeaters. The top's core reset has
-six repeaters and the register reset two. Counts are from the build of commit
-934791b.
+domains' reset synchronizers. Levels count the root buffer, and buffers count
+repeaters too. Depth is the number of buffers from the root to the farthest
+load, root buffer and repeaters included. The partition's pin lies in its
+south-east corner, 2,390 um (Manhattan) from the far corner, so its far
+buffers are reached through repeaters. Counts are from run 010.
 
 The cell of each level follows from its load at the slow corner, where the
 limit is 1 ns of slew. Every level is held to half of that, 0.5 ns, at the far
@@ -529,33 +545,34 @@ At the flow's estimate of 2.07 ohm/um the same run adds 0.12 ns.
 
 The reset check (Design checks, Reset trees) gave these figures, in ns, on the
 flat design in the ``func`` mode with the flow's own parasitics. Before is the
-layout of run 007 (commit 8939758), after the build of commit 934791b. The four
-copies differ by at most 0.33 ns in recovery before and 0.02 ns after, and the
-worst copy is shown. The worst slew in any tree after the change is 0.438 ns
-(register reset, slow corner).
+layout of run 007 (commit 8939758), after that of run 010. The four copies
+differ by at most 0.33 ns in recovery before and 0.03 ns after, and the worst
+copy is shown. The worst slew in any tree in run 010 is 0.189 ns (the top's
+core reset, slow corner).
 
 Each pair gives the figure before and after the change.
 
 ===================== ====== ============ =============== ============= ==============
 reset                 corner depth        recovery        removal       arrival spread
 ===================== ====== ============ =============== ============= ==============
-``u_core_reset_sync`` slow   18 / 5       1.008 / 5.279   2.407 / 1.518 4.514 / 0.850
-``u_core_reset_sync`` fast   18 / 5       5.363 / 7.066   0.950 / 0.592 1.867 / 0.434
-``u_samp_reset_sync`` slow   1 / 2        22.291 / 22.909 1.362 / 0.892 0.029 / 0.018
-``u_samp_reset_sync`` fast   1 / 2        23.409 / 23.650 0.516 / 0.322 0.014 / 0.008
-``u_reg_reset_sync``  slow   11 / 4       35.522 / 37.235 0.971 / 1.129 2.675 / 0.918
-``u_reg_reset_sync``  fast   11 / 4       37.998 / 38.699 0.353 / 0.429 1.120 / 0.396
-partition, worst copy slow   20 / 7       2.093 / 5.021   3.351 / 2.123 1.565 / 0.301
-partition, worst copy fast   20 / 7       5.769 / 7.004   1.334 / 0.818 0.673 / 0.145
+``u_core_reset_sync`` slow   18 / 5       1.008 / 6.188   2.407 / 1.237 4.514 / 0.398
+``u_core_reset_sync`` fast   18 / 5       5.363 / 7.441   0.950 / 0.463 1.867 / 0.221
+``u_samp_reset_sync`` slow   1 / 2        22.291 / 22.944 1.362 / 0.860 0.029 / 0.020
+``u_samp_reset_sync`` fast   1 / 2        23.409 / 23.673 0.516 / 0.309 0.014 / 0.009
+``u_reg_reset_sync``  slow   11 / 3       35.522 / 38.307 0.971 / 0.924 2.675 / 0.021
+``u_reg_reset_sync``  fast   11 / 3       37.998 / 39.152 0.353 / 0.339 1.120 / 0.010
+partition, worst copy slow   20 / 7       2.093 / 5.356   3.351 / 1.826 1.565 / 0.280
+partition, worst copy fast   20 / 7       5.769 / 7.118   1.334 / 0.710 0.673 / 0.135
 ===================== ====== ============ =============== ============= ==============
 
 Removal slack falls because the shorter trees deliver the reset earlier, and
 it stays above 0.3 ns everywhere. The partition's recovery in its own final
 report, against the 4.5 ns that its constraints leave outside, rose from
-+1.092 to +2.276 ns, so 2.3 ns of the 3.9 ns left to its tree is spare. In
-sign-off's timing check of the top on the same build, the worst recovery slack
-is +4.614 ns at the slow corner, where run 007 had +0.552 ns on the record
-FIFO, then the top's worst setup path.
++1.092 to +2.249 ns (run 010), so 2.2 ns of the 3.9 ns left to its tree is
+spare. In sign-off's runs of run 010 the worst recovery slack is +2.169 ns in
+the partition and +5.913 ns at the top, both at the slow corner, where run 007
+had +0.839 ns at the top on a record FIFO register behind about twenty
+buffers.
 
 Manufacturability rules
 -----------------------
@@ -710,9 +727,10 @@ partition, but its own wires are still estimates.
 =========== ================================ =========== ========= ========= =====================================================
 level       cells                            utilization WNS       TNS       worst path
 =========== ================================ =========== ========= ========= =====================================================
-partition   4 SRAMs                          50.2%       +0.26 ns  0         ``core_rst_n`` to a map capture register's reset
-top         2 SRAMs and 4 partitions         49.1%       +1.20 ns  0         ``u_rec_ram`` read to ``u_record_fifo``
+partition   4 SRAMs                          50.3%       +1.14 ns  0         ``scan_en`` to a map header register
+top         2 SRAMs and 4 partitions         49.8%       +1.11 ns  0         ``u_rec_ram`` read to ``u_record_fifo``
 =========== ================================ =========== ========= ========= =====================================================
 
-The routed results of both levels, and the runs that led to this arrangement,
-are recorded in the runs folder (run 004).
+These are the placement reports of run 010. The routed results of both
+levels, and the runs that led to this arrangement, are recorded in the runs
+folder (runs 004, 009 and 010).

@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-The block is delivered as ``ddm_top``, a hard macro of 3,228.00 x 1,915.20 um
+The block is delivered as ``ddm_top``, a hard macro of 3,216.96 x 1,921.92 um
 with its four partitions already placed inside. The chip places it as one
 block, drops its TopMetal2 supply grid onto the block's TopMetal1 straps,
 routes its own nets over the block on the reserved Metal5 tracks, and connects
 the clocks, resets, sample bus, register port, record stream and scan chains.
 
 Figures in this chapter come from ``make signoff`` on a clean clone of commit
-8939758 (run 007) unless another run is named. Figures that rest on the partition's timing view at the top (power and
+b90de03 (run 010) unless another run is named. Figures that rest on the partition's timing view at the top (power and
 IR drop of the top) or on the kit's single set of extraction rules (the slow
 and fast parasitics) are estimates, and are marked so.
 
@@ -55,10 +55,10 @@ generated from the abstracts (Pins of ddm_top, Pins of ddm_point). In short:
 ===================================== ========= ================ ======== ================
 ports                                 edge      layer            pins     span (um)
 ===================================== ========= ================ ======== ================
-``samp_*``                            west      Metal3           35       y 939.12-976.92
-``rec_*``, ``reg_*``, ``core_clk``,   east      Metal3, Metal5   114      y 938.28-976.92
+``samp_*``                            west      Metal3           35       y 939.12-983.64
+``rec_*``, ``reg_*``, ``core_clk``,   east      Metal3, Metal5   114      y 938.28-983.64
 ``core_rst_n``
-``scan_*``, ``test_mode``             south     Metal4           78       x 1,620.48-1,742.40
+``scan_*``, ``test_mode``             south     Metal4           78       x 1,611.84-1,731.84
 ===================================== ========= ================ ======== ================
 
 The west and east pins stand at the mouths of the block's arm, the only part
@@ -69,30 +69,29 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are full-height TopMetal1 straps, 2.20 um wide, on a pitch
-of 75.84 um for each net, VDD at x = 21.36 + 75.84 k um and VSS 37.92 um on,
-with one more VDD strap at x = 1,717.10 um in the hub. The chip drops onto them
+of 75.36 um for each net, VDD at x = 25.92 + 75.36 k um and VSS 37.68 um on,
+with one more VDD strap at x = 1,729.78 um in the hub. The chip drops onto them
 from TopMetal2, which belongs to the chip. The block draws nothing on TopMetal2
 or TopVia2.
 
 ====== ======== ================================ ==================================
 net    straps   current, workload (estimate)     static drop share
 ====== ======== ================================ ==================================
-VDD    44       36.3 mA (43.5 mW at 1.2 V)       2.0% in each partition, 1.0% in
+VDD    44       35.8 mA (43.0 mW at 1.2 V)       2.0% in each partition, 1.0% in
 VSS    42                                        the top, 3% in all
 ====== ======== ================================ ==================================
 
 The current is the whole block's power on the workload run (sign-off's power
-check of the top, run 007, typical corner) over 1.2 V. The project's check of
+check of the top, run 010, typical corner) over 1.2 V. The project's check of
 the combined drop gives every instance its power on that workload and feeds
 the top from a TopMetal2 strap pattern of 160 um pitch, the landing pitch that
-the drop figures assume. On the layouts of run 007 (scripts of commit
-a874e15) it reads, at the typical corner:
+the drop figures assume. In run 010 it reads, at the typical corner:
 
 ====== ============== ============== ===============
 net    partition      top, at a copy combined, worst
 ====== ============== ============== ===============
-VDD    0.217%         0.007%         0.224%
-VSS    0.261%         0.007%         0.268%
+VDD    0.209%         0.007%         0.215%
+VSS    0.262%         0.007%         0.269%
 ====== ============== ============== ===============
 
 The block thus takes about 0.27% of the supply, against the 3% budget. The
@@ -115,15 +114,15 @@ Clocks
 ============ ============== ====================== ======================
 clock        pin            insertion, slow corner insertion, fast corner
 ============ ============== ====================== ======================
-core         ``core_clk``   2.92 to 3.38 ns        1.24 to 1.44 ns
-sample       ``samp_clk``   1.39 to 1.64 ns        0.60 to 0.71 ns
-register     ``reg_clk``    1.16 to 1.23 ns        0.50 to 0.53 ns
+core         ``core_clk``   2.64 to 3.18 ns        1.14 to 1.37 ns
+sample       ``samp_clk``   0.97 to 1.13 ns        0.45 to 0.51 ns
+register     ``reg_clk``    0.81 to 0.85 ns        0.35 to 0.37 ns
 ============ ============== ====================== ======================
 
-These are late arrivals from ``make clock-latency`` (scripts of commit 49a9bb3)
-on the layouts of run 007. The ``core_clk`` skew by the specification's
-reading is 0.458 ns slow and 0.192 ns fast; the latest late arrival less the
-earliest early one is 0.848 and 0.362 ns.
+These are late arrivals from ``make clock-latency`` in run 010. The
+``core_clk`` skew by the specification's reading is 0.535 ns slow and 0.231 ns
+fast; the latest late arrival less the earliest early one is 0.891 and
+0.397 ns.
 
 The insertion runs from the clock pin to every flip-flop and SRAM clock pin,
 through both levels. For ``core_clk`` it is at most 5.1 ns with a skew of at
@@ -155,7 +154,7 @@ functional ports                    shift  as in func                   as in fu
 The budgets of both modes count from the mean arrival of the block's own
 clock tree at its port registers, as the specification has them. Referred to
 the clock port, a scan input that the tester launches on the clock port's edge
-must therefore be held for about the core insertion delay (3.4 ns slow, 1.4 ns
+must therefore be held for about the core insertion delay (3.2 ns slow, 1.4 ns
 fast) more than the budget says, and the chip's scan path must provide that
 hold. The scan outputs change at least that much after the clock port's edge.
 
@@ -252,21 +251,21 @@ FEOL and Metal1 of the block are not in the window.
 ``make integration-trial-fault`` runs the trial on a copy of the LEF with the
 middle chip net's track obstructed, and passes only if the trial fails on that
 track. The shorts and DRC steps were seen to fail on copies of the block's GDS
-with a Metal5 box placed on a track and 0.05 um beside one. Run 007 records the
-trial on its own views, at commit 8939758, which passed in 133 s, and the
+with a Metal5 box placed on a track and 0.05 um beside one. Run 010 records the
+trial on its own views, at commit b90de03, which passed in 137 s, and the
 fault run, which failed on the obstructed track as it must.
 
 =================================== =============================
-result                              run 007
+result                              run 010
 =================================== =============================
 router violations                   0
 chip nets along their own tracks    96 of 96
 block pins routed to die pins       227 of 227
-TopVia2 onto the block              528 on VDD, 504 on VSS
+TopVia2 onto the block              528 on VDD, 546 on VSS
 shorts                              0
 DRC markers (38 tables)             0
-port paths, setup / hold            +0.688 / +0.012 ns (estimate)
-chip net across the die             0.566 ns (estimate)
+port paths, setup / hold            +1.876 / +0.114 ns (estimate)
+chip net across the die             0.563 ns (estimate)
 =================================== =============================
 
 The trial does not time the 43 block inputs (resets, ``scan_en``,
