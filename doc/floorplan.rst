@@ -668,8 +668,10 @@ these:
   channel), or an outline more than 5% from 1.7:1,
 * a signal pin off its edge or range, ``core_clk`` off its place, two east pins
   on one track, or an east pin on a reserved track,
-* a row rail with no via, a row with no TopMetal1 strap of one of the nets over
-  it, or a supply stripe of a turned SRAM with no via to a Metal5 strap,
+* a row rail with no via on its Metal1 shape (which the grid may run past the
+  row's ends to the nearest strap), a row with no TopMetal1 strap of one of
+  the nets over it, or a supply stripe of a turned SRAM with no via to a
+  Metal5 strap,
 * a flop without scan, a chain that does not run from ``scan_in[i]`` to
   ``scan_out[i]``, a scan flop in no chain, a chain count other than 8 or 6,
   or a partition chain port of the top that does not reach its copy,
@@ -677,7 +679,12 @@ these:
 * a reserved Metal5 track without a blockage across the die, or a supply or
   signal wire on one.
 
-Two altered copies of the placed top DEF of run 007's outline failed the supply check
+On run 010's placed top the check first failed on 183 rails of the readout
+column, whose ``VSS`` vias stand 0.06 um beyond the rows' ends on the rails'
+extensions, and passed once the rails' own shapes were read. A copy of that
+DEF with the two ``VSS`` vias of the rail at y = 1,236.06 um deleted failed
+the supply check. Two altered copies of the placed top DEF of run 007's
+outline failed the supply check
 and exited with 1: one with the added VDD strap at x = 1,717.10 um deleted
 (183 row and net pairs without a strap) and one with the Metal4-to-Metal5 via
 of one readout SRAM stripe deleted. An earlier copy of the placed partition

@@ -446,10 +446,21 @@ def check_supply(report, layout, lef):
         for x, y, layers in vias:
             if "Metal1" in layers:
                 rails[round(y, 3)].append(x)
+    # the grid may run a rail past its row's ends to the nearest strap, so a
+    # via anywhere on the rail's own Metal1 shape counts
+    shapes = defaultdict(list)
+    for width, coords, units in layout["special_shapes"].get("Metal1", []):
+        if len(coords) == 2 and coords[1][1] in ("*", coords[0][1]) and coords[1][0] != "*":
+            ends = sorted((int(coords[0][0]) / units, int(coords[1][0]) / units))
+            shapes[round(int(coords[0][1]) / units, 3)].append(ends)
     unfed = 0
     for x1, y, x2 in layout["rows"]:
         for rail in (round(y, 3), round(y + ROW_HEIGHT, 3)):
-            if not any(x1 <= x <= x2 for x in rails.get(rail, [])):
+            low, high = x1, x2
+            for start, end in shapes.get(rail, []):
+                if start <= x2 and end >= x1:
+                    low, high = min(low, start), max(high, end)
+            if not any(low <= x <= high for x in rails.get(rail, [])):
                 unfed += 1
                 if unfed <= 3:
                     faults.append(f"the rail at y = {rail} from x = {x1} to {x2} has no via")
