@@ -31,6 +31,8 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 010   partition, make signoff        sign-off     +1.265     0         +0.102  0         0     476,278
 010   top, make signoff              sign-off     +1.107     0         +0.111  1,288 (b) 0     202,710
 010   top of run 010, chip trial     chip trial   +1.876     0         +0.114  --        0     --
+011   partition, release 4e720e7     sign-off     +1.265     0         +0.102  0         0     476,278
+011   top, release 4e720e7           sign-off     +1.107     0         +0.111  1,288 (b) 0     202,710
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own

@@ -37,8 +37,15 @@ outlines stand in the locked limits as goals on the die area.
 ## Release 1.1
 
 Release 1.1 is a physical change of the top and of both levels' resets, on
-the same RTL. The release commit is named in the run record of its
-`make signoff` run (runs folder, run 011) and tagged `v1.1`.
+the same RTL. The release commit is 4e720e7, tagged `v1.1`. `make signoff`
+ran once from a clean clone of it on an empty `build/` and an empty `HOME`
+(run 011, 56 minutes): SIGNOFF PASS at both levels with the record check
+comparing against run 010 (30 and 31 checks), both rule reports zero, all
+seven of the project's checks passed, then `make handoff`,
+`make integration-trial` (pass in 178 s), `make integration-trial-fault`
+(failing on its blocked track, as it must) and `make floorplan-check` (pass
+at both levels). Its layouts are byte for byte those of run 010, whose
+figures the table below gives.
 
 What changed since 1.0:
 
@@ -102,7 +109,7 @@ set of extraction rules scaled by sign-off (estimates).
 | mutants | 85% of 30, 70% of 20 | pass at both levels | 010 | b90de03 |
 | global routing of the top | no overflow | 1,288 tracks over the adjusted capacity, open | 010, `make arm-report` | b90de03 |
 | integration trial | zero DRC, no rule waived | pass: 0 router violations, 0 DRC markers, 96 of 96 chip nets on their tracks | 010, `make integration-trial` | b90de03 |
-| bench time | under 40 s | 99 s in the top's whole run, open | 010 | b90de03 |
+| bench time | under 40 s | 99 to 120 s in the top's whole run, open | 010, 011 | b90de03, 4e720e7 |
 
 ## Open items
 
@@ -112,7 +119,7 @@ fails a sign-off check.
 | item | figure | why |
 |---|---|---|
 | routing along the arm | 1,288 tracks over the adjusted capacity at global routing (run 010), 491 in the east arm and 793 in the hub, against 4,223 in run 007 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments, and a taller arm would take the top's utilization below 52%; detailed routing closes with no violation |
-| bench time | 99 s in the top's whole run (run 010), 95 to 102 s in runs 007 and 008, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| bench time | 99 to 120 s in the top's whole run (runs 010 and 011), 95 to 102 s in runs 007 and 008, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18) |
 
 These are known weaknesses, not failures of a check:
