@@ -620,6 +620,126 @@ top          6        496 or 497 (``core_clk``), 273 or 274   bits 0 to 5; bits 
                       (``samp_clk``), 82 (``reg_clk``)        pass to the partitions
 ============ ======== ======================================= ========================
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change of logic after the masks are
+cut can be made in metal alone. ``flow/scripts/spare_cells.tcl`` places them
+before global placement, in clusters that each fill two neighbouring rows
+near a point of a square grid. The cells of a cluster are named
+``spare_cNN``\ ``a_`` or ``b_`` (the row), the master without its prefix and a
+count, such as ``spare_c38a_xor2_1_1``. They are fixed in place and marked
+do-not-touch, with their tie nets, so that no repair, resize or buffer
+removal changes them, and the scan stitch leaves the spare flops out of the
+chains. Every input is tied low and every output is left open.
+
+Mix
+~~~
+
+The mix covers the changes that the design is most likely to need: the
+sample decode and the sign of the product terms and of the rotator (the
+exclusive-or gates), the steering load and the register read path (the
+multiplexer, the and-or gates), the readout and its CRC (exclusive-or and
+and-or gates), enables and polarities (NAND, NOR, inverters), and a
+register with reset of the design's own scan type. A buffer serves as a
+repeater or as delay for a hold repair.
+
+==================== ========= ======== =========================================
+cell                 a cluster inputs   row
+==================== ========= ======== =========================================
+``sg13g2_sdfrbpq_1`` 1         5        a
+``sg13g2_xor2_1``    2         2        a
+``sg13g2_xnor2_1``   1         2        a
+``sg13g2_mux2_1``    1         3        b
+``sg13g2_a22oi_1``   1         4        b
+``sg13g2_a21oi_1``   1         3        b
+``sg13g2_o21ai_1``   1         3        b
+``sg13g2_nand2_1``   2         2        b
+``sg13g2_nor2_1``    2         2        b
+``sg13g2_inv_2``     2         1        b
+``sg13g2_buf_2``     1         1        b
+``sg13g2_tielo``     5                  2 in row a, 3 in row b
+==================== ========= ======== =========================================
+
+A cluster holds 15 spare gates and flops with 35 inputs and five tie cells,
+243.1 um2 and 66.24 um of row in all. Each tie cell drives at most eight
+inputs of its own row, the fanout limit of the kit's Liberty. The flop and
+``sg13g2_a22oi_1`` keep one free site on each side, as every cell with five
+signal pins or a setup check does (rule table above).
+
+Pitch
+~~~~~
+
+A spare is used where its logic is, so the distance to the nearest cluster
+sets the delay that an ECO adds to a path. A gate taken into a path at a
+Manhattan distance d adds its own delay with a wire of d and a pin, and the
+driver before it takes another wire of d and the spare's input. The table
+gives that added delay at the slow corner from the kit's slow Liberty
+(input slew 0.15 ns, a ``sg13g2_buf_1`` driver, 5 fF loads) and the
+platform's wire RC of 2.07 ohm/um and 0.173 fF/um (estimate).
+
+================ ======== ======== ======== ======== ========
+spare            45 um    90 um    135 um   180 um   225 um
+================ ======== ======== ======== ======== ========
+``xor2_1``       0.344 ns 0.454 ns 0.562 ns 0.670 ns 0.780 ns
+``mux2_1``       0.389 ns 0.463 ns 0.532 ns 0.599 ns 0.667 ns
+``a21oi_1``      0.295 ns 0.407 ns 0.516 ns 0.624 ns 0.733 ns
+``nand2_1``      0.239 ns 0.336 ns 0.429 ns 0.519 ns 0.611 ns
+================ ======== ======== ======== ======== ========
+
+A spare may add at most 0.7 ns to a ``core_clk`` path, about half the
+partition's worst setup slack at sign-off in run 010 (+1.265 ns) and 8% of
+the period. The weakest gate, ``xor2_1``, stays within that up to 180 um, and
+a square grid of pitch P leaves no place farther than P from its nearest
+point (P/2 in each direction), so the grid pitch is 180 um. Where the
+likeliest changes lie, a second grid of 90 um keeps the exclusive-or within
+0.45 ns. Points of the two grids that fall within 45 um of each other are
+taken once, and a cluster is placed only within 45 um of its point. The
+register port and the registers run on ``reg_clk`` at 40 ns, where a spare
+several hundred micrometres away still fits.
+
+Places
+~~~~~~
+
+============= =============================================== ============================= ==========
+level         coarse grid (180 um)                            fine grid (90 um)             clusters
+============= =============================================== ============================= ==========
+partition     the whole core (the SRAMs leave the band        the east column's lower 45%   41
+              between them and the east column)               (the sample input register,
+                                                              the rotator and the steering
+                                                              registers)
+top           the hub (the steering and the registers beside  the hub's middle, y 0.46 to   14
+              the steering SRAM)                              0.62 of the core (the
+                                                              readout, its CRC and the
+                                                              spines)
+============= =============================================== ============================= ==========
+
+The arm holds no spares. Its 47.04 um carry the partitions' traffic to the
+hub, and its horizontal tracks are the top's scarcest (section Routing along
+the arm). The register port in the east arm takes its spares from the hub.
+
+=========== ======== ====== ========= =========== =================
+level       clusters cells  area      share of    utilization with
+                                      cell area   the spares
+=========== ======== ====== ========= =========== =================
+partition   41       820    9,968 um2 2.0%        53.6%
+top         14       280    3,404 um2 1.6%        55.4%
+=========== ======== ====== ========= =========== =================
+
+Clocking a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low,
+so it is held in reset and never switches, and the tree builder does not see
+it. An ECO connects ``CLK`` to a leaf net of the tree that drives fewer than
+eight sinks, gated or not as the change needs, and ``RESET_B`` to a leaf of
+the reset tree with room. In the partition 291 of the 630 leaf nets of the
+tree drive fewer than eight flops, and the nearest of them lies a median of
+32 um and at most 103 um from a spare flop. The new sink lengthens its leaf
+by that distance, so hold at the fast corner and the leaf's slew must be
+checked again by the sign-off run. ``SCE`` stays low, so the flop stays out
+of the chains, which keeps the chains and the scan-shift check as they are.
+
 Flow
 ----
 

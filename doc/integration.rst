@@ -191,6 +191,36 @@ Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. A shift simulation
 through every chain is part of the project's checks (Design checks, Scan
 shift).
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a change of logic in metal
+alone (floorplan chapter, Spare cells). Each cluster fills two neighbouring
+rows and holds a scan flop with reset, two exclusive-or gates, an
+exclusive-nor, a multiplexer, three and-or gates, two NAND, two NOR, two
+inverters and a buffer, with every input tied low by the cluster's five tie
+cells and every output open.
+
+============= ======== ====================================================== ===========
+level         clusters where                                                  cells
+============= ======== ====================================================== ===========
+``ddm_point`` 41       a 180 um grid over the rows, 90 um over the east       820 in each
+                       column's lower half (sample input, rotator, steering)  copy
+``ddm_top``   14       a 180 um grid over the hub, 90 um over its middle      280
+                       (readout, CRC, spines), none in the arm
+============= ======== ====================================================== ===========
+
+Their instances and tie nets are named ``spare_*`` and stand in the routed
+netlists (``.v`` and ``_physical.v``), the DEF and the GDS of the hand-off.
+They have no port, so the abstracts and timing views do not show them. To
+use a spare, a change takes its inputs off the tie net, connects them and its
+output, and routes only the nets that it touched, as ``eco/twos/eco.tcl``
+does for the two's complement sample code (interface chapter, Alternative
+reading: two's complement). A spare flop takes its clock from a leaf of the
+tree with fewer than eight sinks and its reset from a leaf of the reset tree,
+and needs a new sign-off run for hold and slew. The partition's change is
+made once, in the partition's layout, and reaches all four copies.
+
 Integration trial
 -----------------
 

@@ -38,7 +38,12 @@ export PLACE_DENSITY = 0.62
 # global placement pads every cell, so that the padded legalization moves cells little
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+# spare cells: a grid of 180 um, and of 90 um over the east column's lower half,
+# where the sample register, the rotator and the steering registers stand
+export SPARE_PITCH = 180
+export SPARE_TIE_FANOUT = 8
+export SPARE_DENSE = 0.83 0 1 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl

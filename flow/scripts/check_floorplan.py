@@ -515,7 +515,9 @@ def check_supply(report, layout, lef):
 def check_scan(report, layout, target, partition=None):
     components = layout["components"]
     plain = [name for name, component in components.items() if PLAIN_FLOP.match(component["master"])]
-    scan = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    # spare flops stay out of the chains
+    scan = {name for name, component in components.items()
+            if SCAN_FLOP.match(component["master"]) and not name.startswith("spare_")}
     ports_in = sorted(name for name in layout["pins"] if re.match(r"scan_in\[\d+\]$", name))
     ports_out = sorted(name for name in layout["pins"] if re.match(r"scan_out\[\d+\]$", name))
     faults = []

@@ -106,7 +106,7 @@ proc excluded_end { inst patterns } {
 # flops by clock
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if { [$inst findITerm SCE] == "NULL" || [$inst findITerm SCD] == "NULL" } {
+  if { [$inst findITerm SCE] == "NULL" || [$inst findITerm SCD] == "NULL" || [string match spare_* [$inst getName]] } {
     continue
   }
   dict lappend domains [clock_of $inst] $inst
