@@ -36,6 +36,42 @@ from beam 2p+1. The code table and bit order are the project's reading of the
 beamformer interface, and must be confirmed against the beamformer's own
 interface document before tape-out.
 
+Alternative reading: two's complement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design is prepared for one other reading of the code, in which each 2-bit
+part is a two's complement number x of -2 to 1 and stands for the value
+2x + 1. The sign-magnitude reading above stays the design's default and that
+of every release; the two's complement reading is a variant of the design,
+named ``twos``, which is made on the released layout by a change of metal
+alone (floorplan chapter, Spare cells; integration notes, Spare cells).
+
+==== ============== ===============
+code sign-magnitude two's complement
+==== ============== ===============
+00   +1             +1
+01   +3             +3
+10   -1             -3
+11   -3             -1
+==== ============== ===============
+
+It is the likeliest other reading: a digital beamformer forms its beams in
+two's complement arithmetic and requantizes each sum by keeping its upper
+bits, and the half-step offset 2x + 1 gives the four levels of the
+specification without a zero. The two readings agree on the sign bit (bit 1)
+and on both positive codes. For the negative codes the magnitude bit is
+inverted: the two's complement code b1 b0 is the sign-magnitude code
+b1 (b1 xor b0). Read with the wrong table, every negative sample takes the
+other magnitude, which weights the negative half of each correlation by the
+wrong factor and leaves a bias in every lag and bin. The conversion needs one
+exclusive-or gate for each 2-bit part, not a swap of wires.
+
+Nothing else of the interface changes in the variant: the bit order within a
+nibble, the beam numbering and the records are those of the default reading.
+A stream of values sent in the two's complement code to the variant gives the
+same records as the same values sent in the sign-magnitude code to the
+default design.
+
 Top-level ports
 ---------------
 

@@ -495,6 +495,72 @@ had an epoch with enable 0. That epoch now ends with a Doppler pass and a
 finished map in the mutant, which is discarded under back-pressure and shows
 as OVERRUNS 5 instead of 4.
 
+Two's complement variant
+------------------------
+
+The variant ``twos`` reads each 2-bit part of a beam nibble in two's
+complement (interface specification, section "Alternative reading: two's
+complement"). Its testbench is the release's with a change kept as
+``eco/twos/tb.patch``, and ``scripts/variant.py twos`` applies it to a copy
+together with the RTL change. The plusarg ``+sample_code=twos`` makes the
+generator send every word in the two's complement code, by XORing bit 0 of
+each 2-bit part with bit 1. This keeps the values, so the variant runs the
+release's stimulus tables and expected records unchanged. Without the plusarg
+the code is sign-magnitude (``+sample_code=sign_magnitude``), and any other
+value fails the run.
+
+=========================================== ==================================
+plusargs                                    run
+=========================================== ==================================
+``+test=workload +sample_code=twos``        workload, 4 records
+``+test=traffic +sample_code=twos``         traffic, 7 records and 300 words
+``+test=reset_sweep +sample_code=twos``     reset sweep, no records
+=========================================== ==================================
+
+``gen_cases.py`` checks with the model that the workload and traffic streams
+in the two's complement code, read with the two's complement option, give
+exactly the records in ``tests/cases/``, and that the sign-magnitude reading
+of the same words changes the compared records of every point. Within the
+compared integrations, away from their first and last 64 samples, every one
+of the 16 nibble codes of both beams of every point is sent at least 50,674
+times. The workload alone misses 11 codes of point 2's direct beam, which
+carries only parts of ±1 at level 0, so the traffic run's first integration
+is needed. Each of the 48 single errors of the code table (one code of one
+part of one beam read as one of the other three values) changes the compared
+records of every point in at least one of the two runs. No directed case is
+needed for the code.
+
+The bench check was run on the variant's RTL, on the released partition RTL
+with the variant's testbench and cases, and on the release as it stands, one
+after the other with 4 jobs::
+
+    python3 scripts/variant.py twos --out build/tbwork/twos
+    signoff run build/tbwork/top_twos.toml --only design,bench -j 4 --out build/tbwork/out_top
+
+``build/tbwork/top_twos.toml`` includes the top's limits and settings and
+names the variant's ``ddm_top.json``. For the released RTL its copy lists
+``rtl/point/ddm_point.sv`` in place of the patched copy.
+
+=================== ================ ================================== ==========
+design              run              outcome                            processor
+                                                                        time
+=================== ================ ================================== ==========
+variant             workload         pass, 4 records, 3,092 words       30.3 s
+variant             traffic          pass, 7 records, 5,711 words       76.1 s
+variant             reset_sweep      pass, 745 checks                   3.9 s
+released RTL        workload         fail at 10,094 us, record 0 word   stopped
+                                     4 (000dc9fa, expected 0013b951)
+released RTL        traffic          fail at 8,098 us, record 0 word 4  stopped
+                                     (000f2d15, expected 000ed2c5)
+released RTL        reset_sweep      pass, 745 checks                   3.1 s
+release             all three        pass, with the variant's counts    100.6 s
+=================== ================ ================================== ==========
+
+The variant's bench check took 96 s (110.3 s of processor time over the three
+runs), and the release's 81 s (100.6 s) in the same session. The reset sweep
+compares no records, so it passes with either reading of the code. The
+variant's testbench has not been run at gate level or in the mutation check.
+
 Limits
 ------
 

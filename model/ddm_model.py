@@ -11,7 +11,7 @@ __all__ = [
     "DdmModel", "DdmResult", "Record", "Integration", "Steering",
     "crc32c", "crc32c_bytes", "crc32c_bitwise",
     "decode_steering", "encode_steering", "doppler_fft", "bin_power",
-    "scale_power", "decode_beam", "rotate", "correlate",
+    "scale_power", "decode_beam", "convert_code", "rotate", "correlate",
 ]
 
 POINTS = 4
@@ -26,8 +26,11 @@ REGISTER_RESET = {"CONTROL": 0, "LENGTH": 10, "SCALE": 0}
 LENGTH_MIN = 10
 LENGTH_MAX = 1000
 
-# sign-magnitude sample codes 00, 01, 10, 11
-CODE_VALUE = np.array([1, 3, -1, -3], dtype=np.int64)
+# values of the 2-bit sample codes 00, 01, 10, 11 in each reading
+CODE_VALUES = {
+    "sign_magnitude": np.array([1, 3, -1, -3], dtype=np.int64),
+    "twos_complement": np.array([1, 3, -3, -1], dtype=np.int64),
+}
 
 # rotation table, indexed by the upper four phase bits
 ROTATION_COS = np.array([8, 7, 6, 3, 0, -3, -6, -7, -8, -7, -6, -3, 0, 3, 6, 7], dtype=np.int64)
@@ -67,10 +70,25 @@ def encode_steering(lag, phase, rate):
     return ((int(rate) & MAX32) << 32) | ((int(phase) & 0xFFFFFF) << 8) | (int(lag) & 0xFF)
 
 
-def decode_beam(samples, beam):
-    """I and Q values (each of +-1, +-3) of one beam of a uint32 sample array."""
+def decode_beam(samples, beam, code="sign_magnitude"):
+    """I and Q values (each of +-1, +-3) of one beam of a uint32 sample array.
+
+    code is the reading of the 2-bit parts, "sign_magnitude" (the default
+    design) or "twos_complement" (the variant twos).
+    """
+    values = CODE_VALUES[code]
     nibble = (np.asarray(samples, dtype=np.int64) >> (4 * beam)) & 0xF
-    return CODE_VALUE[nibble >> 2], CODE_VALUE[nibble & 3]
+    return values[nibble >> 2], values[nibble & 3]
+
+
+def convert_code(samples):
+    """Sample words with every 2-bit part moved to the other reading, same values.
+
+    The magnitude bit of each negative part is inverted, so the conversion is
+    its own inverse and works in either direction.
+    """
+    samples = np.asarray(samples, dtype=np.uint32)
+    return samples ^ ((samples >> np.uint32(1)) & np.uint32(0x55555555))
 
 
 def _requantize(value):
@@ -203,13 +221,17 @@ class DdmModel:
 
     lags is the LAGS parameter. sub_interval may be reduced from 5,115 to
     shorten test streams; an epoch is always eight sub-intervals and the
-    steering prefetch sits at four.
+    steering prefetch sits at four. code is the reading of the sample code,
+    "sign_magnitude" (default) or "twos_complement".
     """
 
-    def __init__(self, lags=64, sub_interval=SUB_INTERVAL):
+    def __init__(self, lags=64, sub_interval=SUB_INTERVAL, code="sign_magnitude"):
         if not 1 <= lags <= 64 or sub_interval < lags:
             raise ValueError("need 1 <= lags <= 64 and sub_interval >= lags")
+        if code not in CODE_VALUES:
+            raise ValueError(f"unknown sample code {code!r}, need one of {', '.join(CODE_VALUES)}")
         self.lags = lags
+        self.code = code
         self.sub_interval = sub_interval
         self.epoch_samples = SUMS_PER_EPOCH * sub_interval
         self.prefetch_sample = 4 * sub_interval
@@ -285,7 +307,7 @@ class DdmModel:
 
         # residual delay, samples before the reset read as code 0000
         source = index - lag[epoch]
-        raw_i, raw_q = decode_beam(samples, beam)
+        raw_i, raw_q = decode_beam(samples, beam, self.code)
         early = source < 0
         source = np.where(early, 0, source)
         raw_i = np.where(early, 1, raw_i[source])
@@ -304,7 +326,7 @@ class DdmModel:
         for point in range(POINTS):
             decoded = [decode_steering(word) for word in steering[:, point]]
             fields = tuple(np.array(column, dtype=np.int64) for column in zip(*decoded))
-            direct_i, direct_q = decode_beam(samples, 2 * point)
+            direct_i, direct_q = decode_beam(samples, 2 * point, self.code)
             reflected_i, reflected_q = self._reflected(samples, 2 * point + 1, fields)
             sums = correlate(direct_i, direct_q, reflected_i, reflected_q,
                              self.lags, self.sub_interval, windows)

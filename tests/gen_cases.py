@@ -10,7 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model.ddm_model import DdmModel, crc32c, encode_steering  # noqa: E402
+from model.ddm_model import DdmModel, convert_code, crc32c, encode_steering  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -362,16 +362,90 @@ def write_hex(path, words, comment):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run_model(scenario):
-    samples = sample_words(scenario.generator, 0, scenario.samples)
+def run_model(scenario, samples=None, code="sign_magnitude"):
+    if samples is None:
+        samples = sample_words(scenario.generator, 0, scenario.samples)
     commits, writes = scenario.model_inputs()
-    return DdmModel(lags=LAGS).run(samples, commits=commits, writes=writes, discards=scenario.discards)
+    return DdmModel(lags=LAGS, code=code).run(samples, commits=commits, writes=writes, discards=scenario.discards)
+
+
+def compared_words(scenario, records, point):
+    """Words of one point's records as far as the testbench compares them."""
+    words = []
+    position = 0
+    for record in records:
+        end = position + len(record)
+        if scenario.cut_word is not None:
+            end = min(end, scenario.cut_word)
+        if record.point == point:
+            words.append(list(record[:max(end - position, 0)]))
+        position += len(record)
+    return words
+
+
+def check_twos(scenarios):
+    """The variant twos runs these cases with the same values in the two's complement code."""
+    runs = []
+    seen = np.zeros((4, 2, 16), dtype=np.int64)
+    for scenario in scenarios:
+        samples = convert_code(sample_words(scenario.generator, 0, scenario.samples))
+        reference = run_model(scenario)
+        assert run_model(scenario, samples, "twos_complement").records == reference.records, scenario.name
+
+        # the released reading of the same stream must fail at every point
+        wrong = run_model(scenario, samples)
+        for point in range(4):
+            assert compared_words(scenario, wrong.records, point) != compared_words(scenario, reference.records, point), \
+                (scenario.name, point)
+
+        # nibble codes sent inside the compared integrations, away from their edges
+        for integration in sorted({record.integration for record in reference.records}):
+            first = reference.integrations[integration].first_epoch
+            epochs = reference.integrations[integration].epochs
+            window = samples[first * EPOCH + 64:(first + epochs) * EPOCH - 64].astype(np.int64)
+            for point in range(4):
+                for beam in range(2):
+                    seen[point, beam] += np.bincount((window >> (8 * point + 4 * beam)) & 0xF, minlength=16)
+        runs.append((scenario, samples, reference))
+
+    missing = [tuple(int(value) for value in entry) for entry in np.argwhere(seen == 0)]
+    assert not missing, f"nibble codes (point, beam, code) never sent: {missing}"
+
+    # Every single wrong entry of the code table, in either part of either
+    # beam, must change the compared records of every point. A wrong entry
+    # reads like the right table on a stream with that code replaced.
+    escaped = []
+    for shift in (0, 2, 4, 6):
+        for code in range(4):
+            for other in range(4):
+                if other == code:
+                    continue
+                uncaught = set(range(4))
+                for scenario, samples, reference in runs:
+                    fields = [8 * point + shift for point in sorted(uncaught)]
+                    changed = samples.copy()
+                    for field in fields:
+                        mask = np.uint32(3 << field)
+                        hit = (changed & mask) == np.uint32(code << field)
+                        changed = np.where(hit, (changed & ~mask) | np.uint32(other << field), changed)
+                    result = run_model(scenario, changed, "twos_complement")
+                    uncaught = {point for point in uncaught
+                                if compared_words(scenario, result.records, point)
+                                == compared_words(scenario, reference.records, point)}
+                    if not uncaught:
+                        break
+                escaped += [(point, shift, code, other) for point in sorted(uncaught)]
+    assert not escaped, f"table errors (point, bit, code, read as) that no case catches: {escaped}"
+    print(f"twos: {', '.join(scenario.name for scenario in scenarios)} in the two's complement code give the "
+          f"same records, every nibble code sent at least {seen.min()} times, all 48 single table errors caught")
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
+    scenarios = []
     for build in (workload, traffic, reset_sweep):
         scenario = build()
+        scenarios.append(scenario)
         result = run_model(scenario)
         for epoch, point in scenario.negative_epochs:
             assert np.all(result.dumps[point, epoch] == -32768), (scenario.name, epoch, point)
@@ -389,6 +463,8 @@ def main():
         tags = sorted({record.tag for record in records})
         print(f"{scenario.name}: {scenario.samples} samples, {len(records)} records, tags {tags}, "
               f"overruns {result.overruns}")
+
+    check_twos([scenario for scenario in scenarios if scenario.samples])
 
 
 if __name__ == "__main__":

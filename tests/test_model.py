@@ -5,8 +5,8 @@ import gen_cases
 
 from model.crc32c import crc32c_bitwise, words_to_bytes
 from model.ddm_model import (
-    DdmModel, bin_power, crc32c, crc32c_bytes, decode_steering, doppler_fft,
-    encode_steering, scale_power,
+    DdmModel, bin_power, convert_code, crc32c, crc32c_bytes, decode_beam, decode_steering,
+    doppler_fft, encode_steering, scale_power,
 )
 
 MAX32 = 0xFFFFFFFF
@@ -310,3 +310,67 @@ def test_record_layout(lags):
     assert result.records[3][0] == 0xDD010003 | (lags << 8)
     assert result.sample_count == len(samples)
     assert result.epoch_count == 11
+
+
+# both readings of the sample code, codes 00, 01, 10, 11
+SIGN_MAGNITUDE = (1, 3, -1, -3)
+TWOS_COMPLEMENT = (1, 3, -3, -1)
+
+
+def reencode(samples, source, target):
+    """Every 2-bit part of the words given the code of its value in the target table."""
+    mapping = np.array([target.index(value) for value in source], dtype=np.uint32)
+    samples = np.asarray(samples, dtype=np.uint32)
+    out = np.zeros_like(samples)
+    for shift in range(0, 32, 2):
+        out |= mapping[(samples >> np.uint32(shift)) & np.uint32(3)] << np.uint32(shift)
+    return out
+
+
+@pytest.mark.parametrize("code, table", [("sign_magnitude", SIGN_MAGNITUDE), ("twos_complement", TWOS_COMPLEMENT)])
+def test_sample_code_table(code, table):
+    for beam in range(8):
+        for i_code in range(4):
+            for q_code in range(4):
+                word = ((i_code << 2) | q_code) << (4 * beam)
+                in_phase, quadrature = decode_beam([word], beam, code)
+                assert (in_phase[0], quadrature[0]) == (table[i_code], table[q_code])
+
+                # the other beams read code 00
+                other = decode_beam([word], (beam + 1) % 8, code)
+                assert (other[0][0], other[1][0]) == (1, 1)
+
+    with pytest.raises(ValueError):
+        DdmModel(code="offset_binary")
+
+
+def test_twos_complement_stream_gives_same_records():
+    rng = np.random.default_rng(12)
+    lags, sub_interval, epochs = 4, 16, 11
+    epoch_samples = 8 * sub_interval
+    samples = random_samples(rng, epochs * epoch_samples + lags)
+    samples[::3] = (samples[::3] & 0x0F0F0F0F) * 0x11
+    commits = [(0, 4 * epoch + point, encode_steering(rng.integers(0, 4), rng.integers(0, 1 << 24),
+                                                      rng.integers(-2**31, 2**31)))
+               for epoch in range(1, epochs + 1) for point in range(4)]
+    writes = [(0, "CONTROL", 1), (0, "SCALE", 2)]
+
+    twos = reencode(samples, SIGN_MAGNITUDE, TWOS_COMPLEMENT)
+    np.testing.assert_array_equal(convert_code(samples), twos)
+    np.testing.assert_array_equal(convert_code(twos), samples)
+    assert np.any(twos != samples)
+
+    reference = DdmModel(lags=lags, sub_interval=sub_interval).run(samples, commits=commits, writes=writes)
+    variant = DdmModel(lags=lags, sub_interval=sub_interval, code="twos_complement").run(
+        twos, commits=commits, writes=writes)
+    wrong = DdmModel(lags=lags, sub_interval=sub_interval).run(twos, commits=commits, writes=writes)
+
+    assert len(reference.records) == 4
+    assert variant.records == reference.records
+    np.testing.assert_array_equal(variant.dumps, reference.dumps)
+
+    # the wrong reading gives other records at every point
+    assert [r.point for r in wrong.records] == [r.point for r in reference.records]
+    for expected, got in zip(reference.records, wrong.records):
+        assert got[:4] == expected[:4]
+        assert got[4:] != expected[4:]
