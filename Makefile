@@ -24,6 +24,7 @@ POINT_SDC = $(POINT_SYNTH)/ddm_point.sdc
 TOP_NETLIST = $(TOP_SYNTH)/ddm_top.v
 TOP_SDC = $(TOP_SYNTH)/ddm_top.sdc
 -include flow/flow.mk
+-include flow/twos.mk
 -include scripts/checks.mk
 -include scripts/trial.mk
 
@@ -108,6 +109,26 @@ signoff-point: route-point
 
 signoff-top: route-top signoff-point
 	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# two's complement sample code, a patch of the released RTL and bench under
+# eco/twos, made on the routed release by spares (flow/flow.mk)
+TWOS = $(BUILD)/twos
+TWOS_SOURCES = $(TWOS)/src/designs/ddm_point.json
+.PHONY: twos-sources synth-twos signoff-twos
+
+twos-sources: $(TWOS_SOURCES)
+
+$(TWOS_SOURCES): scripts/variant.py $(wildcard eco/twos/*.patch) eco/twos/cases.txt designs/ddm_point.json design.json $(TOP_RTL) tb/ddm_tb.sv
+	python3 scripts/variant.py twos --out build/twos/src
+
+synth-twos: $(TWOS)/ddm_point/synth/ddm_point.v
+
+$(TWOS)/ddm_point/synth/ddm_point.v: $(TWOS_SOURCES) flow/constraints/ddm_point_flow.sdc tools/synth.tcl
+	$(call synthesize,ddm_point,flow/constraints/ddm_point_flow.sdc,$$(cat $(TWOS)/src/ddm_point.files))
+
+signoff-twos: synth-twos twos-top
+	signoff run signoff/ddm_point_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/ddm_top_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # reference model
 test-model:

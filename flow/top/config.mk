@@ -12,7 +12,8 @@ PARTITION = $(POINT_VIEWS)
 # libraries, the partition's views and the macros last
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(PARTITION)/ddm_point.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-export ADDITIONAL_GDS = $(BUILD_DIR)/ddm_point/final/6_final.gds $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+POINT_GDS ?= $(BUILD_DIR)/ddm_point/final/6_final.gds
+export ADDITIONAL_GDS = $(POINT_GDS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION)/ddm_point_slow.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
