@@ -101,8 +101,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-point signoff-top
 
-signoff: signoff-point signoff-top
-	$(MAKE) --no-print-directory rules-point rules-top arm-report checks
+signoff: signoff-point signoff-top signoff-twos
+	$(MAKE) --no-print-directory rules-point rules-top rules-twos arm-report spare-report checks
 
 signoff-point: route-point
 	signoff run signoff/ddm_point.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -129,6 +129,24 @@ $(TWOS)/ddm_point/synth/ddm_point.v: $(TWOS_SOURCES) flow/constraints/ddm_point_
 signoff-twos: synth-twos twos-top
 	signoff run signoff/ddm_point_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	signoff run signoff/ddm_top_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# spare cells of both routed levels against the units that they serve, and
+# the delay that a spare adds at a distance (floorplan chapter, Spare cells)
+PLATFORM_LEF = $(BUILD)/platform/ihp-sg13g2/lef
+SPARE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef) \
+  $(BUILD)/ddm_point/final/ddm_point.lef
+.PHONY: spare-report
+spare-report:
+	set -o pipefail; python3 scripts/spare_report.py --lib $(BUILD)/platform/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  | tee $(BUILD)/ddm_point/final/spare_delay.txt
+	set -o pipefail; python3 scripts/spare_report.py --def $(BUILD)/ddm_point/final/6_final.def --lef $(SPARE_LEFS) \
+	  --reset-driver '*_tree_*' --unit 'sample register=sample_direct*,sample_reflected*' --unit 'rotator=u_front.*' \
+	  --unit 'steering registers=u_front.pending_*,u_front.active_*' --unit 'product stage=u_correlator.*' \
+	  | tee $(BUILD)/ddm_point/final/spare_report.txt
+	set -o pipefail; python3 scripts/spare_report.py --def $(BUILD)/ddm_top/final/6_final.def --lef $(SPARE_LEFS) \
+	  --reset-driver '*reset*_tree_*' --unit 'readout and CRC=u_readout.*' --unit 'record output=u_record_fifo.rec_*' \
+	  --unit 'registers=u_registers.*' --unit 'register port=u_reg_port.*' --unit 'steering=u_steering.*' \
+	  --unit 'spines=u_spine*' | tee $(BUILD)/ddm_top/final/spare_report.txt
 
 # reference model
 test-model:

@@ -10,6 +10,8 @@ TWOS_POINT = $(TWOS_DIR)/ddm_point/final
 TWOS_TOP = $(TWOS_DIR)/ddm_top/final
 POINT_TWOS_RESULTS = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/twos
 TOP_TWOS_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/twos
+# a spare beyond the fine grid's pitch stops the change
+ECO_SPARE_REACH ?= 90
 TWOS_VIEWS = POINT_VIEWS=$(TWOS_POINT) POINT_GDS=$(TWOS_POINT)/6_final.gds
 
 .PHONY: twos-point twos-top
@@ -21,7 +23,7 @@ $(TWOS_POINT)/6_final.gds: $(POINT_FINAL)/6_final.gds $(PROJECT_DIR)/eco/twos/ec
 	mkdir -p $(POINT_TWOS_RESULTS)
 	cd $(POINT_FINAL) && cp 6_final.odb 6_final.sdc 6_final.spef $(POINT_TWOS_RESULTS)/
 	$(call ORFS,point,$(POINT_DIR)) FLOW_VARIANT=twos RUN_SCRIPT=$(PROJECT_DIR)/eco/twos/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_twos run > $(POINT_DIR)/twos.log 2>&1
+	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) RUN_LOG_NAME_STEM=6_twos run > $(POINT_DIR)/twos.log 2>&1
 	test -f $(POINT_TWOS_RESULTS)/6_1_fill.odb || { tail -20 $(POINT_DIR)/twos.log; exit 1; }
 	grep '^eco:' $(POINT_DIR)/twos.log
 	$(call ORFS,point,$(POINT_DIR)) FLOW_VARIANT=twos do-6_report do-gds
@@ -39,3 +41,9 @@ $(TWOS_TOP)/6_final.gds: $(TOP_FINAL)/6_final.gds $(TWOS_POINT)/ddm_point.lef
 	cp $(TOP_FINAL)/6_final.sdc $(TOP_TWOS_RESULTS)/6_final.sdc
 	$(call ORFS,top,$(TOP_DIR)) $(TWOS_VIEWS) FLOW_VARIANT=twos do-6_report do-gds
 	$(call collect,$(TOP_TWOS_RESULTS),$(TWOS_TOP),$(CELL_LEFS) $(SRAM_LEFS) $(TWOS_POINT)/ddm_point.lef,ddm_top)
+
+# manufacturability rule counts of the changed partition
+.PHONY: rules-twos
+rules-twos:
+	$(RULES) --clocks core_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(TWOS_POINT)/6_final.def \
+	  --places $(TWOS_POINT)/rule_places.txt 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(TWOS_POINT)/rule_report.txt

@@ -14,6 +14,6 @@ gds = "$layout/6_final.gds"
 
 [frozen]
 start = "build/ddm_point/final/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-except = ["spare_*"]
-reason = "the change is made in metal alone: four spare exclusive-or gates are taken off their tie cells and wired in front of the sample input register, and only the nets that they touch are routed again"
+keep = ["base_layers", "netlist", "pins", "outline"]
+except = ["spare_*", "sample_direct[0]$_DFF_PN0_", "sample_direct[2]$_DFF_PN0_", "sample_reflected[0]$_DFF_PN0_", "sample_reflected[2]$_DFF_PN0_"]
+reason = "the change is made in metal alone: four spare exclusive-or gates are taken off their tie cells and wired in front of the magnitude bits of the sample input register, whose D pins move onto the gates' outputs, and only the nets that they touch are routed again"

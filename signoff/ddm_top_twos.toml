@@ -10,7 +10,7 @@ gds = "build/twos/ddm_top/final/6_final.gds"
 
 [frozen]
 start = "build/ddm_top/final/6_final.def"
-keep = ["base_layers", "pins", "outline"]
+keep = ["base_layers", "netlist", "pins", "outline"]
 reason = "the top is the release's layout, with the partition's metal-only change inside each copy"
 
 # hardened partition

@@ -13,9 +13,6 @@ foreach corner $::env(CORNERS) {
 }
 set block [ord::get_db_block]
 
-report_worst_slack -max
-report_worst_slack -min
-
 proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -66,6 +63,11 @@ foreach {magnitude sign} $parts {
   if { $spare == "" } {
     utl::error FLW 942 "eco: no spare exclusive-or gate left for $magnitude"
   }
+
+  # the fine spare grid's pitch bounds the added delay
+  if { $best > $::env(ECO_SPARE_REACH) * [$block getDbUnitsPerMicron] } {
+    utl::error FLW 943 "eco: the nearest spare for $magnitude, [$spare getName], lies beyond $::env(ECO_SPARE_REACH) um"
+  }
   lappend used [$spare getName]
 
   # rewire
@@ -106,8 +108,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_twos_drc.rpt \
 check_antennas -report_file $::env(REPORTS_DIR)/6_twos_antennas.log
 check_placement -verbose
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

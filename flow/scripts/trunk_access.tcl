@@ -103,9 +103,11 @@ proc free_at { inst shift } {
       return 0
     }
   }
+  # spares are fixed and may be padded, so legalization can't open the gap later
   foreach other [dict get $::occupied [$box yMin]] {
     lassign $other other_x1 other_x2 other_name
-    if { $other_name != [$inst getName] && $x1 - $site < $other_x2 && $x2 + $site > $other_x1 } {
+    set gap [expr {[string match spare_* $other_name] ? 2 * $site : $site}]
+    if { $other_name != [$inst getName] && $x1 - $gap < $other_x2 && $x2 + $gap > $other_x1 } {
       return 0
     }
   }

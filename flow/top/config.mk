@@ -43,13 +43,13 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
-# spare cells: a grid of 180 um over the hub, x 1,483.68 to 1,733.28 um, and of
-# 90 um over the hub's middle, where the readout and its CRC stand. The arm's
-# rows are left to the arm's own logic
+# spare cells: a grid of 180 um over the hub's east part beside both SRAMs,
+# x 1,611 to 1,733 um, and of 90 um over the hub's middle, where the readout
+# and its CRC stand, and at the arm's east end, at the record output registers
 export SPARE_PITCH = 180
 export SPARE_TIE_FANOUT = 8
-export SPARE_AREA = 0.4612 0 0.5388 1
-export SPARE_DENSE = 0.4612 0.46 0.5388 0.62
+export SPARE_AREA = 0.5008 0 0.5388 1
+export SPARE_DENSE = 0.4612 0.46 0.5388 0.62 0.94 0.487 0.98 0.513
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture_registers.tcl
