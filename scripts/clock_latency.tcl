@@ -20,9 +20,10 @@ set count [llength $arrivals]
 result "sinks with an arrival" $count "[llength $sinks]" [expr {$count > 0 && $count == [llength $sinks]}]
 result "SRAM clock pins" $macros "19" [expr {$macros == 19}]
 
-# each partition is in the core domain alone
+# each partition is in the core domain alone, its spare flops aside, which are tied off
 foreach partition {u_point0 u_point1 u_point2 u_point3} {
-  set all [llength [lsearch -all [lmap pin [all_registers -clock_pins -edge_triggered] {get_full_name $pin}] $partition/*]]
+  set pins [lmap pin [all_registers -clock_pins -edge_triggered] {get_full_name $pin}]
+  set all [expr {[llength [lsearch -all $pins $partition/*]] - [llength [lsearch -all $pins $partition/spare_*]]}]
   set reached [llength [lsearch -all [lmap item $arrivals {lindex $item 1}] $partition/*]]
   result "$partition sinks" $reached "$all" [expr {$reached > 0 && $reached == $all}]
 }

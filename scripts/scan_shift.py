@@ -40,14 +40,18 @@ def trace_chains(netlists):
                 raise CheckError(f"{level} chain {index} ends at {end}")
             chains[level].append((flops, inverted))
 
-    # the top's own flops and every copy's must all be in some chain
+    # the top's own flops and every copy's must all be in some chain, and no spare flop in one
     scan = {level: [name for cell, name, _ in modules[level][level].instances if netlist.SCAN_FLOP.match(cell)]
             for level in modules}
     chained = {flop for flops, _ in chains["ddm_point"] for flop in flops}
-    point_left = len(set(scan["ddm_point"]) - chained)
     top_chained = {flop for flops, _ in chains["ddm_top"] for flop in flops if "/" not in flop}
-    top_left = len(set(scan["ddm_top"]) - top_chained)
-    return chains, {"ddm_point": point_left, "ddm_top": top_left}
+    left = {}
+    spares = {}
+    for level, members in (("ddm_point", chained), ("ddm_top", top_chained)):
+        spare = {name for name in scan[level] if name.startswith("spare_")}
+        left[level] = len(set(scan[level]) - spare - members)
+        spares[level] = (len(spare), len(spare & members))
+    return chains, left, spares
 
 
 def cell_models(work):
@@ -120,7 +124,7 @@ def main():
                 raise CheckError(f"{level} is neither ddm_point nor ddm_top")
             netlists[level] = checklib.Path(path).resolve()
             checklib.need(netlists[level])
-        chains, left = trace_chains(netlists)
+        chains, left, spares = trace_chains(netlists)
         work = stage.work / "scan_shift"
         work.mkdir(parents=True, exist_ok=True)
         models = cell_models(work)
@@ -131,6 +135,8 @@ def main():
 
     for level in ("ddm_point", "ddm_top"):
         results.item(f"{level} scan flops in no chain", str(left[level]), "0", left[level] == 0)
+        results.item(f"{level} spare flops in a chain, of {spares[level][0]}", str(spares[level][1]), "0",
+                     spares[level][1] == 0)
         try:
             found = simulate(work, level, chains[level], models, netlists, args.command, args.seed)
         except CheckError as error:
