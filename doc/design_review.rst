@@ -10,7 +10,10 @@ of the built hub arrangement against the requirements and the changed
 specification, worked on the layouts of commit 771c5d4. R31 to R34 came from
 a reading of the taller arm and the narrower hub (commit 4d0c4b4) against the
 requirements and the changed specification, worked on a build of that
-commit. The last column names the testbench run,
+commit. R35 to R44 came from a reading of the spare cells and of the
+metal-only change to the two's complement sample code against the
+requirements and the changed specification, worked on a build of commit
+5641184 and its routed variant. The last column names the testbench run,
 assertion or flow run that covers the finding. The runs are described in the
 verification chapter.
 
@@ -348,3 +351,87 @@ verification chapter.
        notes misses the VDD straps by 4.56 um at the first strap.
      - The integration notes are brought to run 010.
      - ``make integration-trial`` on run 010's views.
+   * - R35
+     - high
+     - ``make signoff`` signed off both levels but left the two's complement
+       variant out: nothing built its layout or ran its sign-off, rule report
+       or checks, so the prepared ECO had no verdict.
+     - ``make signoff`` runs ``signoff-twos`` and the variant's rule report
+       after both levels (commit 948d8b8).
+     - Run 012.
+   * - R36
+     - medium
+     - The top's record output registers (``u_record_fifo.rec_*``, on
+       ``core_clk`` with a 3.9 ns output budget) stand at the east end of the
+       arm, and every top spare stood in the hub, 1,349 um (median) to
+       1,476 um from them, where the wire alone adds about 0.8 ns.
+     - One cluster stands at the arm's east end (fine grid, commit 948d8b8).
+       Two of the 34 registers stay about 650 um from it.
+     - ``make spare-report`` in run 012.
+   * - R37
+     - medium
+     - Fourteen of the readout's cells stood farther than 180 um from an
+       ``xor2_1`` (``u_readout.credit[8]`` at 235.7 um), beyond the 0.7 ns
+       that the pitch allows. The readout reaches the readout column beside
+       the record SRAM, where no coarse point had room.
+     - The coarse column moves to the hub's east part (commit 948d8b8). The
+       readout column is too narrow for a cluster, so nine readout cells stay
+       beyond 180 um (up to 254.5 um, 0.76 ns by the table). Listed in the
+       floorplan chapter.
+     - ``make spare-report`` in run 012.
+   * - R38
+     - medium
+     - The floorplan chapter put the registers on ``reg_clk``. They run on
+       ``core_clk``, and their farthest cell stood 347.8 um from an
+       ``xor2_1``.
+     - Text corrected. The coarse column beside the steering SRAM brings
+       every register cell within 148 um of each kind (commit 948d8b8).
+     - ``make spare-report`` in run 012.
+   * - R39
+     - medium
+     - 611 of the partition's 625 reset leaves already drive eight loads, so
+       a spare flop's ``RESET_B`` on the nearest leaf with room can be 295 um
+       away, and on a full leaf it breaks the fanout limit.
+     - ``RESET_B`` is taken through the cluster's spare buffer, which joins the
+       nearest reset leaf and takes one of its flops with it (floorplan
+       chapter, Clocking a spare flop).
+     - ``make spare-report`` reports the leaves with room (run 012).
+   * - R40
+     - medium
+     - The variant's equivalence with its resynthesised RTL had not been
+       run, and the new synthesis differs broadly from the one that the
+       layout came from.
+     - The variant's sign-off runs the equivalence check against the new
+       synthesis (``make synth-twos``).
+     - ``equiv`` in the variant's sign-off, run 012.
+   * - R41
+     - low
+     - The ECO took the nearest spare at any distance, so without clusters 38
+       and 39 it would have used spares 95 to 117 um away, beyond the fine
+       grid, and its printed slacks after the change came from estimates.
+     - The ECO stops when a spare lies beyond 90 um (``ECO_SPARE_REACH``),
+       and the slacks after the change are read from the final report and
+       sign-off.
+     - Seen to fail at a reach of 40 um (49.9 um for ``sample_direct[0]``).
+   * - R42
+     - low
+     - Four product-stage cells stood 181 to 186 um from a ``mux2_1``, and
+       the chapter said that a cluster lies within 45 um of its point, where
+       it can lie up to 90 um away.
+     - Text corrected. 0.58 ns at 186 um for ``mux2_1`` stays within the
+       0.7 ns.
+     - ``make spare-report`` in run 012.
+   * - R43
+     - low
+     - The added-delay table and the clock leaf figures had no generator, and
+       the figures did not reproduce on the next build.
+     - ``make spare-report`` writes both, and the chapter takes its figures.
+     - Run 012.
+   * - R44
+     - low
+     - The variant keeps the ID register's value, so software can't tell from
+       the chip which sample code it reads.
+     - Open. The reading must be known from the part, until the beamformer's
+       interface settles it (R18).
+     - None.
+

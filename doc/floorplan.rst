@@ -672,30 +672,33 @@ Pitch
 
 A spare is used where its logic is, so the distance to the nearest cluster
 sets the delay that an ECO adds to a path. A gate taken into a path at a
-Manhattan distance d adds its own delay with a wire of d and a pin, and the
+Manhattan distance d adds its own delay into a wire of d and a pin, and the
 driver before it takes another wire of d and the spare's input. The table
 gives that added delay at the slow corner from the kit's slow Liberty
 (input slew 0.15 ns, a ``sg13g2_buf_1`` driver, 5 fF loads) and the
-platform's wire RC of 2.07 ohm/um and 0.173 fF/um (estimate).
+platform's wire RC of 2.07 ohm/um and 0.173 fF/um. It is an estimate, made by
+``make spare-report``.
 
 ================ ======== ======== ======== ======== ========
 spare            45 um    90 um    135 um   180 um   225 um
 ================ ======== ======== ======== ======== ========
-``xor2_1``       0.344 ns 0.454 ns 0.562 ns 0.670 ns 0.780 ns
-``mux2_1``       0.389 ns 0.463 ns 0.532 ns 0.599 ns 0.667 ns
-``a21oi_1``      0.295 ns 0.407 ns 0.516 ns 0.624 ns 0.733 ns
-``nand2_1``      0.239 ns 0.336 ns 0.429 ns 0.519 ns 0.611 ns
+``xor2_1``       0.322 ns 0.432 ns 0.541 ns 0.649 ns 0.759 ns
+``mux2_1``       0.368 ns 0.442 ns 0.511 ns 0.579 ns 0.647 ns
+``a21oi_1``      0.282 ns 0.394 ns 0.503 ns 0.612 ns 0.721 ns
+``nand2_1``      0.226 ns 0.324 ns 0.416 ns 0.507 ns 0.599 ns
 ================ ======== ======== ======== ======== ========
 
 A spare may add at most 0.7 ns to a ``core_clk`` path, about half the
 partition's worst setup slack at sign-off in run 010 (+1.265 ns) and 8% of
-the period. The weakest gate, ``xor2_1``, stays within that up to 180 um, and
-a square grid of pitch P leaves no place farther than P from its nearest
-point (P/2 in each direction), so the grid pitch is 180 um. Where the
-likeliest changes lie, a second grid of 90 um keeps the exclusive-or within
-0.45 ns. Points of the two grids that fall within 45 um of each other are
-taken once, and a cluster is placed only within 45 um of its point. The
-register port and the registers run on ``reg_clk`` at 40 ns, where a spare
+the period. The weakest gate, ``xor2_1``, stays within that up to about
+190 um, and a square grid of pitch P leaves no place farther than P from its
+nearest point (P/2 in each direction), so the grid pitch is 180 um. Where the
+likeliest changes lie, a second grid of 90 um keeps the exclusive-or at
+0.43 ns. Points of the two grids that fall within 45 um of each other in both
+directions are taken once. A cluster stands in a pair of rows within 45 um of
+its point's height, and its centre within 45 um of the point's x, so it can
+lie up to 90 um from the point, and a point with no room within that is
+dropped. The register port runs on ``reg_clk`` at 40 ns, where a spare
 several hundred micrometres away still fits.
 
 Places
@@ -708,23 +711,35 @@ partition     the whole core (the SRAMs leave the band        the east column's 
               between them and the east column)               (the sample input register,
                                                               the rotator and the steering
                                                               registers)
-top           the hub (the steering and the registers beside  the hub's middle, y 0.46 to   14
-              the steering SRAM)                              0.62 of the core (the
-                                                              readout, its CRC and the
-                                                              spines)
+top           the hub's east part beside both SRAMs, x        the hub's middle, y 0.46 to   15
+              1,611 to 1,733 um (the registers, the           0.62 of the core (the
+              steering and the readout column)                readout, its CRC and the
+                                                              spines), and the east end
+                                                              of the arm (the record
+                                                              output registers)
 ============= =============================================== ============================= ==========
 
-The arm holds no spares. Its 47.04 um carry the partitions' traffic to the
-hub, and its horizontal tracks are the top's scarcest (section Routing along
-the arm). The register port in the east arm takes its spares from the hub.
+Apart from one cluster at its east end, the arm holds no spares. Its
+47.04 um carry the partitions' traffic to the hub, and its horizontal tracks
+are the top's scarcest (section Routing along the arm).
 
-=========== ======== ====== ========= =========== =================
-level       clusters cells  area      share of    utilization with
-                                      cell area   the spares
-=========== ======== ====== ========= =========== =================
-partition   41       820    9,968 um2 2.0%        53.6%
-top         14       280    3,404 um2 1.6%        55.4%
-=========== ======== ====== ========= =========== =================
+=========== ======== ====== ========== =========== =================
+level       clusters cells  area       share of    utilization with
+                                       cell area   the spares
+=========== ======== ====== ========== =========== =================
+partition   41       820    9,968 um2  2.0%        53.6%
+top         15       300    3,647 um2  1.8%        55.6%
+=========== ======== ====== ========== =========== =================
+
+``make spare-report`` measures, on each routed level, the distance from
+every cell of the units above to the nearest spare of each kind. In run
+012 every cell of the sample input register, the rotator and the steering
+registers has each kind within 87 um, and the product stage within 186 um.
+At the top the registers, the steering and the spines have each kind within
+169 um. Two places lie farther: the readout's capture registers in the
+readout column beside the record SRAM, where the column is too narrow for a
+cluster (9 to 11 of them beyond 180 um, the farthest 272 um), and the
+register port in the east arm (on ``reg_clk``, up to 668 um).
 
 Clocking a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -732,13 +747,18 @@ Clocking a spare flop
 A spare flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low,
 so it is held in reset and never switches, and the tree builder does not see
 it. An ECO connects ``CLK`` to a leaf net of the tree that drives fewer than
-eight sinks, gated or not as the change needs, and ``RESET_B`` to a leaf of
-the reset tree with room. In the partition 291 of the 630 leaf nets of the
-tree drive fewer than eight flops, and the nearest of them lies a median of
-32 um and at most 103 um from a spare flop. The new sink lengthens its leaf
-by that distance, so hold at the fast corner and the leaf's slew must be
-checked again by the sign-off run. ``SCE`` stays low, so the flop stays out
-of the chains, which keeps the chains and the scan-shift check as they are.
+eight sinks, gated or not as the change needs. In run 012 324 of the 662 of the
+partition's leaf nets have room, and the nearest pin of one lies at most
+96.5 um from a spare flop (233 of 356 at the top, at most 22.0 um). The new sink
+lengthens its leaf by that distance, so hold at the fast corner and the
+leaf's slew must be checked again by the sign-off run.
+
+The reset trees are built with eight loads on almost every leaf (14 of 625 of the
+partition's leaves have room), so ``RESET_B`` is taken from the cluster's
+spare buffer instead: its input joins the nearest reset leaf and one of that
+leaf's flops moves onto its output with the spare flop, which keeps every
+leaf at eight loads. ``SCE`` stays low, so the flop stays out of the chains,
+which keeps the chains and the scan-shift check as they are.
 
 Flow
 ----

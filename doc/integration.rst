@@ -206,8 +206,9 @@ level         clusters where                                                  ce
 ============= ======== ====================================================== ===========
 ``ddm_point`` 41       a 180 um grid over the rows, 90 um over the east       820 in each
                        column's lower half (sample input, rotator, steering)  copy
-``ddm_top``   14       a 180 um grid over the hub, 90 um over its middle      280
-                       (readout, CRC, spines), none in the arm
+``ddm_top``   15       a 180 um grid over the hub's east part, 90 um over     300
+                       its middle (readout, CRC, spines), one cluster at the
+                       arm's east end (record output)
 ============= ======== ====================================================== ===========
 
 Their instances and tie nets are named ``spare_*`` and stand in the routed
@@ -217,8 +218,9 @@ use a spare, a change takes its inputs off the tie net, connects them and its
 output, and routes only the nets that it touched, as ``eco/twos/eco.tcl``
 does for the two's complement sample code (interface chapter, Alternative
 reading: two's complement). A spare flop takes its clock from a leaf of the
-tree with fewer than eight sinks and its reset from a leaf of the reset tree,
-and needs a new sign-off run for hold and slew. The partition's change is
+tree with fewer than eight sinks and its reset through the cluster's spare
+buffer from the nearest reset leaf, and needs a new sign-off run for hold and
+slew. The partition's change is
 made once, in the partition's layout, and reaches all four copies.
 
 Integration trial

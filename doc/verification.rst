@@ -532,14 +532,14 @@ needed for the code.
 
 The bench check was run on the variant's RTL, on the released partition RTL
 with the variant's testbench and cases, and on the release as it stands, one
-after the other with 4 jobs::
+after the other with 4 jobs, each with a configuration that holds the top's
+limits and settings and names the design file that ``make twos-sources``
+writes (``build/twos/src/designs/ddm_top.json``), as
+``signoff/ddm_top_twos.toml`` does. For the released RTL a copy of that design
+file listed ``rtl/point/ddm_point.sv`` in place of the patched copy::
 
-    python3 scripts/variant.py twos --out build/tbwork/twos
-    signoff run build/tbwork/top_twos.toml --only design,bench -j 4 --out build/tbwork/out_top
-
-``build/tbwork/top_twos.toml`` includes the top's limits and settings and
-names the variant's ``ddm_top.json``. For the released RTL its copy lists
-``rtl/point/ddm_point.sv`` in place of the patched copy.
+    make twos-sources
+    signoff run signoff/ddm_top_twos.toml --only design,bench -j 4
 
 =================== ================ ================================== ==========
 design              run              outcome                            processor
@@ -559,7 +559,24 @@ release             all three        pass, with the variant's counts    100.6 s
 The variant's bench check took 96 s (110.3 s of processor time over the three
 runs), and the release's 81 s (100.6 s) in the same session. The reset sweep
 compares no records, so it passes with either reading of the code. The
-variant's testbench has not been run at gate level or in the mutation check.
+variant's whole sign-off runs its coverage and mutation checks on the
+variant's RTL (run 012).
+
+The same cases were run at gate level on the partition's netlists, with the
+variant's configuration and the released layout in place of the changed one,
+and in the variant's whole sign-off run (run 012)::
+
+    signoff run signoff/ddm_point_twos.toml --only design,gatesim -D layout=build/ddm_point/final
+
+================================ ============================================
+netlist                          gate-level runs in the two's complement code
+================================ ============================================
+release 1.2 (before the ECO)     workload and traffic fail from every start
+                                 state at record 0 word 4 (000dc9fa for
+                                 0013b951, 000f2d15 for 000ed2c5), the reset
+                                 sweep passes
+after the ECO                    all three pass (run 012)
+================================ ============================================
 
 Limits
 ------
