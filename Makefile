@@ -129,6 +129,7 @@ $(TWOS)/ddm_point/synth/ddm_point.v: $(TWOS_SOURCES) flow/constraints/ddm_point_
 signoff-twos: synth-twos twos-top
 	signoff run signoff/ddm_point_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	signoff run signoff/ddm_top_twos.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory twos-top-frozen
 
 # spare cells of both routed levels against the units that they serve, and
 # the delay that a spare adds at a distance (floorplan chapter, Spare cells)

@@ -47,3 +47,9 @@ $(TWOS_TOP)/6_final.gds: $(TOP_FINAL)/6_final.gds $(TWOS_POINT)/ddm_point.lef
 rules-twos:
 	$(RULES) --clocks core_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(TWOS_POINT)/6_final.def \
 	  --places $(TWOS_POINT)/rule_places.txt 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(TWOS_POINT)/rule_report.txt
+
+# the top's own layout is the release's: the change lies inside the partition
+TWOS_FROZEN_DEF ?= $(TWOS_TOP)/6_final.def
+.PHONY: twos-top-frozen
+twos-top-frozen:
+	cmp $(TOP_FINAL)/6_final.def $(TWOS_FROZEN_DEF) && echo "twos-top-frozen: PASS, the variant's top DEF is the release's"
