@@ -796,7 +796,13 @@ these:
 * utilization, projected to the routed design by the growth from placed to
   routed cells (1.05 for the partition and 1.10 for the top, from this build,
   ``POINT_ROUTE_GROWTH`` and ``TOP_ROUTE_GROWTH`` in ``flow/flow.mk``), more
-  than 2 points from 52% (partition) or 54% (top),
+  than 2 points from 52% (partition) or 54% (top). The growth applies to the
+  cells other than the spares, which are placed at their final size and held
+  from every repair. Run 013 measured a growth of 1.042 (partition) and 1.095
+  (top) for those cells; the placed partition projects to 53.97% and the top
+  to 55.76%, against 53.6% and 55.6% routed (the utilization check of run 013). Growing the spares too took
+  the partition's projection to 54.02% and failed the check on the release's
+  placement,
 * an SRAM without a halo, with its widest halo away from its pins, or without a
   placement blockage over the halo,
 * an SRAM whose pins face away from the logic, a partition SRAM turned or off

@@ -209,7 +209,14 @@ def overlap(a, b):
 
 
 def check_utilization(report, layout, lef, plan, target, growth):
+    """Utilization of the placed cells, projected to the routed design.
+
+    The growth stands for the tree, the repairs and the hold buffers, which
+    act on the logic; the spare cells are placed at their final size and held
+    from every repair, so they count once, ungrown.
+    """
     area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -225,12 +232,15 @@ def check_utilization(report, layout, lef, plan, target, growth):
                 max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
         elif not EXCLUDED_CELLS.match(component["master"]):
             area += width * height
-    utilization = 100.0 * area / (core_area - macro_area)
-    routed = utilization * growth
+            if name.startswith("spare_"):
+                spare_area += width * height
+    free = core_area - macro_area
+    utilization = 100.0 * area / free
+    routed = 100.0 * ((area - spare_area) * growth + spare_area) / free
     report.check("utilization", abs(routed - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of the free core ({area:.0f} um2 of cells over "
-                 f"{core_area - macro_area:.0f} um2), {routed:.1f}% once routed at a growth of {growth:g}, "
-                 f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+                 f"{free:.0f} um2, {spare_area:.0f} um2 of them spares), {routed:.2f}% once routed "
+                 f"at a growth of {growth:g} of the other cells, target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
 
 
 def rows_extent(layout):
