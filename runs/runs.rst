@@ -33,6 +33,14 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 010   top of run 010, chip trial     chip trial   +1.876     0         +0.114  --        0     --
 011   partition, release 4e720e7     sign-off     +1.265     0         +0.102  0         0     476,278
 011   top, release 4e720e7           sign-off     +1.107     0         +0.111  1,288 (b) 0     202,710
+012   partition, spares              sign-off     +1.247     0         +0.119  0         0     487,954
+012   top, spares                    sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
+012   partition, twos ECO            sign-off     +1.247     0         +0.119  0         0     487,954
+012   top, twos ECO (frozen open)    sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
+013   partition, candidate 2f5348b   sign-off     +1.247     0         +0.119  0         0     487,954
+013   top, candidate 2f5348b         sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
+014   partition, release 1c0b7e5     sign-off     +1.247     0         +0.119  0         0     487,954
+014   top, release 1c0b7e5           sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -47,7 +55,12 @@ chip trial.
 (c) the stage's repair then stopped with 17,202 tracks over. Run 009 judged
 three attempts on the arm at global routing (run record); run 010 is the
 whole make signoff of the taller arm with the planned reset trees.
-The whole sign-off runs of each run are in its record. ``runs/signoff.csv``
-holds the figures that the sign-off command wrote with ``--record`` on the
-runs of run 010, and ``signoff-ddm_point.txt`` and ``signoff-ddm_top.txt`` the
-check lines of each.
+Run 012 added the spare cells and the two's complement variant; the
+variant's top failed only its frozen check, which can't compare the top's
+unchanged layout with itself. Run 013 is the release's make signoff on
+commit 2f5348b with that item open on a ``tool:`` row, which CI failed in the
+floorplan check's projection of the placed partition; run 014 is the release
+run on commit 1c0b7e5. The whole sign-off runs of each run are in its record.
+``runs/signoff.csv`` holds the figures that the sign-off command wrote with
+``--record`` on the runs of run 014, and the ``signoff-*.txt`` files the check
+lines of each of its four configurations.
