@@ -800,9 +800,9 @@ these:
   cells other than the spares, which are placed at their final size and held
   from every repair. Run 013 measured a growth of 1.042 (partition) and 1.095
   (top) for those cells; the placed partition projects to 53.97% and the top
-  to 55.76%, against 53.6% and 55.6% routed (the utilization check of run 013). Growing the spares too took
-  the partition's projection to 54.02% and failed the check on the release's
-  placement,
+  to 55.76%, against 53.6% and 55.6% routed (the utilization check of run
+  013). Growing the spares too took the partition's projection to 54.02% and
+  failed the check on the release's placement,
 * an SRAM without a halo, with its widest halo away from its pins, or without a
   placement blockage over the halo,
 * an SRAM whose pins face away from the logic, a partition SRAM turned or off

@@ -495,6 +495,43 @@ had an epoch with enable 0. That epoch now ends with a Doppler pass and a
 finished map in the mutant, which is discarded under back-pressure and shows
 as OVERRUNS 5 instead of 4.
 
+Survivors of the partition's run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's own sign-off run draws its mutants apart from the top's and
+leaves four survivors, the same in runs 011, 013 and 014: one of the 30 drawn
+over all modules and three of the 20 drawn in control logic. None of them
+was written up before release 1.2. The reasons below come from reading the
+RTL and are arguments, not proofs: no scratch run was made for them and no
+test was added. The check passes with them (29 of 30 and 17 of 20).
+
+=============================================== ==================================================
+mutant                                          reason, from the RTL
+=============================================== ==================================================
+27: ``low`` of a lag's accumulator not reset    ``restart`` replaces ``low`` by the addend and
+(``ddm_point_accumulator.sv:20``)               clears ``upper``, and the sum is read only at a
+                                                sub-interval's close, the first of which after a
+                                                reset is not written
+90: ``factor_power`` not reset                  a tag that travels with ``factor_valid``, which is
+(``ddm_point_doppler.sv:371``)                  reset, to ``result_power``; every use of it is
+                                                gated by ``product_valid`` or ``result_valid``
+103: ``!result_power`` stuck at 1 in            a power slot then also writes its product into
+``product_write``                               the working register of its own second index,
+(``ddm_point_doppler.sv:550``)                  which that slot has already read; power slots are
+                                                a pass's last, and the next pass's first stage
+                                                loads every working register from the dump words
+                                                before any read
+105: ``read_here[0]`` stuck at 1                the first dump SRAM then reads at the read
+(``ddm_point_dump.sv:73``)                      address in every cycle that does not write, and
+                                                its capture register follows. The read address
+                                                holds between requests, so the capture keeps the
+                                                asked word unless that word is written
+                                                meanwhile; the Doppler stage's reads were not
+                                                traced against the dump's writes. The RTL's
+                                                assertion that no buffer reads and writes at once
+                                                should fail on it, yet did not stop its runs
+=============================================== ==================================================
+
 Two's complement variant
 ------------------------
 
