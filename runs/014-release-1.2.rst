@@ -43,6 +43,10 @@ The check lines of the four runs stand in ``runs/signoff-ddm_point.txt``,
   port paths setup +1.681 ns and hold +0.130 ns, estimate). The fault run
   failed on its obstructed track 572, as it must.
 - The variant's flat timing passed, with the release's figures.
+- The partition's timing views are written one corner a session. Read in
+  this run's views, the clock-to-output of ``map_overrun`` from ``core_clk``
+  (first entry of the rise table) is 1.736 ns slow, 1.102 ns typical and
+  0.739 ns fast, so the fast view carries the fast corner's delays.
 - The bench's runs took 107 to 122 s in the four sign-off runs (the bench
   check finished 104 to 171 s into each run), against the 40 s aim.
 
