@@ -10,10 +10,12 @@ PYTHON ?= python3
 PNR_EXE ?= openroad
 VIEWER_EXE ?= openroad
 
-POINT_NETLIST ?= $(BUILD_DIR)/ddm_point/synth/ddm_point.v
-POINT_SDC ?= $(BUILD_DIR)/ddm_point/synth/ddm_point.sdc
-TOP_NETLIST ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.v
-TOP_SDC ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.sdc
+POINT_DESIGN ?= ddm_point
+TOP_DESIGN ?= ddm_top
+POINT_NETLIST ?= $(BUILD_DIR)/$(POINT_DESIGN)/synth/$(POINT_DESIGN).v
+POINT_SDC ?= $(BUILD_DIR)/$(POINT_DESIGN)/synth/$(POINT_DESIGN).sdc
+TOP_NETLIST ?= $(BUILD_DIR)/$(TOP_DESIGN)/synth/$(TOP_DESIGN).v
+TOP_SDC ?= $(BUILD_DIR)/$(TOP_DESIGN)/synth/$(TOP_DESIGN).sdc
 
 # cell area over the scan netlist's, measured on the last run
 #
@@ -24,6 +26,9 @@ TOP_SDC ?= $(BUILD_DIR)/ddm_top/synth/ddm_top.sdc
 POINT_GROWTH ?= 1.10
 TOP_GROWTH ?= 1.2
 
+# partition height in stacks of 15.12 um
+POINT_STACKS ?= 62
+
 # routed cell area over the placed, which the floorplan checks of a placed
 # design apply before they judge its utilization
 POINT_ROUTE_GROWTH ?= 1.05
@@ -33,10 +38,10 @@ PLATFORM_COPY = $(BUILD_DIR)/platform/ihp-sg13g2
 FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 HOOKS = $(wildcard $(FLOW_SCRIPTS)/*.tcl)
 
-POINT_DIR = $(BUILD_DIR)/ddm_point
-POINT_RESULTS = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base
-TOP_DIR = $(BUILD_DIR)/ddm_top
-TOP_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/base
+POINT_DIR = $(BUILD_DIR)/$(POINT_DESIGN)
+POINT_RESULTS = $(POINT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base
+TOP_DIR = $(BUILD_DIR)/$(TOP_DESIGN)
+TOP_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/$(TOP_DESIGN)/base
 ABSTRACT_DIR = $(POINT_DIR)/abstract
 # the partition's views at the top; ABSTRACT_DIR lets the top be placed before the partition is routed
 POINT_VIEWS ?= $(POINT_DIR)/final
@@ -48,7 +53,7 @@ CELL_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_std
 SLOW = slow_1p08V_125C
 POINT_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib \
   $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SLOW).lib
-TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib $(POINT_VIEWS)/ddm_point_slow.lib \
+TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(SLOW).lib $(POINT_VIEWS)/$(POINT_DESIGN)_slow.lib \
   $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SLOW).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(SLOW).lib
 
 # pictures from the placed DEF: $(1) folder, $(2) LEFs, $(3) picture
@@ -59,7 +64,8 @@ PICTURE = cd $(1) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(2)" PICTURE_DEF=3
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(2)/orfs \
   FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) POINT_VIEWS=$(POINT_VIEWS)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) POINT_VIEWS=$(POINT_VIEWS) \
+  POINT_DESIGN=$(POINT_DESIGN) TOP_DESIGN=$(TOP_DESIGN)
 
 .PHONY: place-point place-top pictures floorplan-check abstract-point point-stage top-stage
 .PHONY: route-point route-top point-from top-from views-point views-top handoff
@@ -79,8 +85,8 @@ $(PLATFORM_COPY)/.copied: $(FLOW_SCRIPTS)/platform.py
 # partition
 # the growth figures above are inputs of the floorplans too
 $(POINT_DIR)/floorplan/floorplan.json: $(POINT_NETLIST) $(FLOW_SCRIPTS)/floorplan.py $(PLATFORM_COPY)/.copied $(FLOW_DIR)/flow.mk
-	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py point --netlist $(POINT_NETLIST) --design ddm_point \
-	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(POINT_GROWTH) --out $(POINT_DIR)/floorplan
+	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py point --netlist $(POINT_NETLIST) --design $(POINT_DESIGN) \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(POINT_GROWTH) --stacks $(POINT_STACKS) --out $(POINT_DIR)/floorplan
 
 place-point: $(POINT_DIR)/place/3_place.def
 
@@ -93,31 +99,31 @@ $(POINT_DIR)/place/3_place.def: $(POINT_DIR)/floorplan/floorplan.json $(POINT_SD
 	cp $(POINT_RESULTS)/3_place.odb $(POINT_RESULTS)/3_place.sdc $(POINT_DIR)/place/
 	cd $(POINT_DIR)/place && PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(POINT_SLOW_LIBS)" \
 	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/place_report.tcl | tee place_report.log
-	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),ddm_point_place.png)
+	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),$(POINT_DESIGN)_place.png)
 
 # partition views for the top, one corner a session
-abstract-point: $(ABSTRACT_DIR)/ddm_point.lef
+abstract-point: $(ABSTRACT_DIR)/$(POINT_DESIGN).lef
 
-$(ABSTRACT_DIR)/ddm_point.lef: $(POINT_DIR)/place/3_place.def
+$(ABSTRACT_DIR)/$(POINT_DESIGN).lef: $(POINT_DIR)/place/3_place.def
 	rm -rf $(ABSTRACT_DIR)/orfs
-	mkdir -p $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base
-	cp $(POINT_DIR)/place/3_place.odb $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/
-	grep -v '^ *set_driving_cell' $(POINT_DIR)/place/3_place.sdc > $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/3_place.sdc
+	mkdir -p $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base
+	cp $(POINT_DIR)/place/3_place.odb $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base/
+	grep -v '^ *set_driving_cell' $(POINT_DIR)/place/3_place.sdc > $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base/3_place.sdc
 	for corner in slow fast; do \
 	  $(call ORFS,point,$(ABSTRACT_DIR)) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
-	cp $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/ddm_point.lef $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/ddm_point/base/ddm_point_*.lib $(ABSTRACT_DIR)/
-	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $(ABSTRACT_DIR)/ddm_point.lef
+	cp $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base/$(POINT_DESIGN).lef $(ABSTRACT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/base/$(POINT_DESIGN)_*.lib $(ABSTRACT_DIR)/
+	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $(ABSTRACT_DIR)/$(POINT_DESIGN).lef
 
 # top
 $(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(POINT_DIR)/floorplan/floorplan.json $(FLOW_SCRIPTS)/floorplan.py
-	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) --design ddm_top \
+	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) --design $(TOP_DESIGN) \
 	  --partition $(POINT_DIR)/floorplan/floorplan.json \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(TOP_GROWTH) --out $(TOP_DIR)/floorplan
 
 place-top: $(TOP_DIR)/place/3_place.def
 
-$(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(POINT_VIEWS)/ddm_point.lef $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(HOOKS)
+$(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(POINT_VIEWS)/$(POINT_DESIGN).lef $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(HOOKS)
 	rm -rf $(TOP_DIR)/orfs
 	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/place
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -126,14 +132,14 @@ $(TOP_DIR)/place/3_place.def: $(TOP_DIR)/floorplan/floorplan.json $(POINT_VIEWS)
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/place/
 	cd $(TOP_DIR)/place && PLATFORM_DIR=$(PLATFORM_COPY) REPORT_LIBS="$(TOP_SLOW_LIBS)" \
 	  $(PNR_EXE) -exit $(FLOW_SCRIPTS)/place_report.tcl | tee place_report.log
-	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef,ddm_top_place.png)
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/$(POINT_DESIGN).lef,$(TOP_DESIGN)_place.png)
 
 .PHONY: picture-point picture-top
 picture-point:
-	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),ddm_point_place.png)
+	$(call PICTURE,$(POINT_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS),$(POINT_DESIGN)_place.png)
 
 picture-top:
-	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef,ddm_top_place.png)
+	$(call PICTURE,$(TOP_DIR)/place,$(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/$(POINT_DESIGN).lef,$(TOP_DESIGN)_place.png)
 
 pictures: picture-point $(if $(wildcard $(TOP_DIR)/place/3_place.def),picture-top)
 
@@ -147,7 +153,7 @@ floorplan-check-point:
 
 floorplan-check-top:
 	$(PYTHON) $(FLOW_SCRIPTS)/check_floorplan.py --def $(TOP_DIR)/place/3_place.def \
-	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef \
+	  --floorplan $(TOP_DIR)/floorplan/floorplan.json --config $(FLOW_DIR)/top/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/$(POINT_DESIGN).lef \
 	  --growth $(TOP_ROUTE_GROWTH)
 
 # routing, both levels
@@ -164,8 +170,8 @@ FROM ?= cts
 
 POINT_FINAL = $(POINT_DIR)/final
 TOP_FINAL = $(TOP_DIR)/final
-POINT_ECO = $(POINT_DIR)/orfs/results/ihp-sg13g2/ddm_point/eco
-TOP_ECO = $(TOP_DIR)/orfs/results/ihp-sg13g2/ddm_top/eco
+POINT_ECO = $(POINT_DIR)/orfs/results/ihp-sg13g2/$(POINT_DESIGN)/eco
+TOP_ECO = $(TOP_DIR)/orfs/results/ihp-sg13g2/$(TOP_DESIGN)/eco
 POINT_KEEP = -o $(POINT_RESULTS)/1_2_yosys.v -o $(POINT_RESULTS)/1_2_yosys.sdc
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 FINAL_FILES = 6_final.def 6_final.gds 6_final.odb 6_final.v 6_final.sdc 6_final.spef
@@ -203,26 +209,26 @@ route-point: $(POINT_FINAL)/6_final.gds views-point rules-point
 $(POINT_FINAL)/6_final.gds: $(POINT_DIR)/place/3_place.def $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
 	$(call ORFS,point,$(POINT_DIR)) $(POINT_KEEP) finish
 	$(call eco,point,$(POINT_DIR),$(POINT_RESULTS),$(POINT_ECO))
-	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),$(POINT_DESIGN))
 
 point-from:
 	$(if $(filter eco,$(FROM)),,$(call ORFS,point,$(POINT_DIR)) $(STAGES_FROM_$(FROM)))
 	$(call eco,point,$(POINT_DIR),$(POINT_RESULTS),$(POINT_ECO))
-	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),ddm_point)
+	$(call collect,$(POINT_ECO),$(POINT_FINAL),$(CELL_LEFS) $(SRAM_LEFS),$(POINT_DESIGN))
 
-TOP_PICTURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/ddm_point.lef
+TOP_PICTURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(POINT_VIEWS)/$(POINT_DESIGN).lef
 
 route-top: $(TOP_FINAL)/6_final.gds views-top rules-top
 
 $(TOP_FINAL)/6_final.gds: $(TOP_DIR)/place/3_place.def $(POINT_FINAL)/6_final.gds $(PROJECT_DIR)/tools/layout.mk $(PROJECT_DIR)/tools/layout_settings.tcl
 	$(call ORFS,top,$(TOP_DIR)) $(TOP_KEEP) finish
 	$(call eco,top,$(TOP_DIR),$(TOP_RESULTS),$(TOP_ECO))
-	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),$(TOP_DESIGN))
 
 top-from:
 	$(if $(filter eco,$(FROM)),,$(call ORFS,top,$(TOP_DIR)) $(STAGES_FROM_$(FROM)))
 	$(call eco,top,$(TOP_DIR),$(TOP_RESULTS),$(TOP_ECO))
-	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),ddm_top)
+	$(call collect,$(TOP_ECO),$(TOP_FINAL),$(TOP_PICTURE_LEFS),$(TOP_DESIGN))
 
 # hand-off views of a routed level, one corner a session
 #
@@ -242,10 +248,10 @@ done
 cd $(2)/orfs/results/ihp-sg13g2/$(3)/base && cp $(3).lef $(3)_slow.lib $(3)_typ.lib $(3)_fast.lib $(2)/
 endef
 
-views-point: $(POINT_FINAL)/ddm_point.lef
+views-point: $(POINT_FINAL)/$(POINT_DESIGN).lef
 
-$(POINT_FINAL)/ddm_point.lef: $(POINT_FINAL)/6_final.gds
-	$(call write_views,point,$(POINT_FINAL),ddm_point)
+$(POINT_FINAL)/$(POINT_DESIGN).lef: $(POINT_FINAL)/6_final.gds
+	$(call write_views,point,$(POINT_FINAL),$(POINT_DESIGN))
 	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $@
 
 # manufacturability rule counts on the routed DEF
@@ -256,25 +262,26 @@ rules-point:
 	$(RULES) --clocks core_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(POINT_FINAL)/6_final.def \
 	  --places $(POINT_FINAL)/rule_places.txt 2>&1 | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(POINT_FINAL)/rule_report.txt
 
-views-top: $(TOP_FINAL)/ddm_top.lef
+views-top: $(TOP_FINAL)/$(TOP_DESIGN).lef
 
-$(TOP_FINAL)/ddm_top.lef: $(TOP_FINAL)/6_final.gds
-	$(call write_views,top,$(TOP_FINAL),ddm_top)
+$(TOP_FINAL)/$(TOP_DESIGN).lef: $(TOP_FINAL)/6_final.gds
+	$(call write_views,top,$(TOP_FINAL),$(TOP_DESIGN))
 	$(PYTHON) $(FLOW_SCRIPTS)/abstract_lef.py $@ --top-metal-signals
 
 rules-top:
 	$(RULES) --clocks core_clk samp_clk reg_clk --lef $(CELL_LEFS) $(SRAM_LEFS) --def $(TOP_FINAL)/6_final.def \
-	  --partition ddm_point --partition-lef $(POINT_VIEWS)/ddm_point.lef --partition-def $(POINT_FINAL)/6_final.def \
+	  --partition $(POINT_DESIGN) --partition-lef $(POINT_VIEWS)/$(POINT_DESIGN).lef --partition-def $(POINT_FINAL)/6_final.def \
 	  --partition-clocks core_clk --places $(TOP_FINAL)/rule_places.txt 2>&1 \
 	  | grep -v '^\[\|^OpenROAD\|^Features\|^This\|^Components' | tee $(TOP_FINAL)/rule_report.txt
 
 # hand-off, both levels
-HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF ?= $(BUILD_DIR)/handoff
 
-handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
+handoff: $(POINT_FINAL)/$(POINT_DESIGN).lef $(TOP_FINAL)/$(TOP_DESIGN).lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in ddm_point ddm_top; do \
+	for pair in $(POINT_DESIGN):ddm_point $(TOP_DESIGN):ddm_top; do \
+	  level=$${pair%:*}; constraints=$${pair#*:}; \
 	  final=$(BUILD_DIR)/$$level/final; \
 	  cp $$final/6_final.gds $(HANDOFF)/$$level.gds; \
 	  cp $$final/6_final.v $(HANDOFF)/$$level.v; \
@@ -283,7 +290,8 @@ handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
 	  cp $$final/6_final.spef $(HANDOFF)/$$level.spef; \
 	  cp $$final/6_final.sdc $(HANDOFF)/$$level.sdc; \
 	  cp $$final/$$level.lef $$final/$${level}_slow.lib $$final/$${level}_typ.lib $$final/$${level}_fast.lib $(HANDOFF)/; \
-	  cp $(FLOW_DIR)/constraints/$${level}_func.sdc $(FLOW_DIR)/constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	  cp $(FLOW_DIR)/constraints/$${constraints}_func.sdc $(HANDOFF)/$${level}_func.sdc; \
+	  cp $(FLOW_DIR)/constraints/$${constraints}_shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
 	  cp $$final/rule_report.txt $(HANDOFF)/$${level}_rules.txt; \
 	done
 	ls -l $(HANDOFF)
@@ -291,20 +299,20 @@ handoff: $(POINT_FINAL)/ddm_point.lef $(TOP_FINAL)/ddm_top.lef
 # pin tables of the hand-off abstracts, committed under doc/
 .PHONY: pin-tables
 pin-tables: handoff
-	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/ddm_top.lef --title "Pins of ddm_top" \
-	  --out $(PROJECT_DIR)/doc/pins_ddm_top.rst
-	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/ddm_point.lef --title "Pins of ddm_point" \
-	  --out $(PROJECT_DIR)/doc/pins_ddm_point.rst
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/$(TOP_DESIGN).lef --title "Pins of $(TOP_DESIGN)" \
+	  --out $(PROJECT_DIR)/doc/pins_$(TOP_DESIGN).rst
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_table.py --lef $(HANDOFF)/$(POINT_DESIGN).lef --title "Pins of $(POINT_DESIGN)" \
+	  --out $(PROJECT_DIR)/doc/pins_$(POINT_DESIGN).rst
 
 # routing along the top's arm: overflow by place at global routing, the nets
 # across the arms, and the nets along them as sign-off extracted them against
 # the global routes' estimate, once the top's sign-off run has written its
 # parasitics
 .PHONY: arm-report grt-estimates
-TOP_REPORTS = $(TOP_DIR)/orfs/reports/ihp-sg13g2/ddm_top/base
+TOP_REPORTS = $(TOP_DIR)/orfs/reports/ihp-sg13g2/$(TOP_DESIGN)/base
 ARM_CONGESTION ?= global=$(TOP_REPORTS)/congestion.rpt
 ARM_ESTIMATES ?= $(TOP_REPORTS)/grt_estimates.tsv
-ARM_SPEF ?= $(BUILD_DIR)/signoff/ddm_top/parasitics/slow_1p08V_125C.spef
+ARM_SPEF ?= $(BUILD_DIR)/signoff/$(TOP_DESIGN)/parasitics/slow_1p08V_125C.spef
 ARM_DEF ?= $(TOP_FINAL)/6_final.def
 ARM_OUT ?= $(TOP_FINAL)/arm_report.txt
 

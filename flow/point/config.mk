@@ -1,10 +1,11 @@
-export DESIGN_NAME = ddm_point
-export DESIGN_NICKNAME = ddm_point
+POINT_DESIGN ?= ddm_point
+export DESIGN_NAME = $(POINT_DESIGN)
+export DESIGN_NICKNAME = $(POINT_DESIGN)
 export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(BUILD_DIR)/platform/ihp-sg13g2
 
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-export FLOORPLAN_TCL = $(BUILD_DIR)/ddm_point/floorplan/floorplan.tcl
+export FLOORPLAN_TCL = $(BUILD_DIR)/$(POINT_DESIGN)/floorplan/floorplan.tcl
 
 # libraries, macros last
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -20,7 +21,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-include $(BUILD_DIR)/ddm_point/floorplan/floorplan.mk
+include $(BUILD_DIR)/$(POINT_DESIGN)/floorplan/floorplan.mk
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_V = Metal4

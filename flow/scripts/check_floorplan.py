@@ -697,10 +697,11 @@ def main():
     plan = json.loads(Path(args.floorplan).read_text())
     config = read_config(args.config)
     lef = read_lef(args.lef)
-    target = TARGETS.get(layout["design"])
+    # the 64-lag derivative carries the released levels' names with a suffix
+    target = TARGETS.get(layout["design"].removesuffix("_l64"))
     report = Report()
     if target is None:
-        report.check("design", False, f"{layout['design']} is neither ddm_point nor ddm_top")
+        report.check("design", False, f"{layout['design']} is neither ddm_point nor ddm_top, nor a derivative of them")
         sys.exit(1)
 
     die = plan["die"]

@@ -41,6 +41,8 @@ PARTITION = {
     "pin_start": 8.4,
     "clock_pin": 3.36,
     "reset_pin": 5.04,
+    # the released partition's pin reach, which a taller derivative keeps
+    "pin_end": 142.8,
 }
 
 TOP = {
@@ -142,7 +144,7 @@ def cell_area(counts, sizes, skip):
     return cells, flops, area, scan_area
 
 
-def hub_and_pitch(width):
+def hub_and_pitch(width, narrowest):
     """Hub width and TopMetal1 strap pitch for partitions of this width.
 
     The east copies are mirrored about the y axis, so their straps keep the
@@ -153,6 +155,7 @@ def hub_and_pitch(width):
     """
     best = None
     low, high = TOP["hub_range"]
+    low = max(low, narrowest)
     pitch = snap(PARTITION["strap_pitch"] - 4.0, SITE, "up")
     while pitch <= PARTITION["strap_pitch"] + 4.0:
         count = round((width + TOP["hub"]) / pitch)
@@ -191,12 +194,15 @@ def partition(args, sizes):
     # The height is held at a whole number of 15.12 um stacks, so that the
     # outline stays put when the top trades its arm against its hub. The
     # width follows from the area.
-    height = round(STACK * PARTITION["stacks"], 4)
+    height = round(STACK * args.stacks, 4)
     width = snap(core_needed / (height - 2 * inset_y) + 2 * inset_x, SITE, "up")
     core_w = width - 2 * inset_x
     core_h = height - 2 * inset_y
     utilization = placed / (core_w * core_h - sram_area)
-    hub, pitch = hub_and_pitch(width)
+    # the hub holds the turned readout SRAM and the capture column beside it
+    record_height = sizes[RECORD_SRAM][1]
+    narrowest = TOP["sram_gap"] + SITE + record_height + TOP["halo_pin"] + TOP["capture_column"] + TOP["row_gap"]
+    hub, pitch = hub_and_pitch(width, narrowest)
 
     # map SRAMs along the far (west) end of both long edges, dump SRAMs beside
     # them, which leaves the south-east corner to the pins and the front end
@@ -227,7 +233,7 @@ def partition(args, sizes):
         "edge": "right",
         "clock": PARTITION["clock_pin"],
         "reset": PARTITION["reset_pin"],
-        "range": [PARTITION["pin_start"], snap(min(south_reach, north_reach), TRACK_Y, "down")],
+        "range": [PARTITION["pin_start"], min(snap(min(south_reach, north_reach), TRACK_Y, "down"), PARTITION["pin_end"])],
         "input_groups": ["smp_*", "str_*", "cfg_*"],
         "output_groups": ["map_*", "scan_*", "test_mode"],
     }
@@ -373,6 +379,8 @@ def main():
     parser.add_argument("--design")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--partition", help="floorplan.json of the partition, for the top")
+    parser.add_argument("--stacks", type=int, default=PARTITION["stacks"],
+                        help="partition height in stacks of the row and the reserved-track period")
     parser.add_argument("--growth", type=float, default=1.0,
                         help="placed cell area over the scan netlist's, from the last placement")
     parser.add_argument("--out", required=True)

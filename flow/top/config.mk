@@ -1,30 +1,32 @@
-export DESIGN_NAME = ddm_top
-export DESIGN_NICKNAME = ddm_top
+POINT_DESIGN ?= ddm_point
+TOP_DESIGN ?= ddm_top
+export DESIGN_NAME = $(TOP_DESIGN)
+export DESIGN_NICKNAME = $(TOP_DESIGN)
 export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(BUILD_DIR)/platform/ihp-sg13g2
 
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-export FLOORPLAN_TCL = $(BUILD_DIR)/ddm_top/floorplan/floorplan.tcl
+export FLOORPLAN_TCL = $(BUILD_DIR)/$(TOP_DESIGN)/floorplan/floorplan.tcl
 # the routed partition's views; the placed ones (build/ddm_point/abstract) serve an early top
-POINT_VIEWS ?= $(BUILD_DIR)/ddm_point/final
+POINT_VIEWS ?= $(BUILD_DIR)/$(POINT_DESIGN)/final
 PARTITION = $(POINT_VIEWS)
 
 # libraries, the partition's views and the macros last
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(PARTITION)/ddm_point.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-POINT_GDS ?= $(BUILD_DIR)/ddm_point/final/6_final.gds
+export ADDITIONAL_LEFS = $(PARTITION)/$(POINT_DESIGN).lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+POINT_GDS ?= $(BUILD_DIR)/$(POINT_DESIGN)/final/6_final.gds
 export ADDITIONAL_GDS = $(POINT_GDS) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION)/ddm_point_slow.lib \
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION)/$(POINT_DESIGN)_slow.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION)/ddm_point_fast.lib \
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION)/$(POINT_DESIGN)_fast.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION)/ddm_point_typ.lib \
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION)/$(POINT_DESIGN)_typ.lib \
   $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-include $(BUILD_DIR)/ddm_top/floorplan/floorplan.mk
+include $(BUILD_DIR)/$(TOP_DESIGN)/floorplan/floorplan.mk
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_V = Metal4
