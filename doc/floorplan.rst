@@ -887,3 +887,87 @@ top         2 SRAMs and 4 partitions         49.8%       +1.11 ns  0         ``u
 These are the placement reports of run 010. The routed results of both
 levels, and the runs that led to this arrangement, are recorded in the runs
 folder (runs 004, 009 and 010).
+
+Derivative of 64 lags
+---------------------
+
+The derivative ``ddm_top_l64`` keeps the released arrangement: four copies of
+``ddm_point_l64`` around the hub column and the arm, the same SRAM rows in the
+partition, the same pins and the same grids. Only the copies are larger, and
+the top follows from them. The floorplan script derives both outlines from the
+derivative's synthesized netlists, with the partition height and growth given
+by ``make signoff-l64`` (``L64_STACKS`` and ``L64_GROWTH`` in the Makefile).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+================================== ============== =====================================================
+quantity                           value          derivation
+================================== ============== =====================================================
+cells, synthesized                 24,905         5,000 of them flip-flops
+cell area, synthesized             432,747 um2
+cell area with scan flip-flops     505,323 um2
+routed cell area, estimate         568,488 um2    x 1.125, the released 1.10 with 2% for the spares,
+                                                  which the released outline left to its margin
+free core area at 52%              1,093,247 um2
+SRAM area                          459,645 um2    as released
+die height                         982.80 um      65 x 15.12 um (585 x 1.68 um)
+die width                          1,602.24 um    core area over the core height, on the site
+die area                           1.575 mm2      at most 1.65 mm2 (goal ``die_area_um2``)
+================================== ============== =====================================================
+
+The SRAMs keep their order along the data flow. The map SRAMs stand at the
+west end of both long edges and the dump SRAMs beside them, at x = 4.80 and
+801.60 um, the north pair now at y = 786.24 um. The logic band between the
+rows grows by 45.36 um in height and the east column by 118.56 um in width.
+The signal pins keep the released reach of 8.40 to 142.80 um from the edge
+beside the arm (``pin_end`` in the floorplan script), so that they stand at the
+same places relative to the hub, with ``core_clk`` and ``core_rst_n`` at 3.36
+and 5.04 um as before. Because the height is a multiple of 1.68 um, the mirrored
+south copies keep the reserved Metal5 tracks on the top's period, and the
+TopMetal1 straps take the pitch of 77.28 um that the hub rule below gives for
+this width.
+
+Top outline
+~~~~~~~~~~~
+
+========================= ========================================= =================
+quantity                  derivation                                value
+========================= ========================================= =================
+strap pitch P             multiple of 0.48 um near 75.6 um with the 77.28 um
+                          hub nearest 250 um
+hub                       24 P - 1,602.24                           252.48 um
+width                     2 x 1,602.24 + 252.48                      3,456.96 um
+arm                       28 x 1.68 um                              47.04 um
+height                    2 x 982.80 + 47.04                        2,012.64 um
+aspect ratio                                                        1.718
+die area                  at most 7.25 mm2 (goal ``die_area_um2``)  6.958 mm2
+========================= ========================================= =================
+
+The hub can't be narrower than 248.81 um. It holds the turned readout SRAM
+(219.77 um), the 2.40 um gap and one site on its west side, the 6 um pin-side
+halo and the capture column of 17.76 um on its east side, and the 2.40 um row
+gap to the east copies. The floorplan script now rejects any narrower hub,
+which the released width never came near.
+
+The top misses its utilization target. Its free core is the hub column over
+the whole height and the arm over both copies, less the two SRAMs, about
+415,000 um2 here against 374,000 um2 in the released top, while the top's own
+cells stay at about 208,000 um2 routed with spares (run 012). The taller
+copies lengthen the hub column, and the wider ones the arm. The table gives
+the outline for each partition height at the same partition area, with the
+top utilization projected from the released top's routed cell area.
+
+=========== ==================== ======= ============== ================
+stacks      copy (um)            hub     top            top utilization
+=========== ==================== ======= ============== ================
+62          1,680.00 x 937.44    252.00  1.879:1        52.2%
+63          1,653.12 x 952.56    254.88  1.824:1        50.9%
+64          1,627.20 x 967.68    250.56  1.768:1        51.3%
+65          1,602.24 x 982.80    252.48  1.718:1        50.2%
+=========== ==================== ======= ============== ================
+
+Only the released height reaches 52%, and only at 1.88:1. The derivative keeps
+the required shape of about 1.7:1 with 65 stacks and lists the top's
+utilization as a miss. The plan's top of 3,440 um assumed a hub of 240 um,
+which the readout SRAM and its capture column don't leave room for.

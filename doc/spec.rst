@@ -125,7 +125,39 @@ Sizing parameter
 set once after the first synthesis, to bring the partition nearest 18,000
 cells, and the top instantiates the partition with no override. The record
 length and header follow it. It is 48 (``ddm_pkg::LAGS``), which still gives
-20,746 synthesized cells, as the first synthesis run records.
+20,746 synthesized cells, as the first synthesis run records. The derivative
+below sets it to 64.
+
+Derivative of 64 lags
+---------------------
+
+A derivative of the design carries the 64 lags that were planned. It differs
+from the released design only in ``LAGS``, which is 64, and in its names. Its
+sources are written by ``scripts/derivative.py`` from the released ones into
+the build folder: the package sets ``LAGS`` to 64, and every module and the
+package take the suffix ``_l64``, so that a chip library can hold both builds.
+The released files keep ``LAGS`` at 48.
+
+==================== ======================== ============================
+item                 released design          derivative
+==================== ======================== ============================
+``LAGS``             48                       64
+partition            ``ddm_point``            ``ddm_point_l64``
+top                  ``ddm_top``              ``ddm_top_l64``
+record length        773 words                1,029 words
+header ``LAGS``      48                       64
+partition outline    at most 1.43 mm2         at most 1.65 mm2
+top outline          at most 6.25 mm2         at most 7.25 mm2
+bench cases          ``tests/cases``          ``tests/cases/l64``
+==================== ======================== ============================
+
+A record of the derivative is 5 + 16 x 64 words long. Clocks, modes, ports,
+memories, pipeline and latencies, budgets, scan, the reserved tracks and the
+manufacturability rules are those of the released design. The dump and map
+SRAMs already hold 64 lags, so the memories do not change. Each partition
+carries eight lag groups of eight accumulators, and the direct sample reaches
+all 64 accumulators in the same cycle as in the released design. The outlines
+are derived in the floorplan chapter.
 
 Clock gating and scan
 ---------------------
