@@ -171,7 +171,8 @@ def test_fft_matches_numpy():
     assert (bins_i[1], bins_q[1]) == (1, 0)
 
 
-def test_bin_zero_power_saturates():
+@pytest.mark.parametrize("lags", [48, 64])
+def test_bin_zero_power_saturates(lags):
     sums = np.full(8, -32768)
     bins_i, bins_q = doppler_fft(sums, sums)
     power = bin_power(bins_i, bins_q)
@@ -184,19 +185,21 @@ def test_bin_zero_power_saturates():
     epoch_samples = 40920
     count = 10 * epoch_samples + 64
     samples = np.where(np.arange(count) % 2 == 0, 0x4F4F4F4F, 0x6F6F6F6F).astype(np.uint32)
-    result = DdmModel(lags=64).run(samples, writes=[(0, "CONTROL", 1)])
+    result = DdmModel(lags=lags).run(samples, writes=[(0, "CONTROL", 1)])
 
     assert np.all(result.dumps[:, :, 0] == -32768)
     assert np.all(result.power[:, :, 0, 0] == 1 << 37)
     assert len(result.records) == 4
     for record in result.records:
+        assert len(record) == 5 + 16 * lags
         assert record[4] == MAX32
         assert record[-1] == crc32c_bitwise(words_to_bytes(record[:-1]))
 
 
+@pytest.mark.parametrize("lags", [48, 64])
 @pytest.mark.parametrize("build, scale", [(gen_cases.workload, 5), (gen_cases.traffic, 6)])
-def test_bench_case_of_strongest_negative_correlation(build, scale):
-    scenario = build()
+def test_bench_case_of_strongest_negative_correlation(build, scale, lags):
+    scenario = build(lags)
     result = gen_cases.run_model(scenario)
     [(epoch, point)] = scenario.negative_epochs
     assert scenario.fixed_steering[(epoch, point)] >> 8 == 0
@@ -213,6 +216,7 @@ def test_bench_case_of_strongest_negative_correlation(build, scale):
     record = record_by(result, point, integration.index)
     assert record.scale == scale
     bins = record.bins[:, 0]
+    assert bins.shape == (lags,)
     if scale <= 5:
         assert np.all(bins == MAX32)
     else:
@@ -310,6 +314,42 @@ def test_record_layout(lags):
     assert result.records[3][0] == 0xDD010003 | (lags << 8)
     assert result.sample_count == len(samples)
     assert result.epoch_count == 11
+
+
+@pytest.mark.parametrize("lags, folder", [(gen_cases.LAGS, "tests/cases"), (64, "tests/cases/l64")])
+def test_cases_are_up_to_date(lags, folder, tmp_path):
+    committed = gen_cases.ROOT / folder
+    gen_cases.write_cases(lags, tmp_path, gen_cases.remake_command(lags, committed))
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(path.name for path in committed.iterdir() if path.is_file())
+    for name in names:
+        assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), f"{folder}/{name}"
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
+
+
+@pytest.mark.parametrize("lags, folder", [(48, "tests/cases"), (64, "tests/cases/l64")])
+def test_case_files_at_their_lags(lags, folder):
+    length = 5 + 16 * lags
+    for name in ("workload", "traffic", "reset_sweep"):
+        records = read_hex(gen_cases.ROOT / folder / f"{name}.rec")
+        stim = read_hex(gen_cases.ROOT / folder / f"{name}.stim")
+        count, total = records[1], records[3]
+        assert records[2] == lags
+        assert total == count * length == len(records) - 4
+        for start in range(4, len(records), length):
+            record = records[start:start + length]
+            assert record[0] >> 8 == 0xDD0100 | lags
+            assert record[-1] == crc32c(record[:-1])
+
+        # minimum words: whole records, or the traffic run's cut 300 words into its eighth
+        if name == "traffic":
+            assert stim[9] == 7 * length + 300
+            assert stim[10] == 7
+        else:
+            assert stim[9] == count * length
 
 
 # both readings of the sample code, codes 00, 01, 10, 11
