@@ -107,6 +107,7 @@ module ddm_tb;
 
   // run state
   string test_name;
+  string cases;
   logic [31:0] stim [0:STIM_WORDS-1];
   logic [31:0] expected [0:EXPECT_WORDS-1];
   int checks = 0;
@@ -1151,12 +1152,22 @@ module ddm_tb;
       core_period = 8.695;
     set_pace(PACE_SLOW);
 
-    $readmemh({"tests/cases/", test_name, ".stim"}, stim);
-    $readmemh({"tests/cases/", test_name, ".rec"}, expected);
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+
+    $readmemh({cases, "/", test_name, ".stim"}, stim);
+    $readmemh({cases, "/", test_name, ".rec"}, expected);
     if (stim[0] !== STIM_FORMAT || expected[0] !== RECORD_FORMAT)
-      fail($sformatf("no stimulus or records for test %s", test_name));
+      fail($sformatf("no stimulus or records for test %s in %s", test_name, cases));
     expected_lags = expected[2];
     expected_total = expected[3];
+
+    // the record length follows LAGS, so the file must hold whole records of it
+    if (expected_lags < 48 || expected_lags > 64 || expected_total != expected[1] * (5 + 16 * expected_lags))
+      fail($sformatf("%s/%s.rec: %0d words are not %0d records at LAGS %0d", cases, test_name, expected_total,
+                     expected[1], expected_lags));
+    $display("%s: cases from %s, LAGS %0d, records of %0d words", test_name, cases, expected_lags,
+             5 + 16 * expected_lags);
 
     gen_seed = stim[3];
     for (int point = 0; point < 4; point++) begin
