@@ -6,8 +6,8 @@ as ``dut``, with no parameter override, and checks it against the reference
 model (``model/ddm_model.py``) through the ports alone. It was written from
 the interface specification. The expected records and
 the stimulus tables are made in advance by ``tests/gen_cases.py``, which runs
-the model, and the testbench reads them from ``tests/cases/`` with
-``$readmemh``. The testbench writes no file and uses no DPI.
+the model, and the testbench reads them with ``$readmemh`` from the folder
+that the ``+cases`` plusarg names (``tests/cases`` by default). The testbench writes no file and uses no DPI.
 
 Testbench
 ---------
@@ -58,6 +58,8 @@ check                   rule
 record words            every word equals the expected record stream, in order
 record length           ``rec_last`` is 1 on word 5 + 16 x ``LAGS`` - 1 of each record and 0
                         elsewhere, with ``LAGS`` taken from word 0
+records file            the word count of ``NAME.rec`` is its record count times
+                        5 + 16 x ``LAGS``, with its ``LAGS`` from 48 to 64
 header                  word 0 holds 8'hDD, format 8'h01, the expected ``LAGS`` and zeros
 CRC                     the last word equals the CRC-32C that the testbench computes bit by
                         bit over the words before it
@@ -291,9 +293,11 @@ Expected results
 
 ``python3 tests/gen_cases.py`` rewrites every file in ``tests/cases/``. It
 builds each run's schedule, generates its samples, runs the model, and writes
-two files, each opening with a comment that names the generator. ``LAGS`` is
-set in ``gen_cases.py`` to the value in force (48), and a change of ``LAGS``
-needs the files made again.
+two files, each opening with a comment that names the command that made it.
+``LAGS`` is read from the RTL package (48), and ``--lags`` and ``--out`` make
+the cases of another value in another folder. The model test
+``test_cases_are_up_to_date`` makes both folders again and compares them byte
+for byte with the committed files.
 
 ========================== ============================================================
 file                       content
@@ -615,6 +619,119 @@ release 1.2 (before the ECO)     workload and traffic fail from every start
 after the ECO                    all three pass (run 012)
 ================================ ============================================
 
+64-lag derivative
+-----------------
+
+The derivative ``l64`` is the released RTL with ``LAGS`` = 64 and every
+module suffixed ``_l64``. ``scripts/derivative.py l64 --out build/l64/src``
+writes its RTL, a copy of the testbench that places ``ddm_top_l64`` as
+``dut``, and its design files, whose runs are the release's with
+``+cases=tests/cases/l64``. The cases are made by::
+
+    python3 tests/gen_cases.py --lags 64 --out tests/cases/l64
+
+The schedules, samples and steering are the release's, so only what follows
+the record length differs.
+
+=============================== ====================== ======================
+item                            48 lags                64 lags
+=============================== ====================== ======================
+record                          773 words              1,029 words
+header word 0, bits 15:8        48                     64
+workload, words compared        3,092 (4 records)      4,116 (4 records)
+traffic, core reset after word  5,711 (7 x 773 + 300)  7,503 (7 x 1,029 + 300)
+broadcast copies in a partition 6                      8
+=============================== ====================== ======================
+
+The steering puts every peak at lags 8 to 55, which all lie inside a map of
+64 lags, while at 48 lags the peaks from lag 48 up fall outside the map. In
+the epochs of the strongest negative correlation all 64 lags saturate, and
+``gen_cases.py`` asserts it. A record is longer than the 512-word record FIFO
+at either value, so with ``rec_ready`` at 0 the readout stops inside point
+0's first record, no map is released, and the traffic run's second
+integration is discarded at all four points as at 48 lags (OVERRUNS 4, and
+an overrun count of 1 in the third integration's headers).
+
+The testbench takes ``LAGS`` from the records file and checks the header's
+``LAGS``, ``rec_last`` on word 1,028 and the CRC over words 0 to 1,027 of
+each record. The design's own assertions run in every copy. One of them
+(``gen_latency_check`` in ``ddm_point``) holds that the direct sample reaches
+each of the eight broadcast copies exactly two cycles after the partition's
+input register, and a failed assertion ends the run in both simulators.
+
+Short run
+~~~~~~~~~
+
+``make l64-bench`` (``scripts/l64.mk``) writes the derivative's sources
+again whenever the released RTL, testbench or design files are newer, and
+runs the workload, traffic and reset sweep of ``tests/cases/l64`` on the
+derivative's RTL and testbench in the project's four-state simulator (tools
+chapter), each on 2 threads. It passes only if every run prints
+``BENCH PASS`` and exits with 0, and the simulator stops a run at its first
+error. From an empty build folder it took 14 s (commit 6cfe214).
+``L64_DESIGN``, ``L64_TB`` and ``L64_CASES`` point it at other sources or
+cases.
+
+The runs below used them. The derivative and the released RTL ran on
+``tests/cases/l64``. The flipped bit is bit 0 of record 2 word 700 in a copy
+of the workload's ``.rec``. The late broadcast valid is a copy of the
+derivative's correlator in which the eighth lag group takes its broadcast
+valid one cycle late.
+
+=========================== =====================================================
+sources and cases           outcome of ``make l64-bench``
+=========================== =====================================================
+derivative                  pass, 4 records (4,116 words), 7 records and 300
+                            words (7,503), 745 checks
+released RTL and testbench  workload and traffic fail at 10,094 and 8,098 us,
+                            record 0 word 0: LAGS 48, expected 64. The reset
+                            sweep passes, since it compares no records.
+flipped bit                 fail at record 2 word 700 (00028dc0, expected
+                            00028dc1)
+late broadcast valid        fail at 7,809 ns on ``gen_latency_check[7]`` of
+                            ``u_point0``
+release on ``tests/cases``  pass, with the release's counts
+=========================== =====================================================
+
+The late broadcast valid leaves the workload's records unchanged. Without the
+stop at the first error, that run compared all 4,116 words and printed
+``BENCH PASS`` while the assertion failed in all four copies, so only the
+assertion catches it. The sign-off bench check stopped the same scratch
+derivative on the same assertion at 7,809 ns.
+
+Sign-off bench check
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench was run through the sign-off command with a
+configuration outside the repository that includes
+``signoff/ddm_top_l64.limits.toml`` and ``signoff/ddm_top.settings.toml`` and
+names ``build/l64/src/designs/ddm_top_l64.json``, and the release's with
+``signoff/ddm_top.toml``, one after the other on commit 6cfe214::
+
+    python3 scripts/derivative.py l64 --out build/l64/src
+    signoff run CONFIG --only lock,design,bench -j 3
+
+============ =========== ========== ============ ============== ==============================
+design       run         simulated  core cycles  processor time outcome
+============ =========== ========== ============ ============== ==============================
+64 lags      workload    10.2 ms    1,175,082    41.6 s         pass, 4 records, 4,116 words,
+                                                                ``input_msps`` 40.922
+64 lags      traffic     12.2 ms    1,399,749    91.2 s         pass, 7 records and 300 words,
+                                                                7,503 words
+64 lags      reset_sweep 0.64 ms    73,097       4.2 s          pass, 745 checks
+48 lags      workload    10.2 ms    1,169,681    42.7 s         pass, 4 records, 3,092 words,
+                                                                ``input_msps`` 40.922
+48 lags      traffic     12.1 ms    1,386,394    75.8 s         pass, 7 records and 300 words,
+                                                                5,711 words
+48 lags      reset_sweep 0.64 ms    73,097       3.4 s          pass, 745 checks
+============ =========== ========== ============ ============== ==============================
+
+Both runs passed the lock, design and bench checks. The bench check took
+114 s at 64 lags (137 s of processor time) and 100 s at 48 lags (122 s), and
+the sign-off command reported ``bench_input_msps`` 40.922 for both. The
+traffic run took 15 s more processor time at 64 lags for 1% more core
+cycles.
+
 Limits
 ------
 
@@ -627,6 +744,6 @@ The input FIFO holds only a few words in the traffic bursts. Higher fill
 levels are reached only in the overflow step of the reset sweep, where no
 records are compared.
 
-The testbench reads ``tests/cases/`` when a run starts. A bench built from an
+The testbench reads its cases folder when a run starts. A bench built from an
 older testbench must not run on newer cases, and the format word of the
 stimulus table changes whenever the meaning of the table does.
