@@ -674,7 +674,8 @@ cases.
 
 The runs below used them. The derivative and the released RTL ran on
 ``tests/cases/l64``. The flipped bit is bit 0 of record 2 word 700 in a copy
-of the workload's ``.rec``. The late broadcast valid is a copy of the
+of the workload's ``.rec``, and the wrong ``LAGS`` is 48 in the header of
+another copy. The late broadcast valid is a copy of the
 derivative's correlator in which the eighth lag group takes its broadcast
 valid one cycle late.
 
@@ -688,6 +689,7 @@ released RTL and testbench  workload and traffic fail at 10,094 and 8,098 us,
                             sweep passes, since it compares no records.
 flipped bit                 fail at record 2 word 700 (00028dc0, expected
                             00028dc1)
+wrong ``LAGS``              fail at 0 ns, 4116 words are not 4 records at LAGS 48
 late broadcast valid        fail at 7,809 ns on ``gen_latency_check[7]`` of
                             ``u_point0``
 release on ``tests/cases``  pass, with the release's counts
