@@ -1,6 +1,4 @@
-# bench of the 64-lag derivative on its own RTL and bench copy, every case of
-# tests/cases/l64 against the model; L64_DESIGN, L64_TB and L64_CASES point
-# it at other sources or cases
+# bench of the 64-lag derivative
 L64 = $(BUILD)/l64
 L64_SOURCES = $(L64)/src/designs/ddm_top_l64.json
 L64_DESIGN ?= $(L64_SOURCES)

@@ -43,9 +43,9 @@ define simulate
 $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 endef
 
-# testbench run on a fixed number of threads: $(call simulate_bench,file list,top,seed,threads,plusargs)
-# The first error ends the run, because a failed assertion of the design
-# would otherwise leave the bench running on to its own verdict.
+# testbench run: $(call simulate_bench,file list,top,seed,threads,plusargs)
+# the first error ends the run, since a failed assertion of the design
+# would otherwise leave the bench running on to its own verdict
 define simulate_bench
 $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(4) --stop-after-errors 1 $(5)
 endef
