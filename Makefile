@@ -171,6 +171,8 @@ handoff-l64: l64-sources
 integration-trial-l64 integration-trial-fault-l64: l64-sources
 	$(L64_MAKE) $(@:-l64=)
 
+-include scripts/l64.mk
+
 # spare cells of both routed levels against the units that they serve, and
 # the delay that a spare adds at a distance (floorplan chapter, Spare cells)
 PLATFORM_LEF = $(BUILD)/platform/ihp-sg13g2/lef
@@ -195,7 +197,7 @@ test-model:
 
 # continuous integration
 CI_STEPS = test-model func bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top \
-  synth-l64
+  synth-l64 l64-bench
 
 ci:
 	@passed=0; failed=0; \

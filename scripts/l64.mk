@@ -1,6 +1,4 @@
-# bench of the 64-lag derivative
-L64 = $(BUILD)/l64
-L64_SOURCES = $(L64)/src/designs/ddm_top_l64.json
+# bench of the 64-lag derivative, whose sources the Makefile writes
 L64_DESIGN ?= $(L64_SOURCES)
 L64_TB ?= $(L64)/src/tb/ddm_tb.sv
 L64_CASES ?= tests/cases/l64
@@ -11,12 +9,7 @@ L64_RUN = $(L64)/bench
 
 L64_SRAM_MODELS = RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal $(SRAM_MACROS)
 
-.PHONY: l64-sources l64-bench
-
-l64-sources: $(L64_SOURCES)
-
-$(L64_SOURCES): scripts/derivative.py design.json designs/ddm_point.json $(TOP_RTL) tb/ddm_tb.sv
-	python3 scripts/derivative.py l64 --out build/l64/src
+.PHONY: l64-bench
 
 # the SRAM models without their timing checks, which fire at zero delay
 l64-bench: $(L64_DESIGN)
