@@ -8,17 +8,16 @@ from pathlib import Path
 import checklib
 from checklib import CheckError, Results
 
-CORNER = "typ"
 SUPPLY = 1.2
 COMBINED_PCT = 3.0
 TOP_SHARE_PCT = 1.0
 POINT_SHARE_PCT = 2.0
-SDC = {"ddm_point": "ddm_point_func.sdc", "ddm_top": "ddm_top_func.sdc"}
 
 # the partition is fed along its TopMetal1 pins, the top from a TopMetal2 strap pattern
 FEED = {"ddm_point": "FULL", "ddm_top": "STRAPS"}
 BUCKET = 10.0
 VIA_REACH = 3.0
+FEED_TOLERANCE = 0.02
 
 # TopMetal2 straps of the chip every 40 tracks of 4 um (160 um), until the
 # chip's own pitch is known
@@ -51,17 +50,10 @@ def session(stage, level, instance_power):
     with open(power_file, "w") as text:
         for name, power in instance_power.items():
             text.write(f"{name}\t{power!r}\n")
-    libs = [checklib.std_lib(CORNER)] + checklib.sram_libs(CORNER, [level])
-    if level == "ddm_top":
-        libs.append(stage.view_lib(CORNER))
-    sdc = checklib.ROOT / "flow" / "constraints" / SDC[level]
-    spef = stage.parasitics(level, CORNER) if stage.name == "final" else ""
-    checklib.need(stage.layout[level], sdc, *libs, *stage.lefs(level))
-    env = {"CHECK_LEFS": " ".join(map(str, stage.lefs(level))), "CHECK_LIBS": " ".join(map(str, libs)),
-           "CHECK_DEF": str(stage.layout[level]), "CHECK_SDC": str(sdc), "CHECK_SPEF": str(spef),
+    checklib.need(stage.layout[level], *stage.lefs(level))
+    env = {"CHECK_LEFS": " ".join(map(str, stage.lefs(level))), "CHECK_DEF": str(stage.layout[level]),
            "CHECK_FEED": FEED[level], "CHECK_STRAP_TRACKS": str(STRAP_TRACKS), "CHECK_OUT": str(out),
-           "CHECK_POWER_FILE": str(power_file),
-           "PLATFORM_DIR": str(checklib.PLATFORM)}
+           "CHECK_POWER_FILE": str(power_file), "CHECK_SUPPLY": str(SUPPLY)}
     log = out / "session.log"
     status = checklib.run([checklib.OPENROAD, "-no_init", "-exit", checklib.ROOT / "scripts" / "ir_drop.tcl"],
                           log, 1800, env)
@@ -117,7 +109,8 @@ def read_limits(path):
     for index in range(1, len(order) - 1):
         if order[index][1] == "CUT" and order[index - 1][1] == order[index + 1][1] == "ROUTING":
             cuts[(order[index - 1][0], order[index + 1][0])] = order[index][0]
-    return limits, cuts
+    routing = [name for name, kind in order if kind == "ROUTING"]
+    return limits, cuts, routing
 
 
 def limit_of(table, width):
@@ -148,6 +141,20 @@ def distance(box, x, y):
 
 def inside(box, x, y, margin):
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def fed_current(path, routing):
+    """Net current from the highest layer of the solved grid into the layers below it, in mA."""
+    with open(path) as text:
+        rows = list(csv.DictReader(text))
+    layers = {row[key] for row in rows for key in ("Node0 Layer", "Node1 Layer")}
+    top = max(layers, key=routing.index)
+    total = 0.0
+    for row in rows:
+        lower, upper = row["Node0 Layer"], row["Node1 Layer"]
+        if (lower == top) != (upper == top):
+            total += float(row["Current"])
+    return abs(total) * 1e3, top
 
 
 def densities(level, net, currents, shapes, limits, cuts):
@@ -212,7 +219,7 @@ def main():
     try:
         stage = checklib.Stage(args.stage)
         checklib.need(tech)
-        limits, cuts = read_limits(tech)
+        limits, cuts, routing = read_limits(tech)
         point_table, point_instances = workload_power(args.power, "ddm_point")
         top_table, top_instances = workload_power(args.power, "ddm_top")
         # each copy draws the partition's whole power, which its abstract leaves out
@@ -224,8 +231,9 @@ def main():
         top_power, top_out, top_counts = session(stage, "ddm_top", top_instances)
     except CheckError as error:
         checklib.stop("ir-drop", str(error))
+    layouts = "placed" if stage.name == "placed" else "routed"
     print(f"ir-drop: at the typical corner ({SUPPLY} V), each instance drawing its power on the workload from "
-          f"{point_table} and {top_table}, {stage.parasitics_note()}")
+          f"{point_table} and {top_table}, on the {layouts} layouts")
     print(f"ir-drop: partition {1e3 * point_power:.2f} mW fed along its TopMetal1 pins, top {1e3 * top_power:.2f} mW "
           f"with the four copies at {1e3 * point_total:.2f} mW each (the top's table gave them "
           + ", ".join("none" if value is None else f"{1e3 * value:.2f} mW" for value in copies.values())
@@ -235,6 +243,22 @@ def main():
     for level, (given, unpowered, names) in (("ddm_point", point_counts), ("ddm_top", top_counts)):
         results.item(f"{level} instances without workload power", unpowered, "0", unpowered == "0",
                      f"{given} given; {names.strip()}")
+
+    # the solver must draw the table's power and nothing else
+    # The copies draw at their TopMetal1 pins, which lie on the top's highest
+    # layer, so no via below it carries their current.
+    copies_power = len(checklib.PARTITIONS) * point_total
+    for level, power, out in (("ddm_point", point_power, point_out), ("ddm_top", top_power - copies_power, top_out)):
+        expected = 1e3 * power / SUPPLY
+        for net in ("VDD", "VSS"):
+            try:
+                current, top = fed_current(out / f"{net}.current.csv", routing)
+            except (OSError, KeyError, ValueError) as error:
+                results.item(f"{level} {net} current fed", "unread", "", False, str(error))
+                continue
+            results.item(f"{level} {net} current fed", f"{current:.3f} mA",
+                         f"{expected:.3f} mA +/- {100 * FEED_TOLERANCE:g}%",
+                         abs(current - expected) <= FEED_TOLERANCE * expected, f"from {top}")
 
     # the partition's own drop plus the top's at its pins
     for net in ("VDD", "VSS"):

@@ -3,18 +3,11 @@ set out $::env(CHECK_OUT)
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
 read_def $::env(CHECK_DEF)
-read_sdc $::env(CHECK_SDC)
 
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+# No library, constraints or parasitics are read. With a library loaded the
+# solver adds the timing engine's own default-activity power to the table's,
+# which gave about six times the workload's current.
 
 # every instance draws its power on the workload, as the sign-off run's power
 # table gives it; an instance of the table that the layout lacks, or one of
@@ -70,6 +63,8 @@ if {$::env(CHECK_FEED) eq "STRAPS"} {
   }
 }
 
+set_pdnsim_net_voltage -net VDD -voltage $::env(CHECK_SUPPLY)
+set_pdnsim_net_voltage -net VSS -voltage 0
 foreach name {VDD VSS} {
   analyze_power_grid -net $name -source_type $::env(CHECK_FEED) -voltage_file $out/$name.voltage.csv \
     -enable_em -em_outfile $out/$name.current.csv
