@@ -163,6 +163,14 @@ pins, for ``VDD`` and ``VSS``, and must stay within 3% of 1.2 V. The shares of
 the levels are shown, since the sign-off command judges each against its
 budget.
 
+The analysis reads the LEFs and the DEF only. Once a Liberty library is
+loaded, the solver adds the timing engine's own default-activity power to
+the table's, which is five to six times the workload's. The current that
+each level's grid carries down from its highest layer must therefore match
+the table's power over 1.2 V within 2%. At the top the copies are left out
+of that sum, because they draw at their TopMetal1 pins, on the top's highest
+layer.
+
 The current of every grid segment and via of both levels is held against the
 ``DCCURRENTDENSITY AVERAGE`` limits of the kit's technology LEF, in mA/um of
 width for the metals and in mA a cut for the vias. A segment that matches no
@@ -270,6 +278,27 @@ net                 partition   top, worst  combined, worst
 The highest current against its limit is 58.5% of the Metal1 limit at the top
 (0.152 mA in a 0.26 um wide ``VSS`` rail) and 24.7% in the partition.
 
+These IR drop figures, and those of the runs up to 014, were taken with the
+libraries loaded, so the solver drew the partition's default-activity power
+besides the workload's 10 mW. With the check's inputs, ``report_power`` gives
+49 mW for release 1.1 and 61 mW for release 1.2. In release 1.2 that
+estimate doubled at the core's west end (4.7 to 9.1 mW within 300 um of the
+west edge, from 150 to 500 um up), which raised the combined drop to 0.335%
+and 0.474%, while the workload's power there and the grid stayed the same.
+On the layouts of release 1.2 (commit 1c0b7e5), the check at commit fce8104
+gives:
+
+=================== =========== =========== ==================
+net                 partition   top, worst  combined, worst
+=================== =========== =========== ==================
+``VDD``             0.054%      0.006%      0.060%
+``VSS``             0.056%      0.007%      0.063%
+=================== =========== =========== ==================
+
+The partition's shares equal those of its sign-off run (0.642 mV and
+0.674 mV). The highest current against its limit is then 8.3% in the
+partition and 7.8% at the top, both in Metal1 rails.
+
 The reset trees' figures by tree and corner are in the floorplan chapter
 (Reset distribution).
 
@@ -302,6 +331,9 @@ utilization    top DEF with ``u_point1`` moved 20.16 um east ``north channel 45.
                                                              (and the two utilization failures)
 IR drop        ``--limit 0.1``                               ``VDD u_point0 combined 0.163% <= 0.1% FAIL`` and
                                                              seven more, ``FAIL, 8 of 26 items failed``
+IR drop        the analysis script reading the typical       ``ddm_point VDD current fed 53.290 mA 8.461 mA
+               standard-cell library again (release 1.2's    +/- 2% FAIL``, the same for ``VSS`` and the top,
+               layouts, commit fce8104)                      ``FAIL, 4 of 32 items failed``
 IR drop        ``--power`` naming a folder without the       ``FAIL, .../ddm_point/power/instances.tsv is
                sign-off runs' power tables (layouts of run   missing or empty``
                007)

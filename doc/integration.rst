@@ -85,16 +85,19 @@ The current is the whole block's power on the workload run (sign-off's power
 check of the top, run 010, typical corner) over 1.2 V. The project's check of
 the combined drop gives every instance its power on that workload and feeds
 the top from a TopMetal2 strap pattern of 160 um pitch, the landing pitch that
-the drop figures assume. In run 010 it reads, at the typical corner:
+the drop figures assume. On the layouts of release 1.2 (commit 1c0b7e5), the
+check at commit fce8104 reads, at the typical corner:
 
 ====== ============== ============== ===============
 net    partition      top, at a copy combined, worst
 ====== ============== ============== ===============
-VDD    0.209%         0.007%         0.215%
-VSS    0.262%         0.007%         0.269%
+VDD    0.054%         0.006%         0.060%
+VSS    0.056%         0.007%         0.063%
 ====== ============== ============== ===============
 
-The block thus takes about 0.27% of the supply, against the 3% budget. The
+The block thus takes about 0.06% of the supply, against the 3% budget. The
+figures of earlier runs (0.215% and 0.269% in run 010) also counted the
+timing engine's default-activity power (Design checks, Results). The
 chip's own drop down to the TopMetal1 straps is not part of these figures.
 The top's share rests on each copy drawing the partition's whole workload
 power as one instance through its supply pins (an estimate).

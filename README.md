@@ -133,7 +133,7 @@ set of extraction rules scaled by sign-off (estimates).
 | core insertion delay | at most 5.1 ns | 2.959 ns slow, 1.248 ns fast | 012, `make clock-latency` |
 | core skew | within 0.7 ns | 0.487 ns slow, 0.162 ns fast (late arrivals) | 012, `make clock-latency` |
 | reset trees | recovery and removal >= 0, fanout 8 | pass, 182 items; depth 5 (top core) and 7 (partition) | 012, `make reset-tree` |
-| static IR drop, combined | within 3% per rail | VDD 0.335%, VSS 0.474% at the workload's power (typical corner) | 012, `make ir-drop` |
+| static IR drop, combined | within 3% per rail | VDD 0.060%, VSS 0.063% at the workload's power (typical corner) | 014's layouts, `make ir-drop` at fce8104 |
 | manufacturability rules | zero at both levels | zero for all four, top with the four copies, and for the variant's partition | 012 |
 | die area goals | partition 1.43, top 6.25 mm2 | pass at both levels | 014 |
 | sustained input rate | at least 40.9 Msps | 40.922 Msps | 014 |
@@ -167,12 +167,13 @@ These are known weaknesses, not failures of a check:
   Clocking a spare flop).
 - The variant keeps the ID register's value, so software can't tell from the
   chip which sample code it reads (review finding R44).
-- The combined IR drop rose from 0.215% and 0.269% (run 010) to 0.335% and
-  0.474% (run 012), all in the partition's share, and the cause is not found
-  (run 014 record): the worst drop moved to the core's west end, where the
-  cells draw the same power as in release 1.1 and the grid and supply pins
-  are the same, but the via stacks down from the westmost TopMetal1 pin carry
-  about twice the current.
+- The combined IR drop of runs 010 to 014 (0.215% and 0.269%, then 0.335%
+  and 0.474%) counted the timing engine's default-activity power on top of
+  the workload's, five to six times as much, and its rise with release 1.2
+  came from that estimate alone. The grids of both releases are the same.
+  The check now draws the workload's power alone and gives 0.060% and 0.063%
+  on release 1.2's layouts (checks chapter, Results), which no whole run has
+  recorded yet.
 
 - The worst nets along the arm are still extracted at up to 2.48 times their
   global-route estimate (median 1.18, run 012), where the router jogs them
