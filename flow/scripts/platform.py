@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 from pathlib import Path
 
@@ -32,6 +33,22 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 """
+
+
+def cut_resistances(lef: Path) -> dict:
+    resistances = {}
+    layer, cut = None, False
+    for line in lef.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer, cut = words[1], False
+        elif words[:2] == ["TYPE", "CUT"]:
+            cut = True
+        elif words[0] == "RESISTANCE" and cut and layer:
+            resistances[layer] = float(words[1])
+    return resistances
 
 
 def mirror(source: Path, target: Path) -> None:
@@ -67,6 +84,15 @@ def main() -> None:
 
     replace(target / "make_tracks.tcl", MAKE_TRACKS)
     replace(target / "fastroute.tcl", FASTROUTE)
+
+    # The platform's RC script puts every via at a tenth of the kit's
+    # resistance per cut, so the flow read long nets that jog through many
+    # vias far faster than sign-off did. The kit's values replace them.
+    cuts = cut_resistances(source / "lef" / "sg13g2_tech.lef")
+    rc = re.sub(r"set_layer_rc -via (\S+) -resistance \S+",
+                lambda match: f"set_layer_rc -via {match[1]} -resistance {cuts[match[1]] / 1000:g}",
+                (source / "setRC.tcl").read_text())
+    replace(target / "setRC.tcl", rc)
 
     # the platform ships only some of the kit's memories
     sram = Path(args.pdk_root) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
