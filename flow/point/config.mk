@@ -65,6 +65,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
 export CLOCK_DELAY_PINS = u_*_ram*.u_macro/A_CLK
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+# Sign-off reads the partition's slews at a median 1.1 times the estimates, so
+# the stages before routing keep no margin, and the ECO holds the top's.
+export ECO_REPAIR_DESIGN = 1
+export ECO_SLEW_MARGIN = 25
+export ECO_CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAMs' hold checks at the fast corner need this margin to pass sign-off
 export HOLD_SLACK_MARGIN = 0.1

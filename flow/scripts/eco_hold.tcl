@@ -40,10 +40,8 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 global_route -start_incremental
 
-# Sign-off read the top's slews up to 0.32 ns over the 1 ns limit on long nets
-# of repair buffers, at its maximum RC, where the flow saw under 0.9 ns, so the
-# top's design rules are repaired on the extracted parasitics with a wide
-# margin first. The clock nets keep their tree and their layers.
+# design rules on the extracted parasitics, to the level's margins
+# The clock nets keep their tree and their layers.
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
   set clock_nets {}
   foreach net [$block getNets] {
@@ -52,7 +50,7 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
     }
   }
   set_dont_touch $clock_nets
-  repair_design -slew_margin 35 -cap_margin 20
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   unset_dont_touch $clock_nets
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

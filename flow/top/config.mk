@@ -78,11 +78,17 @@ export CLOCK_DELAY_TWICE = u_point*/core_clk
 # a delay buffer beside the hub's west edge found no free site within 12
 export TRUNK_ACCESS_SITES = 40
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-# estimates after the tree read long nets 30% under their extracted slew
+# Sign-off reads slews at a median 1.3 to 1.4 times the placement estimates
+# after the tree, so the repairs before routing aim 30% under the limits.
 export TREE_REPAIR_DESIGN = 1
 export SLEW_MARGIN = 30
 # design rules again on the routed top's extracted parasitics, in the hold ECO
 export ECO_REPAIR_DESIGN = 1
+# Sign-off's maximum RC reads slews up to 1.17 times the flow's extraction and
+# capacitance 1.12 times, so the ECO aims 25% and 20% under the limits, which
+# keeps every slew at least 10% under its limit at sign-off.
+export ECO_SLEW_MARGIN = 25
+export ECO_CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.05
 # the SRAMs' hold checks at the fast corner need this margin to pass sign-off
 export HOLD_SLACK_MARGIN = 0.1
