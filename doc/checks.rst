@@ -31,7 +31,23 @@ variable         use
 ``CHECK_WORK``   the output folder of one run, to keep a run on a bad input apart from
                  ``build/checks/STAGE/``
 ``CHECK_SEED``   seed of the simulations (1)
+``POINT_DESIGN`` the partition's level name (``ddm_point``)
+``TOP_DESIGN``   the top's level name (``ddm_top``)
+``TOP_JSON``     the top's design file, whose RTL ``reset-xcheck`` simulates
+                 (``design.json``)
 ================ ======================================================================
+
+A derivative build is checked with its own level names, for the 64-lag
+derivative ``POINT_DESIGN=ddm_point_l64 TOP_DESIGN=ddm_top_l64
+TOP_JSON=build/l64/src/designs/ddm_top_l64.json``. The checks then read
+``build/ddm_point_l64/final/`` and ``build/ddm_top_l64/final/`` and the
+sign-off folders of those names, and write under
+``build/checks/STAGE-ddm_top_l64/`` and ``build/checks/reset_xcheck-ddm_top_l64/``,
+so that the released design's outputs are kept. The derivative keeps the
+released constraints, clocks, ports, scan chains, instance names and SRAMs,
+and the checks use them unchanged. The utilization targets and chain counts
+are listed by level name, and a level without an entry fails.
+``reset-xcheck`` fails if the top of ``TOP_JSON`` is not ``TOP_DESIGN``.
 
 The timing sessions run in OpenSTA (``sta``), the grid analysis and the
 parasitic estimates in OpenROAD (``openroad``), the cell models of the scan

@@ -16,10 +16,15 @@ if not PLATFORM.is_dir():
 OPENROAD = os.environ.get("CHECK_OPENROAD", "openroad")
 STA = os.environ.get("CHECK_STA", "sta")
 
+# level names, a derivative's where the flow gives them
+POINT = os.environ.get("POINT_DESIGN") or "ddm_point"
+TOP = os.environ.get("TOP_DESIGN") or "ddm_top"
+RELEASED = (POINT, TOP) == ("ddm_point", "ddm_top")
+
 PARTITIONS = ["u_point0", "u_point1", "u_point2", "u_point3"]
 SRAMS = {
-    "ddm_point": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
-    "ddm_top": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+    POINT: ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+    TOP: ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
 }
 STD_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
@@ -66,7 +71,7 @@ def std_lib(corner):
     return KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{STD_CORNERS[corner]}.lib"
 
 
-def sram_libs(corner, levels=("ddm_point", "ddm_top")):
+def sram_libs(corner, levels=(POINT, TOP)):
     names = [name for level in levels for name in SRAMS[level]]
     return [KIT / "sg13g2_sram" / "lib" / f"{name}_{SRAM_CORNERS[corner]}.lib" for name in names]
 
@@ -74,8 +79,8 @@ def sram_libs(corner, levels=("ddm_point", "ddm_top")):
 def lefs(level, views):
     paths = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"]
     paths += [PLATFORM / "lef" / f"{name}.lef" for name in SRAMS[level]]
-    if level == "ddm_top":
-        paths.append(Path(views) / "ddm_point.lef")
+    if level == TOP:
+        paths.append(Path(views) / f"{POINT}.lef")
     return paths
 
 
@@ -110,22 +115,25 @@ class Stage:
         # CHECK_INPUTS points at a copy of the build folder's level outputs
         inputs = Path(os.environ.get("CHECK_INPUTS", BUILD))
         self.work = CHECKS / (name if inputs == BUILD else f"{name}-{inputs.name}")
+        # a derivative's outputs stand beside the released design's
+        if not RELEASED:
+            self.work = self.work.with_name(f"{self.work.name}-{TOP}")
         # CHECK_WORK keeps the outputs of a run on a bad input apart
         if os.environ.get("CHECK_WORK"):
             self.work = Path(os.environ["CHECK_WORK"]).resolve()
         self.inputs = inputs
         if name == "final":
             self.layout = {level: inputs / level / "final" / "6_final.def" for level in SRAMS}
-            self.views = inputs / "ddm_point" / "final"
+            self.views = inputs / POINT / "final"
         else:
             self.layout = {level: inputs / level / "place" / "3_place.def" for level in SRAMS}
             # the views that the top was placed with, the routed partition's once they exist
-            self.views = inputs / "ddm_point" / "final"
-            if not (self.views / "ddm_point.lef").is_file():
-                self.views = inputs / "ddm_point" / "abstract"
+            self.views = inputs / POINT / "final"
+            if not (self.views / f"{POINT}.lef").is_file():
+                self.views = inputs / POINT / "abstract"
 
     def view_lib(self, corner):
-        return self.views / f"ddm_point_{corner}.lib"
+        return self.views / f"{POINT}_{corner}.lib"
 
     def lefs(self, level):
         return lefs(level, self.views)
@@ -154,7 +162,7 @@ class Stage:
         netlist, spef = out / f"{level}.v", out / f"{level}.spef"
         if not (newer(netlist, [layout]) and newer(spef, [layout])):
             libs = [std_lib("slow")] + sram_libs("slow", [level])
-            if level == "ddm_top":
+            if level == TOP:
                 libs.append(self.view_lib("slow"))
             need(*libs)
             env = {"CHECK_LEFS": " ".join(map(str, self.lefs(level))), "CHECK_LIBS": " ".join(map(str, libs)),
@@ -183,15 +191,15 @@ class Stage:
 
     def flat_parasitics(self, corner):
         """The top's SPEF with every crossing net whole, and the partition's own nets for read_spef -path."""
-        top, point = self.parasitics("ddm_top", corner), self.parasitics("ddm_point", corner)
+        top, point = self.parasitics(TOP, corner), self.parasitics(POINT, corner)
         shared = corner not in top.name and corner not in point.name
         name = "flat" if shared else f"flat_{corner}"
-        out = {"ddm_top": self.work / f"{name}_top.spef", "ddm_point": self.work / f"{name}_point.spef"}
+        out = {TOP: self.work / f"{name}_top.spef", POINT: self.work / f"{name}_point.spef"}
         log = self.work / f"{name}.log"
         script = ROOT / "scripts" / "stitch_spef.py"
         if not all(newer(path, [top, point, script]) for path in out.values()):
             status = run([sys.executable, script, "--top", top, "--partition", point, "--instances", *PARTITIONS,
-                          "--out-top", out["ddm_top"], "--out-partition", out["ddm_point"]], log, 900)
+                          "--out-top", out[TOP], "--out-partition", out[POINT]], log, 900)
             if status != 0:
                 for path in out.values():
                     path.unlink(missing_ok=True)
@@ -225,8 +233,7 @@ def spef_warnings(log, stage, point_spef):
     read once under each copy's path, and its warnings may leave that path out,
     so their names are the partition's too. Names of the partition are held
     against its own cells, without the path, and the others against the top's."""
-    omitted = {"ddm_top": physical_cells(stage.layout["ddm_top"]),
-               "ddm_point": physical_cells(stage.layout["ddm_point"])}
+    omitted = {level: physical_cells(stage.layout[level]) for level in (TOP, POINT)}
     point_spef = Path(point_spef).resolve()
     copy_path = re.compile(r"^(?:%s)/" % "|".join(PARTITIONS))
     dropped, unknown = set(), set()
@@ -234,10 +241,10 @@ def spef_warnings(log, stage, point_spef):
                                  log.read_text(), re.M):
         name = name.split(":")[0].replace("\\", "")
         if copy_path.match(name) or Path(path).resolve() == point_spef:
-            level, name = "ddm_point", copy_path.sub("", name)
+            level, name = POINT, copy_path.sub("", name)
         else:
-            level = "ddm_top"
-        shown = name if level == "ddm_top" else f"ddm_point:{name}"
+            level = TOP
+        shown = name if level == TOP else f"{POINT}:{name}"
         (dropped if name in omitted[level] else unknown).add(shown)
     return dropped, unknown
 
@@ -246,9 +253,9 @@ def flat_session(script, corner, netlists, spef, env, log, stage, timeout=3600):
     """An STA session on both levels at one corner; returns the RESULT lines it printed."""
     libs = [std_lib(corner)] + sram_libs(corner)
     need(*libs)
-    env = dict(env, CHECK_LIBS=" ".join(map(str, libs)), CHECK_POINT_NETLIST=str(netlists["ddm_point"]),
-               CHECK_TOP_NETLIST=str(netlists["ddm_top"]), CHECK_TOP_SPEF=str(spef["ddm_top"]),
-               CHECK_POINT_SPEF=str(spef["ddm_point"]))
+    env = dict(env, CHECK_LIBS=" ".join(map(str, libs)), CHECK_TOP=TOP, CHECK_POINT_NETLIST=str(netlists[POINT]),
+               CHECK_TOP_NETLIST=str(netlists[TOP]), CHECK_TOP_SPEF=str(spef[TOP]),
+               CHECK_POINT_SPEF=str(spef[POINT]))
     status = run([STA, "-no_init", "-exit", ROOT / "scripts" / script], log, timeout, env)
     items = []
     for line in Path(log).read_text().splitlines():
@@ -259,7 +266,7 @@ def flat_session(script, corner, netlists, spef, env, log, stage, timeout=3600):
         raise CheckError(f"the {corner} session stopped (exit {status}), see {log}")
 
     # the flow's netlists leave antenna diodes out, so their parasitic pins are dropped
-    dropped, unknown = spef_warnings(log, stage, spef["ddm_point"])
+    dropped, unknown = spef_warnings(log, stage, spef[POINT])
     items.insert(0, ("parasitic pins of cells not in the netlists", str(len(dropped)), "info", True))
     items.insert(1, ("parasitic pins or nodes not found otherwise", str(len(unknown)), "0", not unknown,
                      ", ".join(sorted(unknown)[:3])))

@@ -10,7 +10,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_verilog $::env(CHECK_POINT_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
-link_design ddm_top
+link_design $::env(CHECK_TOP)
 
 # each copy's own nets by path, the nets across its edge whole in the top's file
 foreach partition $partitions {

@@ -13,10 +13,12 @@ SUPPLY = 1.2
 COMBINED_PCT = 3.0
 TOP_SHARE_PCT = 1.0
 POINT_SHARE_PCT = 2.0
-SDC = {"ddm_point": "ddm_point_func.sdc", "ddm_top": "ddm_top_func.sdc"}
+POINT, TOP = checklib.POINT, checklib.TOP
+# a derivative keeps the released constraints
+SDC = {POINT: "ddm_point_func.sdc", TOP: "ddm_top_func.sdc"}
 
 # the partition is fed along its TopMetal1 pins, the top from a TopMetal2 strap pattern
-FEED = {"ddm_point": "FULL", "ddm_top": "STRAPS"}
+FEED = {POINT: "FULL", TOP: "STRAPS"}
 BUCKET = 10.0
 VIA_REACH = 3.0
 
@@ -52,7 +54,7 @@ def session(stage, level, instance_power):
         for name, power in instance_power.items():
             text.write(f"{name}\t{power!r}\n")
     libs = [checklib.std_lib(CORNER)] + checklib.sram_libs(CORNER, [level])
-    if level == "ddm_top":
+    if level == TOP:
         libs.append(stage.view_lib(CORNER))
     sdc = checklib.ROOT / "flow" / "constraints" / SDC[level]
     spef = stage.parasitics(level, CORNER) if stage.name == "final" else ""
@@ -213,15 +215,15 @@ def main():
         stage = checklib.Stage(args.stage)
         checklib.need(tech)
         limits, cuts = read_limits(tech)
-        point_table, point_instances = workload_power(args.power, "ddm_point")
-        top_table, top_instances = workload_power(args.power, "ddm_top")
+        point_table, point_instances = workload_power(args.power, POINT)
+        top_table, top_instances = workload_power(args.power, TOP)
         # each copy draws the partition's whole power, which its abstract leaves out
         point_total = sum(point_instances.values())
         copies = {name: top_instances.get(name) for name in checklib.PARTITIONS}
         for name in checklib.PARTITIONS:
             top_instances[name] = point_total
-        point_power, point_out, point_counts = session(stage, "ddm_point", point_instances)
-        top_power, top_out, top_counts = session(stage, "ddm_top", top_instances)
+        point_power, point_out, point_counts = session(stage, POINT, point_instances)
+        top_power, top_out, top_counts = session(stage, TOP, top_instances)
     except CheckError as error:
         checklib.stop("ir-drop", str(error))
     print(f"ir-drop: at the typical corner ({SUPPLY} V), each instance drawing its power on the workload from "
@@ -232,7 +234,7 @@ def main():
           + "), fed from the solver's TopMetal2 strap pattern")
 
     # every cell of the layout but fill draws its workload power
-    for level, (given, unpowered, names) in (("ddm_point", point_counts), ("ddm_top", top_counts)):
+    for level, (given, unpowered, names) in ((POINT, point_counts), (TOP, top_counts)):
         results.item(f"{level} instances without workload power", unpowered, "0", unpowered == "0",
                      f"{given} given; {names.strip()}")
 
@@ -258,7 +260,7 @@ def main():
                          own_pct + share <= args.limit)
 
     # current in every grid segment and via against the technology's limits
-    for level, out in (("ddm_point", point_out), ("ddm_top", top_out)):
+    for level, out in ((POINT, point_out), (TOP, top_out)):
         shapes = read_shapes(out / "shapes.csv")
         for net in ("VDD", "VSS"):
             (ratio, where), unmatched = densities(level, net, out / f"{net}.current.csv", shapes, limits, cuts)

@@ -17,6 +17,7 @@ SIGNALS = ["rec_valid", "rec_last", "reg_ack", "rec_data while rec_valid", "reg_
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", required=True, help="the file list that the command reads")
+    parser.add_argument("--design", default="design.json", help="the top's design file, from the repository")
     parser.add_argument("--command", required=True, help="the simulator's command line")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design file SOURCE")
@@ -26,7 +27,9 @@ def main():
     files = checklib.Path(args.files)
     log = files.parent / "run.log"
     try:
-        design = json.loads((checklib.ROOT / "design.json").read_text())
+        design = json.loads((checklib.ROOT / args.design).read_text())
+        if design.get("top") != checklib.TOP:
+            raise CheckError(f"{args.design} describes {design.get('top')}, not {checklib.TOP}")
         sources = [checklib.KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in SRAM_MODELS]
         sources.append(checklib.ROOT / "scripts" / "cells" / "sg13g2_slgcp_1.v")
         replaced = dict(item.split("=", 1) for item in args.replace)
@@ -39,7 +42,8 @@ def main():
         checklib.need(*sources)
         files.parent.mkdir(parents=True, exist_ok=True)
         # the SRAMs without their timing checks, which fire at zero delay
-        files.write_text("+define+FUNCTIONAL\n" + "".join(f"{path}\n" for path in sources))
+        options = ["+define+FUNCTIONAL", f"+define+TOP_DESIGN={checklib.TOP}"]
+        files.write_text("".join(f"{line}\n" for line in options + sources))
         status = checklib.run(shlex.split(args.command), log, 1200, cwd=checklib.ROOT)
     except (CheckError, OSError, KeyError, ValueError) as error:
         checklib.stop("reset-xcheck", str(error))
@@ -50,7 +54,7 @@ def main():
     if not found:
         checklib.stop("reset-xcheck", f"the simulation stopped (exit {status}) before any count, see {log}")
     words = re.search(r"^XCHECK record words (\d+)$", text, re.M)
-    print(f"reset-xcheck: RTL of ddm_top in four states from an unknown start, every reset applied, "
+    print(f"reset-xcheck: RTL of {checklib.TOP} in four states from an unknown start, every reset applied, "
           f"then each alone in traffic; {words.group(1) if words else 'no'} record words taken")
     for path in args.replace:
         print(f"reset-xcheck: {path.replace('=', ' replaced by ')}")

@@ -39,7 +39,7 @@ module reset_xcheck_tb;
   initial #7.3 forever #(SAMP_NS / 2) samp_clk = ~samp_clk;
   initial #11.9 forever #(REG_NS / 2) reg_clk = ~reg_clk;
 
-  ddm_top dut (
+  `TOP_DESIGN dut (
     .samp_clk   (samp_clk),
     .samp_rst_n (samp_rst_n),
     .samp_valid (samp_valid),

@@ -9,7 +9,9 @@ import netlist
 from checklib import CheckError, Results
 
 YOSYS = os.environ.get("CHECK_YOSYS", "yosys")
-CHAINS = {"ddm_point": 8, "ddm_top": 38}
+# the top's count takes in the 32 chains through its copies
+CHAINS = {"ddm_point": 8, "ddm_top": 38, "ddm_point_l64": 8, "ddm_top_l64": 38}
+POINT, TOP = checklib.POINT, checklib.TOP
 
 
 def trace_chains(netlists):
@@ -18,8 +20,8 @@ def trace_chains(netlists):
     for level, found in modules.items():
         if level not in found:
             raise CheckError(f"{netlists[level]} holds no module {level}")
-    point = netlist.Level(modules["ddm_point"]["ddm_point"], {})
-    top = netlist.Level(modules["ddm_top"]["ddm_top"], {"ddm_point": modules["ddm_point"]["ddm_point"]})
+    point = netlist.Level(modules[POINT][POINT], {})
+    top = netlist.Level(modules[TOP][TOP], {POINT: modules[POINT][POINT]})
     inner = {}
 
     def through(pin):
@@ -29,7 +31,7 @@ def trace_chains(netlists):
 
     blocks = {name: through for name in checklib.PARTITIONS}
     chains = {}
-    for level, graph in (("ddm_point", point), ("ddm_top", top)):
+    for level, graph in ((POINT, point), (TOP, top)):
         chains[level] = []
         for index in range(CHAINS[level]):
             try:
@@ -43,11 +45,11 @@ def trace_chains(netlists):
     # the top's own flops and every copy's must all be in some chain, and no spare flop in one
     scan = {level: [name for cell, name, _ in modules[level][level].instances if netlist.SCAN_FLOP.match(cell)]
             for level in modules}
-    chained = {flop for flops, _ in chains["ddm_point"] for flop in flops}
-    top_chained = {flop for flops, _ in chains["ddm_top"] for flop in flops if "/" not in flop}
+    chained = {flop for flops, _ in chains[POINT] for flop in flops}
+    top_chained = {flop for flops, _ in chains[TOP] for flop in flops if "/" not in flop}
     left = {}
     spares = {}
-    for level, members in (("ddm_point", chained), ("ddm_top", top_chained)):
+    for level, members in ((POINT, chained), (TOP, top_chained)):
         spare = {name for name in scan[level] if name.startswith("spare_")}
         left[level] = len(set(scan[level]) - spare - members)
         spares[level] = (len(spare), len(spare & members))
@@ -84,12 +86,12 @@ def simulate(work, level, chains, models, netlists, command, seed):
         out.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         out.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(int(flag)) for _, flag in chains)}}};\n")
 
-    sources = models + [netlists["ddm_point"]]
-    options = [f"+incdir+{folder}"]
-    if level == "ddm_point":
+    sources = models + [netlists[POINT]]
+    options = [f"+incdir+{folder}", f"+define+POINT_DESIGN={POINT}", f"+define+TOP_DESIGN={TOP}"]
+    if level == POINT:
         options.append("+define+PARTITION")
     else:
-        sources.append(netlists["ddm_top"])
+        sources.append(netlists[TOP])
     files = folder / "files.f"
     files.write_text("".join(f"{line}\n" for line in options + sources + [checklib.ROOT / "scripts" / "scan_shift_tb.sv"]))
 
@@ -116,12 +118,15 @@ def main():
 
     results = Results("scan-shift")
     try:
+        unknown = [level for level in checklib.SRAMS if level not in CHAINS]
+        if unknown:
+            raise CheckError(f"no chain count for {', '.join(unknown)}")
         stage = checklib.Stage(args.stage)
         netlists = {level: stage.netlist(level) for level in checklib.SRAMS}
         for item in args.netlist:
             level, path = item.split("=", 1)
             if level not in netlists:
-                raise CheckError(f"{level} is neither ddm_point nor ddm_top")
+                raise CheckError(f"{level} is neither {POINT} nor {TOP}")
             netlists[level] = checklib.Path(path).resolve()
             checklib.need(netlists[level])
         chains, left, spares = trace_chains(netlists)
@@ -130,10 +135,10 @@ def main():
         models = cell_models(work)
     except (CheckError, netlist.NetlistError, OSError, ValueError) as error:
         checklib.stop("scan-shift", str(error))
-    print(f"scan-shift: {stage.name} netlists {netlists['ddm_point']} and {netlists['ddm_top']}, "
+    print(f"scan-shift: {stage.name} netlists {netlists[POINT]} and {netlists[TOP]}, "
           f"scan_en and test_mode at 1, all clocks in phase at 25 MHz, four states from an unknown start")
 
-    for level in ("ddm_point", "ddm_top"):
+    for level in (POINT, TOP):
         results.item(f"{level} scan flops in no chain", str(left[level]), "0", left[level] == 0)
         results.item(f"{level} spare flops in a chain, of {spares[level][0]}", str(spares[level][1]), "0",
                      spares[level][1] == 0)

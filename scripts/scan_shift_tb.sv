@@ -17,7 +17,7 @@ module scan_shift_tb;
   always #(PERIOD_NS / 2) clock = ~clock;
 
 `ifdef PARTITION
-  ddm_point dut (
+  `POINT_DESIGN dut (
     .core_clk      (clock),
     .core_rst_n    (1'b1),
     .smp_valid     (1'b0),
@@ -47,7 +47,7 @@ module scan_shift_tb;
   );
 `else
   // the tester runs the three clocks in phase while shifting
-  ddm_top dut (
+  `TOP_DESIGN dut (
     .samp_clk   (clock),
     .samp_rst_n (1'b1),
     .samp_valid (1'b0),

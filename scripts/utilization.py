@@ -6,7 +6,8 @@ from pathlib import Path
 import checklib
 from checklib import CheckError, Results
 
-TARGETS = {"ddm_point": 52.0, "ddm_top": 54.0}
+# percent; the 64-lag derivative keeps the released targets
+TARGETS = {"ddm_point": 52.0, "ddm_top": 54.0, "ddm_point_l64": 52.0, "ddm_top_l64": 54.0}
 
 # fill, decap and tap cells are left out of the cell area
 EXCLUDED_CLASSES = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("ENDCAP",)}
@@ -92,14 +93,18 @@ def main():
 
     results = Results("utilization")
     try:
+        unknown = [level for level in checklib.SRAMS if level not in TARGETS]
+        if unknown:
+            raise CheckError(f"no utilization target for {', '.join(unknown)}")
         stage = checklib.Stage(args.stage)
         for item in args.layouts:
             level, path = item.split("=", 1)
             if level not in stage.layout:
-                raise CheckError(f"{level} is neither ddm_point nor ddm_top")
+                raise CheckError(f"{level} is neither {checklib.POINT} nor {checklib.TOP}")
             stage.layout[level] = checklib.Path(path)
         layouts = {level: read_def(stage.layout[level]) for level in checklib.SRAMS}
-        lefs = stage.lefs("ddm_top") + [path for path in stage.lefs("ddm_point") if path not in stage.lefs("ddm_top")]
+        lefs = stage.lefs(checklib.TOP) + [path for path in stage.lefs(checklib.POINT)
+                                           if path not in stage.lefs(checklib.TOP)]
         checklib.need(*lefs)
         masters = read_lef(lefs)
     except (CheckError, ValueError) as error:
@@ -146,9 +151,9 @@ def main():
 
     # gaps between the copies: the hub across each row, the arm down each
     # column; one wider than a channel must hold top logic
-    die, rows, components = layouts["ddm_top"]
+    die, rows, components = layouts[checklib.TOP]
     partitions = {name: footprint(masters[master], location) for name, master, location in components
-                  if master == "ddm_point"}
+                  if master == checklib.POINT}
     cells = [footprint(masters[master], location) for _, master, location in components
              if (masters[master]["class"] or ())[:1] == ("CORE",)
              and masters[master]["class"] not in EXCLUDED_CLASSES]
