@@ -306,3 +306,10 @@ The trial does not time the 43 block inputs (resets, ``scan_en``,
 
 The first trial (run 006) ran on the views of the first arrangement's
 layouts.
+
+For a derivative, ``TOP_DESIGN`` names its top and ``HANDOFF`` its hand-off
+folder, for the 64-lag derivative ``TOP_DESIGN=ddm_top_l64
+HANDOFF=build/l64/handoff``. The trial then reads ``ddm_top_l64.lef``,
+``ddm_top_l64_slow.lib`` and ``ddm_top_l64.sdc`` from that folder and the
+GDS from ``build/ddm_top_l64/final/``, and writes to
+``build/trial-ddm_top_l64``.

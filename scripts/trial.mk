@@ -1,12 +1,13 @@
 # the hand-off views placed in a chip of their own, outside CI
-TRIAL_DIR ?= $(BUILD)/trial
-TRIAL_VIEWS ?= $(BUILD)/handoff
-TRIAL_LEF ?= $(TRIAL_VIEWS)/ddm_top.lef
-TRIAL_GDS ?= $(BUILD)/ddm_top/final/6_final.gds
+TOP_DESIGN ?= ddm_top
+TRIAL_DIR ?= $(BUILD)/trial$(if $(filter-out ddm_top,$(TOP_DESIGN)),-$(TOP_DESIGN))
+TRIAL_VIEWS ?= $(or $(HANDOFF),$(BUILD)/handoff)
+TRIAL_LEF ?= $(TRIAL_VIEWS)/$(TOP_DESIGN).lef
+TRIAL_GDS ?= $(BUILD)/$(TOP_DESIGN)/final/6_final.gds
 TRIAL_ARGS ?=
-TRIAL = $(or $(PYTHON),python3) scripts/integration_trial.py --lef $(TRIAL_LEF) --gds $(TRIAL_GDS) \
-  --lib $(TRIAL_VIEWS)/ddm_top_slow.lib --sdc $(TRIAL_VIEWS)/ddm_top.sdc --platform $(BUILD)/platform/ihp-sg13g2 \
-  --openroad $(CHECK_OPENROAD_EXE) --threads 4 $(TRIAL_ARGS)
+TRIAL = $(or $(PYTHON),python3) scripts/integration_trial.py --block $(TOP_DESIGN) --lef $(TRIAL_LEF) \
+  --gds $(TRIAL_GDS) --lib $(TRIAL_VIEWS)/$(TOP_DESIGN)_slow.lib --sdc $(TRIAL_VIEWS)/$(TOP_DESIGN).sdc \
+  --platform $(BUILD)/platform/ihp-sg13g2 --openroad $(CHECK_OPENROAD_EXE) --threads 4 $(TRIAL_ARGS)
 
 .PHONY: integration-trial integration-trial-fault
 
