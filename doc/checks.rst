@@ -343,6 +343,24 @@ A missing netlist or DEF (``CHECK_INPUTS`` pointing at an empty folder) fails
 every check with the file's name, and a timer or simulator that is not
 installed fails with ``... is not installed``.
 
+On the layouts of release 1.2, with commit 491bb97, the copy moved east no
+longer fails: the north hub grows to 269.76 um and is still 20.5% covered by
+top cells. The rows below were run there, the last three with level names
+other than the released ones.
+
+============== ============================================= ===================================================
+check          bad input                                     what it printed
+============== ============================================= ===================================================
+utilization    top DEF with ``u_point1`` moved 260.64 um     ``north hub -11.04 um 0 < w <= 30 or top logic
+               west, onto ``u_point0``                       FAIL``, ``FAIL, 1 of 7 items failed``
+utilization    ``POINT_DESIGN=ddm_point_l46                  ``FAIL, no utilization target for ddm_point_l46,
+               TOP_DESIGN=ddm_top_l46``                      ddm_top_l46``
+scan shift     the same                                      ``FAIL, no chain count for ddm_point_l46,
+                                                             ddm_top_l46``
+reset x-check  ``TOP_DESIGN=ddm_top_l64`` with the released  ``FAIL, design.json describes ddm_top, not
+               ``design.json``                               ddm_top_l64``
+============== ============================================= ===================================================
+
 Not covered
 -----------
 
