@@ -31,7 +31,23 @@ variable         use
 ``CHECK_WORK``   the output folder of one run, to keep a run on a bad input apart from
                  ``build/checks/STAGE/``
 ``CHECK_SEED``   seed of the simulations (1)
+``POINT_DESIGN`` the partition's level name (``ddm_point``)
+``TOP_DESIGN``   the top's level name (``ddm_top``)
+``TOP_JSON``     the top's design file, whose RTL ``reset-xcheck`` simulates
+                 (``design.json``)
 ================ ======================================================================
+
+A derivative build is checked with its own level names, for the 64-lag
+derivative ``POINT_DESIGN=ddm_point_l64 TOP_DESIGN=ddm_top_l64
+TOP_JSON=build/l64/src/designs/ddm_top_l64.json``. The checks then read
+``build/ddm_point_l64/final/`` and ``build/ddm_top_l64/final/`` and the
+sign-off folders of those names, and write under
+``build/checks/STAGE-ddm_top_l64/`` and ``build/checks/reset_xcheck-ddm_top_l64/``,
+so that the released design's outputs are kept. The derivative keeps the
+released constraints, clocks, ports, scan chains, instance names and SRAMs,
+and the checks use them unchanged. The utilization targets and chain counts
+are listed by level name, and a level without an entry fails.
+``reset-xcheck`` fails if the top of ``TOP_JSON`` is not ``TOP_DESIGN``.
 
 The timing sessions run in OpenSTA (``sta``), the grid analysis and the
 parasitic estimates in OpenROAD (``openroad``), the cell models of the scan
@@ -358,6 +374,24 @@ reset x-check  ``rtl/top/ddm_top_record_fifo.sv`` with the   ``rec_valid 689918 
 A missing netlist or DEF (``CHECK_INPUTS`` pointing at an empty folder) fails
 every check with the file's name, and a timer or simulator that is not
 installed fails with ``... is not installed``.
+
+On the layouts of release 1.2, with commit 491bb97, the copy moved east no
+longer fails: the north hub grows to 269.76 um and is still 20.5% covered by
+top cells. The rows below were run there, the last three with level names
+other than the released ones.
+
+============== ============================================= ===================================================
+check          bad input                                     what it printed
+============== ============================================= ===================================================
+utilization    top DEF with ``u_point1`` moved 260.64 um     ``north hub -11.04 um 0 < w <= 30 or top logic
+               west, onto ``u_point0``                       FAIL``, ``FAIL, 1 of 7 items failed``
+utilization    ``POINT_DESIGN=ddm_point_l46                  ``FAIL, no utilization target for ddm_point_l46,
+               TOP_DESIGN=ddm_top_l46``                      ddm_top_l46``
+scan shift     the same                                      ``FAIL, no chain count for ddm_point_l46,
+                                                             ddm_top_l46``
+reset x-check  ``TOP_DESIGN=ddm_top_l64`` with the released  ``FAIL, design.json describes ddm_top, not
+               ``design.json``                               ddm_top_l64``
+============== ============================================= ===================================================
 
 Not covered
 -----------

@@ -12,9 +12,10 @@ SUPPLY = 1.2
 COMBINED_PCT = 3.0
 TOP_SHARE_PCT = 1.0
 POINT_SHARE_PCT = 2.0
+POINT, TOP = checklib.POINT, checklib.TOP
 
 # the partition is fed along its TopMetal1 pins, the top from a TopMetal2 strap pattern
-FEED = {"ddm_point": "FULL", "ddm_top": "STRAPS"}
+FEED = {POINT: "FULL", TOP: "STRAPS"}
 BUCKET = 10.0
 VIA_REACH = 3.0
 FEED_TOLERANCE = 0.02
@@ -220,15 +221,15 @@ def main():
         stage = checklib.Stage(args.stage)
         checklib.need(tech)
         limits, cuts, routing = read_limits(tech)
-        point_table, point_instances = workload_power(args.power, "ddm_point")
-        top_table, top_instances = workload_power(args.power, "ddm_top")
+        point_table, point_instances = workload_power(args.power, POINT)
+        top_table, top_instances = workload_power(args.power, TOP)
         # each copy draws the partition's whole power, which its abstract leaves out
         point_total = sum(point_instances.values())
         copies = {name: top_instances.get(name) for name in checklib.PARTITIONS}
         for name in checklib.PARTITIONS:
             top_instances[name] = point_total
-        point_power, point_out, point_counts = session(stage, "ddm_point", point_instances)
-        top_power, top_out, top_counts = session(stage, "ddm_top", top_instances)
+        point_power, point_out, point_counts = session(stage, POINT, point_instances)
+        top_power, top_out, top_counts = session(stage, TOP, top_instances)
     except CheckError as error:
         checklib.stop("ir-drop", str(error))
     layouts = "placed" if stage.name == "placed" else "routed"
@@ -240,7 +241,7 @@ def main():
           + "), fed from the solver's TopMetal2 strap pattern")
 
     # every cell of the layout but fill draws its workload power
-    for level, (given, unpowered, names) in (("ddm_point", point_counts), ("ddm_top", top_counts)):
+    for level, (given, unpowered, names) in ((POINT, point_counts), (TOP, top_counts)):
         results.item(f"{level} instances without workload power", unpowered, "0", unpowered == "0",
                      f"{given} given; {names.strip()}")
 
@@ -248,7 +249,7 @@ def main():
     # The copies draw at their TopMetal1 pins, which lie on the top's highest
     # layer, so no via below it carries their current.
     copies_power = len(checklib.PARTITIONS) * point_total
-    for level, power, out in (("ddm_point", point_power, point_out), ("ddm_top", top_power - copies_power, top_out)):
+    for level, power, out in ((POINT, point_power, point_out), (TOP, top_power - copies_power, top_out)):
         expected = 1e3 * power / SUPPLY
         for net in ("VDD", "VSS"):
             try:
@@ -282,7 +283,7 @@ def main():
                          own_pct + share <= args.limit)
 
     # current in every grid segment and via against the technology's limits
-    for level, out in (("ddm_point", point_out), ("ddm_top", top_out)):
+    for level, out in ((POINT, point_out), (TOP, top_out)):
         shapes = read_shapes(out / "shapes.csv")
         for net in ("VDD", "VSS"):
             (ratio, where), unmatched = densities(level, net, out / f"{net}.current.csv", shapes, limits, cuts)
