@@ -786,6 +786,46 @@ target                         action
 On 8 threads the partition took about 2 minutes from synthesis to its views,
 and the top about 5 minutes.
 
+Design-rule margins
+~~~~~~~~~~~~~~~~~~~
+
+The constraints limit every slew to 1 ns, and the SRAMs' Liberty limits some
+of their inputs to 0.595 ns at the slow corner. Sign-off extracts each routed
+level with the kit's rules and via resistance (20 ohm per cut on Via1 to
+Via4), and reads its maximum RC as 1.12 times the extracted capacitance. The
+flow repairs design rules on three kinds of parasitics, which read slews
+differently from sign-off:
+
+========================== ================ ======================= =============================
+parasitics                 repair           top: median, p99, max   partition: median, p99, max
+========================== ================ ======================= =============================
+placement estimates        before and after 1.39, 1.89, 2.06        1.07, 1.48, 1.54
+                           the tree
+global routes              global routing   1.14, 1.98, 2.18        1.14, 2.17, 2.32
+the flow's extraction      hold ECO         1.10, 1.13, 1.15        1.10, 1.15, 1.16
+========================== ================ ======================= =============================
+
+Each figure is sign-off's slew over the flow's on the same net, for the nets
+that sign-off reads at 0.5 ns or more (top) and 0.4 ns or more (partition)
+with the same driver in both, from the build of commit b05f434 (run 015).
+
+The estimates can't see detours, pin access or coupling, so only the
+extraction agrees closely enough to carry a margin. The ECO on each level's
+extracted parasitics repairs to 25% under every slew limit and 20% under
+every capacitance limit (``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``). A net
+that the ECO leaves at 0.75 ns reads at most 0.88 ns at sign-off, 12% under
+the limit, and a load at 80% of its capacitance limit stays under it at 1.12
+times. The top's repairs before routing aim 30% under the limits
+(``SLEW_MARGIN``) to keep the ECO's work small, and the partition's aim at
+the limits.
+
+The stock platform's RC script gives each via a tenth of the kit's
+resistance (2 ohm per cut on Via1 to Via4). Long nets of the top's arm cross
+up to 99 vias, and with those values sign-off read their slews at up to 1.63
+times the flow's extraction (run 015). The project's copy of the platform
+takes the resistance per cut from the kit's technology LEF instead
+(``flow/scripts/platform.py``).
+
 Floorplan check
 ~~~~~~~~~~~~~~~
 

@@ -41,6 +41,9 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 013   top, candidate 2f5348b         sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
 014   partition, release 1c0b7e5     sign-off     +1.247     0         +0.119  0         0     487,954
 014   top, release 1c0b7e5           sign-off     +1.173     0         +0.102  1,878 (b) 0     208,184
+015   partition, kit vias, ECO       sign-off     +1.281     0         +0.121  0         0     489,159
+015   top, kit vias, ECO margins     sign-off     +1.085     0         +0.094  2,528 (b) 0     207,783
+015   top of release 1.2, new ECO    sign-off     +1.181     0         +0.104  1,878 (b) 0     208,533
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -61,6 +64,8 @@ unchanged layout with itself. Run 013 is the release's make signoff on
 commit 2f5348b with that item open on a ``tool:`` row, which CI failed in the
 floorplan check's projection of the placed partition; run 014 is the release
 run on commit 1c0b7e5. The whole sign-off runs of each run are in its record.
+Run 015's rows come from sign-off's electrical and timing groups alone, on
+the via resistance of the kit and the design-rule margins of the ECO.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote with
 ``--record`` on the runs of run 014, and the ``signoff-*.txt`` files the check
 lines of each of its four configurations.
