@@ -63,6 +63,8 @@ include $(PROJECT_DIR)/tools/layout.mk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
+# trunk cells with no free site off their strap may land on ordinary cells
+export TRUNK_ACCESS_DISPLACE = $(POINT_TRUNK_DISPLACE)
 export CLOCK_DELAY_PINS = u_*_ram*.u_macro/A_CLK
 export CLOCK_DELAY_CELL = sg13g2_buf_2
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc

@@ -13,12 +13,18 @@ set_propagated_clock [all_clocks]
 # partition's flops, and at the top the partitions, whose models give their
 # latest insertion, against the top's flops. One buffer in front of each of
 # these pins moves them toward the mean of the level, and the pins in
-# CLOCK_DELAY_TWICE get a second one, which keeps the skew through both
-# levels within the specification's limit.
+# CLOCK_DELAY_TWICE get CLOCK_DELAY_MORE more (one unless set), which keeps
+# the skew through both levels within the specification's limit.
 if { [info exists ::env(CLOCK_DELAY_PINS)] } {
   set delayed 0
-  set twice [expr {[info exists ::env(CLOCK_DELAY_TWICE)] ? [get_pins $::env(CLOCK_DELAY_TWICE)] : {}}]
-  foreach pin [concat [get_pins $::env(CLOCK_DELAY_PINS)] $twice] {
+  set more {}
+  if { [info exists ::env(CLOCK_DELAY_TWICE)] } {
+    set count [expr {[info exists ::env(CLOCK_DELAY_MORE)] ? $::env(CLOCK_DELAY_MORE) : 1}]
+    for {set k 0} {$k < $count} {incr k} {
+      lappend more {*}[get_pins $::env(CLOCK_DELAY_TWICE)]
+    }
+  }
+  foreach pin [concat [get_pins $::env(CLOCK_DELAY_PINS)] $more] {
     set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
       -buffer_name clock_delay -net_name clock_delay]
     set_dont_touch $buffer

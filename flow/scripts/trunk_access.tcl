@@ -79,6 +79,46 @@ foreach row [$block getRows] {
   dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
+# with TRUNK_ACCESS_DISPLACE, a cell with no free site may also land on
+# ordinary cells, which legalization then moves aside; only fixed, firm and
+# spare cells and blockages keep it out
+proc clear_at { inst shift } {
+  set site $::trunk_site
+  set box [$inst getBBox]
+  if { ![dict exists $::rows [$box yMin]] || ![dict exists $::occupied [$box yMin]] } {
+    return 0
+  }
+  set x1 [expr {[$box xMin] + $shift}]
+  set x2 [expr {[$box xMax] + $shift}]
+  set inside 0
+  foreach row [dict get $::rows [$box yMin]] {
+    lassign $row row_x1 row_x2
+    if { $x1 >= $row_x1 && $x2 <= $row_x2 && ($x1 - $row_x1) % $site == 0 } {
+      set inside 1
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  foreach blockage $::blockages {
+    lassign $blockage bx1 by1 bx2 by2
+    if { $x1 < $bx2 && $x2 > $bx1 && [$box yMin] < $by2 && [$box yMax] > $by1 } {
+      return 0
+    }
+  }
+  foreach other [dict get $::occupied [$box yMin]] {
+    lassign $other other_x1 other_x2 other_name
+    if { $other_name == [$inst getName] || $x1 - 2 * $site >= $other_x2 || $x2 + 2 * $site <= $other_x1 } {
+      continue
+    }
+    set other_inst [[ord::get_db_block] findInst $other_name]
+    if { [string match spare_* $other_name] || [$other_inst isFixed] || [$other_inst getPlacementStatus] == "FIRM" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc free_at { inst shift } {
   set site $::trunk_site
   set box [$inst getBBox]
@@ -121,6 +161,7 @@ for {set step 1} {$step <= $reach} {incr step} {
   lappend search $step [expr {-$step}]
 }
 set moved 0
+set displaced 0
 set stuck 0
 set ::firm {}
 dict for {name boxes} $pins {
@@ -155,6 +196,24 @@ dict for {name boxes} $pins {
   if { $done } {
     continue
   }
+  if { [info exists ::env(TRUNK_ACCESS_DISPLACE)] && $::env(TRUNK_ACCESS_DISPLACE) == 1 } {
+    foreach steps $search {
+      set shift [expr {$steps * $site}]
+      if { [under_strap $boxes $shift] || ![clear_at $inst $shift] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      $inst setPlacementStatus FIRM
+      lappend ::firm $inst
+      incr displaced
+      set done 1
+      break
+    }
+  }
+  if { $done } {
+    continue
+  }
   foreach steps {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     if { ![under_strap $boxes [expr {$steps * $site}]] } {
       lassign [$inst getLocation] x y
@@ -164,4 +223,4 @@ dict for {name boxes} $pins {
     }
   }
 }
-puts "trunk access: $moved clock cells moved off the Metal4 straps into free sites, $stuck left to legalization"
+puts "trunk access: $moved clock cells moved off the Metal4 straps into free sites, $displaced onto ordinary cells, $stuck left to legalization"

@@ -69,6 +69,8 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
+# TOP_CTS_SKEW tightens the tree's skew bound where the top alone needs it
+CTS_SKEW = $(or $(TOP_CTS_SKEW),0.2)
 include $(PROJECT_DIR)/tools/layout.mk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
