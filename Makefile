@@ -68,6 +68,9 @@ equiv-point: $(POINT_EQUIV_NETLIST)
 	$(call write_job,ddm_point,'core_clk',on,$(POINT_EQUIV))
 	$(call prove_equivalent,$(POINT_EQUIV))
 
+# proofs that the surviving mutants change no output
+include tools/survivors.mk
+
 # sign-off, restricted to what the sources alone decide
 # SIGNOFF_OUT moves the reports out of build/signoff, for runs beside others
 signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
