@@ -490,6 +490,16 @@ design's was 0, both designs started their first Doppler pass at sample
 every mutant from a start of all ones, which already holds the register at 1
 through the first reset.
 
+This survivor is mutant 4 of the top's runs 013 and 014, in ``u_point0``
+alone, and is kept as ``tests/cases/mutants/point0_enable_unreset.patch``. It
+cannot be proved on the partition, whose inputs are free there. Epoch markers
+without an integration marker after a reset would keep the old enable in
+``closing_enable``, and the next complete buffer would start a pass. The top's
+timebase never sends them, because the first sample after a core reset
+carries both markers. A proof of the whole top was not tried, since proofs on
+one partition already stayed undecided (Survivors of the partition's run). The
+mutant stays a survivor.
+
 ``closing_enable`` stuck at 1 in a partition survived until the traffic run
 had an epoch with enable 0. That epoch now ends with a Doppler pass and a
 finished map in the mutant, which is discarded under back-pressure and shows
@@ -500,10 +510,10 @@ Survivors of the partition's run
 
 The partition's own sign-off run draws its mutants apart from the top's and
 leaves four survivors, the same in runs 011, 013 and 014: one of the 30 drawn
-over all modules and three of the 20 drawn in control logic. None of them
-was written up before release 1.2. The reasons below come from reading the
-RTL and are arguments, not proofs: no scratch run was made for them and no
-test was added. The check passes with them (29 of 30 and 17 of 20).
+over all modules and three of the 20 drawn in control logic. The check passes
+with them (29 of 30 and 17 of 20). Each survivor, and the top's, is kept as a
+patch of the RTL in ``tests/cases/mutants/`` that applies to a copy of the
+repository with ``patch -p1``. The reasons below come from reading the RTL.
 
 =============================================== ==================================================
 mutant                                          reason, from the RTL
@@ -517,20 +527,146 @@ mutant                                          reason, from the RTL
                                                 gated by ``product_valid`` or ``result_valid``
 103: ``!result_power`` stuck at 1 in            a power slot then also writes its product into
 ``product_write``                               the working register of its own second index,
-(``ddm_point_doppler.sv:550``)                  which that slot has already read; power slots are
-                                                a pass's last, and the next pass's first stage
-                                                loads every working register from the dump words
-                                                before any read
+(``ddm_point_doppler.sv:550``)                  which that slot has already read. The power step
+                                                is a lag's last, and the next lag's first stage
+                                                writes all 16 working registers before its second
+                                                stage reads any.
 105: ``read_here[0]`` stuck at 1                the first dump SRAM then reads at the read
 (``ddm_point_dump.sv:73``)                      address in every cycle that does not write, and
-                                                its capture register follows. The read address
-                                                holds between requests, so the capture keeps the
-                                                asked word unless that word is written
-                                                meanwhile; the Doppler stage's reads were not
-                                                traced against the dump's writes. The RTL's
-                                                assertion that no buffer reads and writes at once
-                                                should fail on it, yet did not stop its runs
+                                                its capture register follows. The Doppler stage
+                                                takes the word three cycles after its request,
+                                                and the capture then holds the word read at the
+                                                request's address, since a write to the same
+                                                buffer in the request's cycle is what the dump
+                                                buffer's assertion forbids.
 =============================================== ==================================================
+
+All four change no output in these readings, so no test of the ports can
+catch them. The equivalence check was tried on the first three, and the bench
+check was run on the fourth.
+
+=========== =========================== ==================================================
+mutant      patch                       outcome
+=========== =========================== ==================================================
+27          ``accumulator_low_unreset`` survivor, proof undecided
+90          ``factor_power_unreset``    proved: no output of the Doppler stage changes
+                                        from reset (``make survivor-proofs``, commit
+                                        2fa7e91)
+103         ``power_product_write``     survivor, proof undecided
+105         ``dump_read_stuck``         caught by the bench check through the dump
+                                        buffer's assertion, survivor in the mutation check
+=========== =========================== ==================================================
+
+Proofs
+^^^^^^
+
+``make survivor-proofs`` proves each mutant named in ``SURVIVOR_MUTANTS``
+(by default ``factor_power_unreset``) against the released RTL. It applies
+the patch to a copy of ``rtl/`` in ``build/ddm_point/survivors/NAME/``, reads
+the Doppler stage (``ddm_point_doppler`` with the partition's ``LAGS``) of
+the released and the mutated copy into Yosys's gate cells in the same way,
+and compares the two with the equivalence check from reset.
+
+======================= ==========================================================
+setting                 value
+======================= ==========================================================
+start                   two ``clk`` ticks with ``rst_n`` at 0, as the top's reset
+                        synchronizer gives at least; registers that no reset sets
+                        power up with any value
+compared                every output of the stage in every cycle after the reset;
+                        registers need not pair
+held                    ``scan_en`` at 0
+x                       the RTL holds none, and the reader's x for a selection that
+                        no index reaches is read as 0 in both designs
+budget                  ``SURVIVOR_BUDGET`` seconds of wall time (1,800)
+======================= ==========================================================
+
+The stage sits in the partition on the partition's clock and reset, and its
+outputs are the only path from the mutated register to the partition's
+outputs. A stage that gives the same outputs for every input sequence
+therefore leaves the partition unchanged. The target fails unless every proof
+ends with exit 0, so a difference (exit 1), a time-out and an undecided search
+(exit 2) all fail it. Its bad input is ``partial_power_stuck``, mutant 93 of
+the same run (``partial_power`` stuck at 1), which the workload catches.
+
+The target was run three times on commit 2fa7e91, with ``SURVIVOR_MUTANTS``
+set as below.
+
+=========================== ======= =================================================
+``SURVIVOR_MUTANTS``        time    outcome
+=========================== ======= =================================================
+default                     9 s     ``factor_power_unreset`` proved, exit 0
+``partial_power_stuck``     3 s     exit 1, a difference at ``accumulate_read``, and
+                                    the target fails
+``power_product_write``     736 s   exit 2 with ``SURVIVOR_BUDGET=900``, and the
+                                    target fails
+=========================== ======= =================================================
+
+The make output of the three runs, with lines from the check's log in each
+mutant's folder::
+
+    factor_power_unreset: proved
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+    mode reset, with registers free (not paired one to one), assuming inputs
+    held at constants: scan_en=0; the run starts from a reset, 2 ticks of clk:
+    rst_n=0
+    0 of 1 not proved
+
+    partial_power_stuck: not proved (exit 1)
+    Found difference for PO: accumulate_read (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+    1 of 1 not proved
+
+    power_product_write: not proved (exit 2)
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
+    relation used up its share at 733 s; difference-under-a-guessed-pairing
+    gen_work[10].u_work_gate.u_cell differs under a pairing that names do not
+    give
+    1 of 1 not proved
+
+Mutant 103 stays a survivor. Its search ended undecided each time and named
+the gate enables of the working registers as the points it could not relate:
+after 631 s and 920 s in two scratch runs of the stage (the second with the
+clock gate cells read as enables), and after 733 s in the run above.
+
+Mutant 27 needs the whole partition. The stale ``low`` reaches the
+correlator's dump registers, which load at every dump, also at the first
+marker after a reset. Only ``closed_live`` keeps those dumps out of the
+buffer, so the correlator's own outputs do change. In scratch runs on the partition,
+with both copies read in the same way, the check decided neither mutant 90
+in 612 s nor mutant 27 in 1,106 s. Both ended with
+``difference-under-a-guessed-pairing``, at ``partial_power`` and at the
+accumulator's ``carry``. Mutant 27 therefore stays listed with its reason from the RTL.
+
+The dump buffer's assertion
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``read_here[0]`` stuck at 1, the assertion that no buffer reads and
+writes in the same cycle fails at the first write into buffer 0. The bench
+check of the partition on a scratch clone of commit 564781b with
+``dump_read_stuck.patch`` applied failed two of its three runs, and the
+released RTL passed it (commit 2fa7e91, 110 s of runs)::
+
+    signoff run signoff/ddm_point.toml --only lock,design,bench -j 4
+
+=================== ============ =========================================================
+design              run          outcome
+=================== ============ =========================================================
+mutant 105          workload     fail at 132.8 us, ``Assertion failed in
+                                 ddm_tb.dut.u_point0.u_dump.gen_buffer[0]``
+mutant 105          traffic      fail, the same assertion
+mutant 105          reset_sweep  pass (no dump is written)
+released RTL        all three    pass, 4 records (workload), 7 records and 5,711 words
+                                 (traffic)
+=================== ============ =========================================================
+
+Neither the bench nor the assertion is at fault. The mutation check builds
+every mutant from its own netlist of the partition's RTL, which it reads
+without the RTL's assertions, so no assertion runs in any mutant's bench run,
+and the mutant's ports match the released design's. A proof is not possible
+either, because the equivalence check compares the SRAM macros at their pins
+and the mutant enables the first dump macro in every cycle. The mutant stays
+listed by the mutation check and is caught by the bench check.
 
 Two's complement variant
 ------------------------
