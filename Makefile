@@ -145,9 +145,7 @@ signoff-twos: synth-twos twos-top
 L64 = $(BUILD)/l64
 L64_SOURCES = $(L64)/src/designs/ddm_top_l64.json
 # The partition's outline also holds the spares, about 2% of its cells' area,
-# which the released outline left to its margin. The longer arm clocks the
-# top's registers later, so the copies' clock pins take a third delay buffer.
-# A trunk cell of the partition found no free site off its strap and left a
+# which the released outline left to its margin. A trunk cell of the partition found no free site off its strap and left a
 # Metal3 jog on its trunk, so such cells may land on ordinary cells, which
 # legalization moves aside.
 L64_STACKS ?= 65
@@ -155,7 +153,7 @@ L64_GROWTH ?= 1.125
 L64_MAKE = $(MAKE) --no-print-directory POINT_DESIGN=ddm_point_l64 TOP_DESIGN=ddm_top_l64 \
   POINT_JSON=$(L64)/src/designs/ddm_point_l64.json TOP_JSON=$(L64_SOURCES) \
   POINT_STACKS=$(L64_STACKS) POINT_GROWTH=$(L64_GROWTH) HANDOFF=$(L64)/handoff \
-  CLOCK_DELAY_MORE=2 TRUNK_ACCESS_SITES=40 POINT_TRUNK_DISPLACE=1 TOP_CTS_SKEW=0.15
+  TRUNK_ACCESS_SITES=40 POINT_TRUNK_DISPLACE=1
 .PHONY: l64-sources synth-l64 place-l64 route-l64 signoff-l64 handoff-l64 integration-trial-l64 integration-trial-fault-l64
 
 l64-sources: $(L64_SOURCES)

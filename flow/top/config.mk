@@ -69,16 +69,19 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
-# TOP_CTS_SKEW tightens the tree's skew bound where the top alone needs it
-CTS_SKEW = $(or $(TOP_CTS_SKEW),0.2)
+# A bound of 0.2 ns let the top's own registers spread over 0.61 ns once the
+# flow took the kit's via resistance, which left no room for the copies.
+CTS_SKEW = 0.15
 include $(PROJECT_DIR)/tools/layout.mk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
 export CLOCK_DELAY_PINS = u_point*/core_clk u_*_ram.u_macro/A_CLK u_rec_ram.u_macro/B_CLK
 export CLOCK_DELAY_CELL = sg13g2_buf_2
-# the copies' flops came 0.69 ns before the top's latest with one buffer
+# the copies' flops came 0.69 ns before the top's latest with one buffer, and
+# 0.70 ns with two once the flow took the kit's via resistance, so they get three
 export CLOCK_DELAY_TWICE = u_point*/core_clk
+export CLOCK_DELAY_MORE = 2
 # a delay buffer beside the hub's west edge found no free site within 12
 export TRUNK_ACCESS_SITES = 40
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
