@@ -13,9 +13,33 @@ requirements and the changed specification, worked on a build of that
 commit. R35 to R44 came from a reading of the spare cells and of the
 metal-only change to the two's complement sample code against the
 requirements and the changed specification, worked on a build of commit
-5641184 and its routed variant. The last column names the testbench run,
-assertion or flow run that covers the finding. The runs are described in the
-verification chapter.
+5641184 and its routed variant. R45 to R53 came from a reading of the
+64-lag derivative and of the three fixes of release 1.3 (the IR drop drawn at
+the workload's power, the kit's via resistance with the ECO's design-rule
+margins, and the mutants that survive), worked on builds of commit 37ac06e
+whose derivative make call also set ``CLOCK_DELAY_MORE=2`` and
+``TRUNK_ACCESS_SITES=40``, and on the released design built on the same flow.
+The last column names the testbench run, assertion or flow run that covers
+the finding. The runs are described in the verification chapter.
+
+Some cases of that reading gave no finding. The direct sample's broadcast
+keeps eight registered copies in the derivative's partition, each driving at
+most eight loads and none farther than 152 um. OpenSTA on the routed
+partition with the flow's parasitics gives setup slack of at least +3.370 ns
+on every path from them and +2.209 ns on every path into them at the slow
+corner (released partition +3.418 and +1.996 ns), and no padded cell stands
+closer than a site. The six-cycle limit is kept by construction in all four copies, since each has
+its own spine register and the same partition, and the assertions
+``g_latency`` in the top and ``gen_latency_check`` in each copy run in
+``make l64-bench`` and in the sign-off bench of both builds. ``make
+flat-timing`` on the derivative passed 156 items (setup +0.980 ns, hold
++0.052 ns, setup into the copies at least +3.918 ns). A record of 1,029 words
+fits the readout's 11-bit counters and the record FIFO's position count, and
+the bench checks ``rec_last`` on word 1,028 and the CRC. The rule reports of
+both derivative levels, the top with its four copies, count no shape on a
+reserved Metal5 track (585 periods of 1.68 um in the partition, north copies
+at 613). Both outlines meet their goals (1.575 and 6.958 mm2), and sign-off's
+electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
 
 .. list-table::
    :header-rows: 1
@@ -434,4 +458,138 @@ verification chapter.
      - Open. The reading must be known from the part, until the beamformer's
        interface settles it (R18).
      - None.
-
+   * - R45
+     - high
+     - The released design built on the flow of commit 37ac06e misses the core
+       skew at the slow corner: 0.889 ns against 0.7 ns, insertion 2.998 to
+       3.886 ns (``make clock-latency``), where release 1.2 gave 0.487 ns
+       (run 012). The top's own sinks span 0.606 ns (3.280 to 3.886 ns) and
+       the copies come 0.28 ns before the top's earliest. Run 015 ran only
+       sign-off's electrical and timing groups, so no check of the project
+       saw the layouts of the slew fix.
+     - Run ``make checks`` on both levels built at the commit of a flow
+       change before the change is taken. Find whether the rise comes from
+       the tree built against the kit's via resistance or from the check now
+       reading the flow's parasitics with it (release 1.2's clock figures were
+       read with a tenth of it), and repair the top's tree (R46).
+     - ``make clock-latency`` fails on these layouts. None passes yet.
+   * - R46
+     - high
+     - The derivative's core skew at the slow corner is 0.691 ns against
+       0.7 ns, 9 ps inside the limit (insertion 3.177 to 3.868 ns, fast
+       0.244 ns). The top's own sinks span 0.650 ns, from
+       ``u_registers.control_enable`` (3.218 ns) in the hub's south to
+       ``u_record_fifo.rec_last`` (3.868 ns) in the east arm, 770 um from the
+       clock pin, and the copies' sinks lie at 3.177 to 3.399 ns. A delay
+       buffer in front of the copies only moves the copies, so no number of
+       them brings the skew under 0.650 ns, and the 9 ps that the third one
+       leaves can go with the next placement. The clock tree section still
+       gives two buffers.
+     - Shorten the top's own spread first: the record output and skid
+       registers at the arm's east end are clocked last, so take them from
+       the root before the trunk to the hub or bound the top tree's skew, and
+       then choose the copies' buffers at both corners. The floorplan
+       chapter gives the derivative's buffers with the measured reason.
+     - ``make clock-latency`` on the derivative (pass, 0.691 ns). None
+       guards the margin.
+   * - R47
+     - medium
+     - The floorplan chapter trades the top's utilization against the aspect
+       ratio on the partition's height alone and keeps 65 stacks, the height
+       with the lowest projected utilization of the four (50.2%). The checks
+       accept 1.7:1 within 5%, so 64 stacks (1.768:1, 51.3%) also holds the
+       shape. With the arm one period lower (45.36 um), 64 stacks projects to
+       52.2% at 1.770:1, and 65 stacks with an arm of 42.00 um to 52.5% at
+       1.722:1 (estimates from the derivative's 208,186 um2 of top cells).
+       These cost the arm 5.6 or 16.8 tracks after the layer adjustments and
+       some of its rows. Measured: 50.3% (208,186 um2 over 414,141 um2),
+       ``make utilization`` fails.
+     - The chapter gives the aspect band and the arm height beside the
+       stacks. A top of 64 stacks with an arm of 45.36 um is taken to global
+       routing before the miss is accepted, and a miss that stays is listed
+       with its figure where the open items stand.
+     - ``make utilization`` (fails at 50.3%). None for the other outlines.
+   * - R48
+     - medium
+     - The verification chapter holds nothing new on the surviving mutants
+       since the section on the partition's run: reasons read from the RTL,
+       with no run, proof or test. Mutant 105 (``read_here[0]`` stuck at 1)
+       contradicts its own reason: ``ddm_point_dump`` asserts
+       ``!(write_here[r] && read_here[r])``, which fails at the first write to
+       buffer 0 of any workload, yet the mutant's runs passed. Either the
+       mutation check runs without the design's assertions or the mutant is
+       not the one described. In the first case no assertion kills a mutant,
+       not even ``gen_latency_check``, which alone catches a late broadcast in
+       the derivative.
+     - Run mutant 105 in a scratch copy of the RTL with the bench and record
+       whether the assertion stops it. The verification chapter states
+       whether the mutation check evaluates assertions. Each survivor gets a
+       run, a proof on the outputs or a written waiver.
+     - None.
+   * - R49
+     - medium
+     - ``make signoff-l64`` at commit 37ac06e does not rebuild the reviewed
+       derivative. Its make call lacks ``CLOCK_DELAY_MORE=2``, so the copies
+       get two delay buffers (R46), and ``TRUNK_ACCESS_SITES=40``. A partition build of the derivative made
+       before the final one failed its rule report on two Metal3 shapes of
+       the trunk ``clknet_2_1__f__00218_`` near (298.5, 587.5) um.
+     - Both settings go into the Makefile's derivative block with their
+       measured reasons, and the derivative's rule reports and checks are
+       run on a build of that commit.
+     - Rule reports of the final derivative builds: zero at both levels.
+   * - R50
+     - low
+     - The ECO's slew margin at the top went from 35% to 25% (0.65 to
+       0.75 ns). Run 015 lists it as part of the fix without saying that it
+       loosens the top. With the kit's vias alone at 35%, the 0.966 ns net
+       reads 0.863 ns and would be repaired. The margin rests on the largest
+       ratio of one build (1.15 top, 1.16 partition, nets over 0.5 and
+       0.4 ns with the same driver), and the top's configuration gives 1.17.
+       The fix also left hold at sign-off at +0.094 ns under the flow's
+       0.1 ns aim and the overflow at 2,528 tracks (R45 for the clock).
+     - The run record says that the top's margin was lowered and what it
+       gained. Config and chapter give one ratio. The ratio is measured again
+       on the derivative and on the next release build before the margin is
+       kept.
+     - Sign-off electrical on the derivative: worst 0.814 ns (top,
+       ``rebuffer4267/A``) and 0.811 ns (partition), within the 0.88 ns that
+       the margin allows. Run 015.
+   * - R51
+     - low
+     - The IR drop check's new item holds the current fed at each level to
+       the table's power within 2%, but at the top it leaves out the four
+       copies, about 40 of the top's 43.5 mW, so a copy whose current the
+       solver lost would still pass. The cause is worded as the default
+       activity added on top of the table, but the figure shown does not add
+       up to it: 53.29 mA is 63.9 mW, not the 71 mW (10.15 + 61 mW) that
+       adding gives. No underestimate was found, since the partition's shares equal
+       sign-off's own (0.642 and 0.674 mV).
+     - Add an item that the top's total current, copies included, equals the
+       tables' total within 2%, and see it fail with one copy's power left
+       out. Word the cause as the library's power drawn besides or instead of
+       the table's unless a run shows which.
+     - ``make ir-drop`` with the library loaded fails (4 of 32 items). None
+       for a lost copy.
+   * - R52
+     - low
+     - The derivative's arm is not described. Its global routing leaves 670
+       tracks over the adjusted capacity (506 in the east arm, 77 in the
+       west, 87 in the hub) against 1,878 in release 1.2, and up to 149
+       routed nets cross the east arm against 147 tracks after adjustment.
+       464 nets run 300 um or more along an arm, extracted at a median 1.08
+       and at most 2.06 times their estimate. The open item names release
+       1.2's figures only.
+     - The floorplan chapter's derivative section and the open item give the
+       derivative's figures from ``make arm-report`` on its sign-off
+       parasitics.
+     - The arm report on the derivative with the flow's parasitics.
+       ``make arm-report`` with sign-off's has not run.
+   * - R53
+     - low
+     - The derivative's partition outline has two derivations. The floorplan
+       chapter grows the cells by 1.125 (568,488 um2), and the limits file by
+       the synthesized ratio, 2% of spares and 3% for the deeper broadcast
+       (about 584,000 um2). The routed cells came to 566,203 um2 (51.8%).
+     - The floorplan chapter cites the limits file's figure or says why the
+       two differ.
+     - ``make utilization`` on the derivative (51.8%, pass).
