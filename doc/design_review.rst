@@ -472,7 +472,10 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        the tree built against the kit's via resistance or from the check now
        reading the flow's parasitics with it (release 1.2's clock figures were
        read with a tenth of it), and repair the top's tree (R46).
-     - ``make clock-latency`` fails on these layouts. None passes yet.
+     - ``make clock-latency`` failed on these layouts. Commit 57d9317 bounds
+       the top tree's skew at 0.15 ns and puts a third delay buffer in front
+       of the copies' clock pins: 0.585 ns slow on ``make route-top`` of that
+       commit, and the release run's figure in run 016.
    * - R46
      - high
      - The derivative's core skew at the slow corner is 0.691 ns against
@@ -490,8 +493,10 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        the root before the trunk to the hub or bound the top tree's skew, and
        then choose the copies' buffers at both corners. The floorplan
        chapter gives the derivative's buffers with the measured reason.
-     - ``make clock-latency`` on the derivative (pass, 0.691 ns). None
-       guards the margin.
+     - ``make clock-latency`` on the derivative (pass, 0.691 ns). With the
+       top tree's skew bounded at 0.15 ns (commit 57d9317) the top's own
+       sinks close up and the derivative reads 0.497 ns slow and 0.196 ns
+       fast on ``make route-l64``. Run 016 gives the release run's figures.
    * - R47
      - medium
      - The floorplan chapter trades the top's utilization against the aspect
@@ -508,7 +513,12 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        stacks. A top of 64 stacks with an arm of 45.36 um is taken to global
        routing before the miss is accepted, and a miss that stays is listed
        with its figure where the open items stand.
-     - ``make utilization`` (fails at 50.3%). None for the other outlines.
+     - ``make utilization`` (fails at 50.3%). A placement of 64 stacks with
+       an arm of 45.36 um (scratch build of commit 57d9317) projects the top
+       to 52.89% routed at 1.770:1 and the partition to 52.50%, but its top
+       row then ends on the die's north edge and fails the floorplan check's
+       supply item, so the core needs an inset first. Not taken to global
+       routing, and the miss stays listed.
    * - R48
      - medium
      - The verification chapter holds nothing new on the surviving mutants
@@ -525,7 +535,12 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        whether the assertion stops it. The verification chapter states
        whether the mutation check evaluates assertions. Each survivor gets a
        run, a proof on the outputs or a written waiver.
-     - None.
+     - The verification chapter's Proofs and The dump buffer's assertion
+       (commit faa40ed): the mutation check builds each mutant without the
+       design's assertions, so 105 is caught by the bench check and not by
+       the mutation check. Mutant 90 is proved from reset
+       (``make survivor-proofs``); 27 and 103 stay survivors with undecided
+       proofs.
    * - R49
      - medium
      - ``make signoff-l64`` at commit 37ac06e does not rebuild the reviewed
@@ -537,6 +552,8 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        measured reasons, and the derivative's rule reports and checks are
        run on a build of that commit.
      - Rule reports of the final derivative builds: zero at both levels.
+       Commits aae316c and 57d9317 put the settings into the Makefile and the
+       top's configuration, and run 016 builds the derivative from them.
    * - R50
      - low
      - The ECO's slew margin at the top went from 35% to 25% (0.65 to
