@@ -463,10 +463,14 @@ its far corner, about
 The tree is built after placement at both levels. Every clock net from the
 root to the last buffer level, the nets to the copies' clock pins included,
 is a trunk and is routed on Metal4 and Metal5 only. Each SRAM clock pin gets one
-``sg13g2_buf_2`` in front of it, and at the top each copy's ``core_clk`` two,
-because the tree clocks those pins early against the level's flops. With one
-buffer the copies' flops came 0.69 ns before the top's latest flop at the slow
-corner, with two 0.50 ns. The
+``sg13g2_buf_2`` in front of it, and at the top each copy's ``core_clk``
+three, because the tree clocks those pins early against the level's flops.
+With one buffer the copies' flops came 0.69 ns before the top's latest flop at
+the slow corner, with two 0.50 ns. Once the flow took the kit's via
+resistance (run 015), the top's tree, built for a skew of 0.2 ns, spread the
+top's own flops over 0.61 ns, and the skew through both levels read 0.889 ns.
+The top's tree is now built for 0.15 ns with the third buffer, which gave
+0.585 ns (``make clock-latency`` on commit 57d9317). The
 partition's tree is built for a skew of 0.2 ns. The insertion delay (at most
 5.1 ns to every flop and SRAM through both levels) and the skew (0.7 ns) are
 given in Design checks (Core clock latency).
@@ -1010,4 +1014,31 @@ stacks      copy (um)            hub     top            top utilization
 Only the released height reaches 52%, and only at 1.88:1. The derivative keeps
 the required shape of about 1.7:1 with 65 stacks and lists the top's
 utilization as a miss. The plan's top of 3,440 um assumed a hub of 240 um,
-which the readout SRAM and its capture column don't leave room for.
+which the readout SRAM and its capture column don't leave room for. In run 016
+the routed top holds 209,220 um2 of cells, 50.5% of its free core, and the
+partition 566,203 um2, 51.8%.
+
+A lower arm would also close the gap. A placement of 64 stacks with an arm of
+27 x 1.68 = 45.36 um projects the top to 52.9% routed at 1.770:1 (a scratch
+build, not recorded as a run), but the top's last row then ends on the die's
+north edge, which the floorplan check's supply item rejects, and the arm loses
+about six of its horizontal tracks. That outline was not taken further.
+
+Arm and clock tree
+~~~~~~~~~~~~~~~~~~
+
+The longer arm carries the same 114 east pins. At global routing the
+derivative's top leaves 667 tracks over the adjusted capacity (east arm 547,
+west arm 69, hub 49), against 1,878 in release 1.2 (run 012), and up to 147
+routed nets cross the east arm (``make arm-report``, run 016). Detailed
+routing closes with no violation.
+
+The top's own registers at the arm's east end are the last to be clocked, and
+the copies the first. The top's tree is built with a skew bound of 0.15 ns,
+and three delay buffers stand in front of each copy's clock pin. Through both
+levels the insertion delay is 3.162 to 3.658 ns at the slow corner and 1.431
+to 1.627 ns at the fast one, so the skew is 0.497 and 0.196 ns against the
+limit of 0.7 ns (``make clock-latency``, run 016). The partition's trunk cells
+that find no free site off a Metal4 strap are placed over ordinary cells,
+which legalization then moves aside (``TRUNK_ACCESS_DISPLACE``), because one
+of them otherwise left a Metal3 jog on its trunk.
