@@ -870,6 +870,25 @@ the sign-off command reported ``bench_input_msps`` 40.922 for both. The
 traffic run took 15 s more processor time at 64 lags for 1% more core
 cycles.
 
+Sign-off runs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs of ``ddm_point_l64`` and ``ddm_top_l64`` in run 016
+(``make signoff-l64``, commit 57d9317) ran the bench, coverage, mutants and
+the gate-level runs at 64 lags, each copy tested where it stands in the top.
+
+=================== ================= ================= =====================================
+level               coverage, lines   mutants, all /    survivors
+                    and branches      control
+=================== ================= ================= =====================================
+``ddm_point_l64``   99.47%, 98.17%    100%, 85%         90, 103 and 105 (control)
+``ddm_top_l64``     99.70%, 98.71%    96.7%, 100%       4 (``setting_enable`` of a copy)
+=================== ================= ================= =====================================
+
+The survivors are the released design's, read in the derivative's sources.
+The bench runs took 153 s and 151 s in all, and ``bench_input_msps`` was
+40.922 in both runs.
+
 Limits
 ------
 
