@@ -885,7 +885,8 @@ level               coverage, lines   mutants, all /    survivors
 ``ddm_top_l64``     99.70%, 98.71%    96.7%, 100%       4 (``setting_enable`` of a copy)
 =================== ================= ================= =====================================
 
-The survivors are the released design's, read in the derivative's sources.
+Each of these survivors is also one of the released design's (verification
+chapter, Survivors of the partition's run), read in the derivative's sources.
 The bench runs took 153 s and 151 s in all, and ``bench_input_msps`` was
 40.922 in both runs.
 
