@@ -1,6 +1,6 @@
 --- a/tb/ddm_tb.sv
 +++ b/tb/ddm_tb.sv
-@@ -177,6 +177,8 @@
+@@ -178,6 +178,8 @@
    logic [31:0] gen_rate [4];
    logic [31:0] gen_phase [4];
    logic [11:0] gen_level [64];
@@ -9,7 +9,7 @@
  
    function automatic logic [31:0] mix(input logic [31:0] value);
      logic [31:0] x;
-@@ -254,6 +256,10 @@
+@@ -255,6 +257,10 @@
  
        word[8*point +: 8] = {reflected, direct};
      end
@@ -20,9 +20,9 @@
      return word;
    endfunction
  
-@@ -1151,6 +1157,14 @@
-       core_period = 8.695;
-     set_pace(PACE_SLOW);
+@@ -1155,6 +1161,14 @@
+     if (!$value$plusargs("cases=%s", cases))
+       cases = "tests/cases";
  
 +    // sample code of the design under test
 +    void'($value$plusargs("sample_code=%s", sample_code));
@@ -32,6 +32,6 @@
 +      fail($sformatf("unknown sample code %s", sample_code));
 +    $display("%s: samples in the %s code", test_name, twos_code ? "two's complement" : "sign-magnitude");
 +
-     $readmemh({"tests/cases/", test_name, ".stim"}, stim);
-     $readmemh({"tests/cases/", test_name, ".rec"}, expected);
+     $readmemh({cases, "/", test_name, ".stim"}, stim);
+     $readmemh({cases, "/", test_name, ".rec"}, expected);
      if (stim[0] !== STIM_FORMAT || expected[0] !== RECORD_FORMAT)
