@@ -312,7 +312,9 @@ net                 partition   top, worst  combined, worst
 =================== =========== =========== ==================
 
 The partition's shares equal those of its sign-off run (0.642 mV and
-0.674 mV). The highest current against its limit is then 8.3% in the
+0.674 mV). In run 016, on the layouts of release 1.3, the
+combined drop is 0.080% (VDD) and 0.068% (VSS) for the released design and
+0.070% and 0.066% for the 64-lag derivative. The highest current against its limit is then 8.3% in the
 partition and 7.8% at the top, both in Metal1 rails.
 
 The reset trees' figures by tree and corner are in the floorplan chapter

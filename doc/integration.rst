@@ -95,7 +95,9 @@ VDD    0.054%         0.006%         0.060%
 VSS    0.056%         0.007%         0.063%
 ====== ============== ============== ===============
 
-The block thus takes about 0.06% of the supply, against the 3% budget. The
+The block thus takes about 0.06% of the supply, against the 3% budget. In run 016, on the layouts of release 1.3, the combined drop is 0.080%
+(VDD) and 0.068% (VSS) for ``ddm_top`` and 0.070% and 0.066% for
+``ddm_top_l64``. The
 figures of earlier runs (0.215% and 0.269% in run 010) also counted the
 timing engine's default-activity power (Design checks, Results). The
 chip's own drop down to the TopMetal1 straps is not part of these figures.

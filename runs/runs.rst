@@ -44,6 +44,12 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 015   partition, kit vias, ECO       sign-off     +1.281     0         +0.121  0         0     489,159
 015   top, kit vias, ECO margins     sign-off     +1.085     0         +0.094  2,528 (b) 0     207,783
 015   top of release 1.2, new ECO    sign-off     +1.181     0         +0.104  1,878 (b) 0     208,533
+016   partition, release 57d9317     sign-off     +1.281     0         +0.121  0         0     489,159
+016   top, release 57d9317           sign-off     +1.075     0         +0.093  2,565 (b) 0     207,582
+016   partition, 64 lags             sign-off     +1.328     0         +0.100  0         0     566,203
+016   top, 64 lags                   sign-off     +1.114     0         +0.105  667 (b)   0     209,220
+016   top of 64 lags, chip trial     chip trial   +1.339     0         +0.190  --        0     --
+016   top of run 016, chip trial     chip trial   +1.291     0         -0.038  --        0     --
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -66,6 +72,8 @@ floorplan check's projection of the placed partition; run 014 is the release
 run on commit 1c0b7e5. The whole sign-off runs of each run are in its record.
 Run 015's rows come from sign-off's electrical and timing groups alone, on
 the via resistance of the kit and the design-rule margins of the ECO.
+Run 016 is the release run of 1.3 on commit 57d9317, both the released
+design and the 64-lag derivative, whose rows say "64 lags".
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the runs of run 014, and the ``signoff-*.txt`` files the check
-lines of each of its four configurations.
+``--record`` on the runs of run 016, and the ``signoff-*.txt`` files the check
+lines of each of its configurations.

@@ -3,51 +3,67 @@ ddm_point,bench_cycles,1.16968e+06
 ddm_point,bench_first_sample_ns,7727
 ddm_point,bench_input_msps,40.922
 ddm_point,bench_last_sample_ns,1.00073e+07
-ddm_point,cell_area_um2,487954
+ddm_point,cell_area_um2,489159
 ddm_point,core_area_um2,1.37072e+06
 ddm_point,die_area_um2,1.39086e+06
 ddm_point,excepted_endpoints,0
 ddm_point,exceptions,4
-ddm_point,hold_slack_ns,0.119095
+ddm_point,hold_slack_ns,0.120632
 ddm_point,period_ns,8.695
-ddm_point,power_mw,10.1528
-ddm_point,setup_slack_ns,1.24672
+ddm_point,power_mw,10.0854
+ddm_point,setup_slack_ns,1.28118
 ddm_point,synth_cells,20742
 ddm_point,timed_endpoints,26756
-ddm_point,wire_length_um,1.32451e+06
+ddm_point,wire_length_um,1.32658e+06
 ddm_point-twos,bench_cycles,1.16968e+06
 ddm_point-twos,bench_first_sample_ns,7727
 ddm_point-twos,bench_input_msps,40.922
 ddm_point-twos,bench_last_sample_ns,1.00073e+07
-ddm_point-twos,cell_area_um2,487954
+ddm_point-twos,cell_area_um2,489159
 ddm_point-twos,core_area_um2,1.37072e+06
 ddm_point-twos,die_area_um2,1.39086e+06
 ddm_point-twos,excepted_endpoints,0
 ddm_point-twos,exceptions,4
-ddm_point-twos,hold_slack_ns,0.119095
+ddm_point-twos,hold_slack_ns,0.120632
 ddm_point-twos,period_ns,8.695
-ddm_point-twos,power_mw,10.1554
-ddm_point-twos,setup_slack_ns,1.24672
+ddm_point-twos,power_mw,10.0881
+ddm_point-twos,setup_slack_ns,1.28118
 ddm_point-twos,synth_cells,20712
 ddm_point-twos,timed_endpoints,26756
-ddm_point-twos,wire_length_um,1.32524e+06
+ddm_point-twos,wire_length_um,1.32726e+06
+ddm_point_l64,bench_cycles,1.17508e+06
+ddm_point_l64,bench_first_sample_ns,7727
+ddm_point_l64,bench_input_msps,40.922
+ddm_point_l64,bench_last_sample_ns,1.00073e+07
+ddm_point_l64,cell_area_um2,566203
+ddm_point_l64,core_area_um2,1.55321e+06
+ddm_point_l64,die_area_um2,1.57468e+06
+ddm_point_l64,excepted_endpoints,0
+ddm_point_l64,exceptions,4
+ddm_point_l64,hold_slack_ns,0.099591
+ddm_point_l64,period_ns,8.695
+ddm_point_l64,power_mw,12.7302
+ddm_point_l64,setup_slack_ns,1.32792
+ddm_point_l64,synth_cells,24905
+ddm_point_l64,timed_endpoints,30760
+ddm_point_l64,wire_length_um,1.54059e+06
 ddm_top,bench_cycles,1.16968e+06
 ddm_top,bench_first_sample_ns,7727
 ddm_top,bench_input_msps,40.922
 ddm_top,bench_last_sample_ns,1.00073e+07
-ddm_top,cell_area_um2,208184
+ddm_top,cell_area_um2,207582
 ddm_top,core_area_um2,6.16518e+06
 ddm_top,die_area_um2,6.18274e+06
-ddm_top,excepted_endpoints,4334
+ddm_top,excepted_endpoints,4332
 ddm_top,exceptions,28
-ddm_top,hold_slack_ns,0.101686
+ddm_top,hold_slack_ns,0.092693
 ddm_top,max_delays_ns,8
 ddm_top,period_ns,8.695
-ddm_top,power_mw,43.5392
-ddm_top,setup_slack_ns,1.1727
-ddm_top,synth_cells,4914
-ddm_top,timed_endpoints,13730
-ddm_top,wire_length_um,1.09282e+06
+ddm_top,power_mw,43.3858
+ddm_top,setup_slack_ns,1.07545
+ddm_top,synth_cells,4907
+ddm_top,timed_endpoints,13729
+ddm_top,wire_length_um,1.12105e+06
 ddm_top-twos,bench_cycles,1.16968e+06
 ddm_top-twos,bench_first_sample_ns,7727
 ddm_top-twos,bench_input_msps,40.922
@@ -65,3 +81,20 @@ ddm_top-twos,setup_slack_ns,1.1727
 ddm_top-twos,synth_cells,4914
 ddm_top-twos,timed_endpoints,13730
 ddm_top-twos,wire_length_um,1.09282e+06
+ddm_top_l64,bench_cycles,1.17508e+06
+ddm_top_l64,bench_first_sample_ns,7727
+ddm_top_l64,bench_input_msps,40.922
+ddm_top_l64,bench_last_sample_ns,1.00073e+07
+ddm_top_l64,cell_area_um2,209220
+ddm_top_l64,core_area_um2,6.93874e+06
+ddm_top_l64,die_area_um2,6.95762e+06
+ddm_top_l64,excepted_endpoints,4332
+ddm_top_l64,exceptions,28
+ddm_top_l64,hold_slack_ns,0.105493
+ddm_top_l64,max_delays_ns,8
+ddm_top_l64,period_ns,8.695
+ddm_top_l64,power_mw,53.999
+ddm_top_l64,setup_slack_ns,1.1142
+ddm_top_l64,synth_cells,4927
+ddm_top_l64,timed_endpoints,13729
+ddm_top_l64,wire_length_um,1.13506e+06

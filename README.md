@@ -13,56 +13,95 @@ north-south hub column of 249.60 um, the four copies are turned toward the
 hub, and an east-west arm of top logic, 47.04 um high, separates the north
 copies from the south ones (floorplan chapter).
 
+A derivative of 64 lags, the size that was planned, is built beside it under
+names of its own, `ddm_top_l64` with four copies of `ddm_point_l64`, on larger
+outlines (specification, Derivative of 64 lags).
+
 ![routed top level](runs/ddm_top_route.png)
 
 ## Status
 
-Release 1.2 is signed off, and the two's complement variant is signed off at
-the partition and open at the top on one item of the sign-off command.
-`make signoff` ran once from a clean clone of
-commit 1c0b7e5 on an empty `build/` and an empty `HOME` (run 014): both levels
-from the sources to GDS, a whole sign-off run of each, then the two's
-complement variant made on their routed databases by a metal-only ECO and its
-own sign-off runs, the rule reports, the arm report, the spare report and the
-project's seven checks, in 109 minutes.
+Release 1.3 adds the 64-lag derivative and mends three findings on release
+1.2. One clean clone with an empty `build/` and an empty `HOME` ran
+`make signoff-l64` and `make signoff` (run 016): each level of both builds
+from the sources to GDS and a whole sign-off run of each, the two's
+complement variant by its metal-only ECO and its sign-off runs, the rule
+reports, the arm and spare reports and the project's seven checks on both
+builds. The layouts were built on commit 57d9317, and the release commit
+d106247 adds to it only the variant's bench patch, made again when
+`make signoff` stopped on it, and documents (run 016 record).
 
-- `ddm_point`: SIGNOFF PASS, 29 checks (`runs/signoff-ddm_point.txt`)
-- `ddm_top`: SIGNOFF PASS, 30 checks, the partition's run included through
-  its levels check (`runs/signoff-ddm_top.txt`)
-- `ddm_point-twos`: SIGNOFF PASS, 30 checks, with the frozen check against
-  the release's routed partition (`runs/signoff-ddm_point-twos.txt`)
-- `ddm_top-twos`: SIGNOFF OPEN, 30 checks passed and the frozen check open
-  on a `tool:` row: the top's layout is the release's byte for byte, and the
-  check refuses to compare a layout with itself. `make twos-top-frozen`
-  stands in and passed (`runs/signoff-ddm_top-twos.txt`)
+| level | verdict | excerpt |
+|---|---|---|
+| `ddm_point` | SIGNOFF PASS, 29 checks, goals included | `runs/signoff-ddm_point.txt` |
+| `ddm_top` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top.txt` |
+| `ddm_point-twos` | SIGNOFF PASS, 30 checks, frozen against the release's routed partition | `runs/signoff-ddm_point-twos.txt` |
+| `ddm_top-twos` | in its run when this release was landed; run 014's `SIGNOFF OPEN` (frozen, `tool:` row) stands in the excerpt until it is replaced | `runs/signoff-ddm_top-twos.txt` |
+| `ddm_point_l64` | SIGNOFF PASS, 29 checks, goals included | `runs/signoff-ddm_point_l64.txt` |
+| `ddm_top_l64` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top_l64.txt` |
 
-The rule reports of both levels and of the changed partition passed, the
-top's with its four copies, and all seven of the project's checks passed. The
-hand-off views were built and placed in a chip of their own by
-`make integration-trial`, which passed, and `make integration-trial-fault`
-failed on its blocked track as it must.
+The rule reports of every level passed, the tops' with their four copies.
+Of the project's seven checks, six pass on each build. The derivative's top
+misses its utilization target (50.5% against 54 +/- 2), and the released
+design misses flat timing by 0.013 ns of hold on one scan input in the shift
+mode. The derivative's views passed `make integration-trial-l64`, and the
+released views failed `make integration-trial` by 0.038 ns of hold at the
+register port (estimate). Both fault runs failed on their blocked tracks, as
+they must.
 
-The RTL is frozen as it stands at commit f9e3a64, unchanged since. The
-outlines stand in the locked limits as goals on the die area.
+The RTL is unchanged since commit f9e3a64. The derivative's sources are
+written from it by `scripts/derivative.py`. The outlines stand in the locked
+limits as goals on the die area.
 
 ## Releases
 
-A release is named by its commit. The tags `v1.0` to `v1.2` are set in the
+A release is named by its commit. The tags `v1.0` to `v1.3` are set in the
 repository where the releases were made, as a convenience only: a clone
 carries no tags, so the commit is what to check out.
 Each release is built from a clean clone of its commit:
 
     git clone <this repository> ddmp && cd ddmp && git checkout COMMIT
-    make -k signoff NUM_CORES=8 SIGNOFF_JOBS=12
+    make -k signoff NUM_CORES=8 SIGNOFF_JOBS=12       # released design and variant
+    make -k signoff-l64 NUM_CORES=8 SIGNOFF_JOBS=12   # 64-lag derivative, from 1.3 on
 
 | release | commit | run | what it is | outline (um) |
 |---|---|---|---|---|
+| 1.3 | d106247 | 016 | the 64-lag derivative `ddm_top_l64`; the IR check on the workload's power alone, the kit's via resistance in the flow with stated design-rule margins, the top's tree at a skew bound of 0.15 ns; survivor proofs | 3,216.96 x 1,921.92 (released), 3,456.96 x 2,012.64 (derivative) |
 | 1.2 | 1c0b7e5 | 014 (figures of 012) | spare cells at both levels, and the two's complement sample code prepared as a metal-only ECO | 3,216.96 x 1,921.92 |
 | 1.1 | 4e720e7 | 011 (figures of 010) | taller arm, narrower hub, planned reset trees | 3,216.96 x 1,921.92 |
 | 1.0 | 187fb69 | 008 (figures of 007) | first release | 3,228.00 x 1,915.20 |
 
 What each release changed and how its run went stand in its run record in
 `runs/`.
+
+## Release 1.3
+
+What changed since 1.2:
+
+- The 64-lag derivative. `scripts/derivative.py` writes its RTL, bench and
+  design files into `build/l64/src/` from the released sources, with `LAGS`
+  64 and every module and the package suffixed `_l64`. Its cases at 64 lags
+  stand in `tests/cases/l64/` (`tests/gen_cases.py --lags 64`), its records
+  are 1,029 words long, and `make signoff-l64` takes it from the sources to
+  sign-off with its own outlines (65 stacks, 1,602.24 x 982.80 um copies) and
+  configurations (`signoff/ddm_point_l64.toml`, `ddm_top_l64.toml`). The flow
+  and the project's checks take the level names from `POINT_DESIGN` and
+  `TOP_DESIGN`. CI synthesizes it and runs `make l64-bench` (every case at
+  64 lags in about 20 s).
+- The IR drop check draws the workload's power alone. It had drawn the timing
+  engine's default-activity power besides it, which made the rise of release
+  1.2. The grids are unchanged (run 016 record).
+- The flow extracts with the kit's via resistance, and the hold ECO repairs
+  design rules at both levels to margins of 25% on slew and 20% on
+  capacitance (run 015). The top's worst slew of 0.966 ns came from a net
+  through 85 vias that the flow had counted at a tenth of their resistance.
+- The top's clock tree is built for a skew of 0.15 ns with three delay
+  buffers at each copy's clock pin, because the new extraction spread the
+  top's own flops (review finding R45).
+- `make survivor-proofs` proves the partition's survivor 90 harmless from
+  reset. The floorplan script holds the partition height in stacks and the
+  hub no narrower than the readout SRAM and its capture column needs.
+- The design review adds R45 to R53 on the derivative and the three fixes.
 
 ## Release 1.2
 
@@ -108,39 +147,35 @@ need. What changed since 1.1:
 
 ## Targets and results
 
-Figures are from run 012 (`make signoff` on a clean clone of commit 0129b8f),
-whose layouts runs 013 and 014 rebuilt byte for byte on commit 2f5348b and
-on the release commit 1c0b7e5, unless stated, at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the
-fast corner. Figures of the top's power and IR drop rest on the partition's
-own run for each copy, and the slow and fast parasitics on the kit's single
-set of extraction rules scaled by sign-off (estimates).
+Figures are from run 016 (release 1.3, commit d106247), at the slow corner
+(1.08 V, 125 C) with 5% OCV, hold at the fast corner. Figures of the top's
+power and IR drop rest on the partition's own run for each copy, and the
+slow and fast parasitics on the kit's single set of extraction rules scaled
+by sign-off (estimates). Release 1.2's figures stand in run 012's record.
 
-| target | specification | result | run |
+| target | specification | released design (`ddm_top`) | 64-lag derivative (`ddm_top_l64`) |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.247 ns, hold +0.119 ns, 10.15 mW) | 014, runs/signoff-ddm_point.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +1.173 ns, hold +0.102 ns, 43.54 mW) | 014, runs/signoff-ddm_top.txt |
-| variant sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen against the release (0 base-layer changes) | 014, runs/signoff-ddm_point-twos.txt |
-| variant sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, frozen open (`tool:`), `make twos-top-frozen` passed | 014, runs/signoff-ddm_top-twos.txt |
-| partition outline | at most 1.43 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 012 |
-| top outline | at most 6.25 mm2, about 1.7:1 | 3,216.96 x 1,921.92 um, 6.183 mm2, 1.674:1 | 012 |
-| utilization, partition | 52% +/- 2 | 53.6% routed with the spares (487,954 um2) | 012, `make utilization` |
-| utilization, top | 54% +/- 2 | 55.6% routed with the spares (208,184 um2) | 012, `make utilization` |
-| spare cells | | 41 clusters, 9,968 um2 (partition); 15 clusters, 3,647 um2 (top) | 012, `make spare-report` |
-| core setup, flow | >= 0 at 8.695 ns | partition +1.263 ns, top +1.201 ns (flow's final report, `core_clk`) | 012 |
-| hold, fast corner, flow | >= 0 | partition +0.127 ns, top +0.123 ns | 012 |
-| slews, top | at most 1 ns | none over, worst 0.966 ns (sign-off electrical) | 012 |
-| flat timing, both levels, every mode | >= 0 | pass, 156 items; worst setup +0.928 ns (func), worst hold +0.091 ns; the variant the same | 012, `make flat-timing` |
-| core insertion delay | at most 5.1 ns | 2.959 ns slow, 1.248 ns fast | 012, `make clock-latency` |
-| core skew | within 0.7 ns | 0.487 ns slow, 0.162 ns fast (late arrivals) | 012, `make clock-latency` |
-| reset trees | recovery and removal >= 0, fanout 8 | pass, 182 items; depth 5 (top core) and 7 (partition) | 012, `make reset-tree` |
-| static IR drop, combined | within 3% per rail | VDD 0.060%, VSS 0.063% at the workload's power (typical corner) | 014's layouts, `make ir-drop` at fce8104 |
-| manufacturability rules | zero at both levels | zero for all four, top with the four copies, and for the variant's partition | 012 |
-| die area goals | partition 1.43, top 6.25 mm2 | pass at both levels | 014 |
-| sustained input rate | at least 40.9 Msps | 40.922 Msps | 014 |
-| mutants | 85% of 30, 70% of 20 | pass at both levels and in the variant | 014 |
-| global routing of the top | no overflow | 1,878 tracks over the adjusted capacity, open | 012, `make arm-report` |
-| integration trial | zero DRC, no rule waived | pass in 146 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins; the fault run fails on its blocked track | 014, `make integration-trial` |
-| bench time | under 40 s | 104 to 171 s for the bench check (its runs 107 to 122 s) in the four whole runs, open | 014 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.281 ns, hold +0.121 ns, 10.09 mW) | SIGNOFF PASS, 29 checks (setup +1.328 ns, hold +0.100 ns, 12.73 mW) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +1.075 ns, hold +0.093 ns, 43.39 mW) | SIGNOFF PASS, 30 checks (setup +1.114 ns, hold +0.105 ns, 54.00 mW) |
+| sign-off, two's complement variant | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks; top still in its run at landing (run 016 record) | not built for the derivative |
+| partition outline | at most 1.43 / 1.65 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 1,602.24 x 982.80 um, 1.575 mm2 |
+| top outline | at most 6.25 / 7.25 mm2, about 1.7:1 | 3,216.96 x 1,921.92 um, 6.183 mm2, 1.674:1 | 3,456.96 x 2,012.64 um, 6.958 mm2, 1.718:1 |
+| cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,907 / 9,891 (top) | 24,905 / 31,281 (partition), 4,927 / 10,074 (top) |
+| utilization, partition | 52% +/- 2 | 53.7% (489,159 um2) | 51.8% (566,203 um2) |
+| utilization, top | 54% +/- 2 | 55.4% (207,582 um2) | 50.5% (209,220 um2), missed |
+| spare cells | | 41 clusters, 9,968 um2 (partition); 15, 3,647 um2 (top) | 42 clusters, 10,211 um2 (partition); 18, 4,376 um2 (top) |
+| flat timing, both levels, every mode | >= 0 | fail, 2 of 156 items: shift hold -0.013 ns at `scan_in[2]` (fast); func setup +0.986 ns, hold +0.053 ns | pass, 156 items; setup +0.980 ns (func), hold +0.059 ns |
+| core insertion delay, slow / fast | at most 5.1 ns | 3.897 / 1.798 ns | 3.658 / 1.627 ns |
+| core skew, slow / fast | within 0.7 ns | 0.585 / 0.316 ns | 0.497 / 0.196 ns |
+| worst slew, partition / top | at most 1 ns | 0.376 ns of its 0.595 ns limit (SRAM pin) / 0.819 ns | 0.811 / 0.817 ns |
+| reset trees | recovery and removal >= 0, fanout 8 | pass, 182 items | pass, 182 items |
+| static IR drop, combined | within 3% per rail | VDD 0.080%, VSS 0.068% | VDD 0.070%, VSS 0.066% |
+| manufacturability rules | zero at both levels | zero, the top with its four copies | zero, the top with its four copies |
+| sustained input rate | at least 40.9 Msps | 40.922 Msps | 40.922 Msps |
+| mutants | 85% of 30, 70% of 20 | pass: 96.7% and 85% (partition), 96.7% and 100% (top) | pass: 100% and 85% (partition), 96.7% and 100% (top) |
+| global routing of the top | no overflow | 2,565 tracks over the adjusted capacity, open | 667 tracks over the adjusted capacity, open |
+| integration trial | zero DRC, no rule waived | fail: hold -0.038 ns at `reg_addr[5]` (estimate), setup +1.291 ns, 0 router violations; the fault run fails on its track | pass in 157 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins; the fault run fails on track 599 |
+| bench time | under 40 s | 121 and 153 s for the bench runs of the two whole runs, open | 151 and 153 s for the bench runs of the two whole runs, open |
 
 ## Open items
 
@@ -149,15 +184,28 @@ fails a sign-off check.
 
 | item | figure | why |
 |---|---|---|
-| routing along the arm | 1,878 tracks over the adjusted capacity at global routing (run 012), 1,337 in the east arm and 525 in the hub, against 1,288 in run 010 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves between about 1,300 and 3,200 with the placement's spread (run 012 record); detailed routing closes with no violation |
-| bench time | 104 to 171 s for the bench check in run 014's four whole runs (101 to 159 s in run 012), against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
-| sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18); the likeliest other reading, two's complement, is prepared as the metal-only variant `twos` and signed off at the partition (run 014) |
-| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again in run 013), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place and passed |
+| derivative's top utilization | 50.5% against 54 +/- 2 (run 016, `make utilization`) | the top's free core is the hub column over the whole height and the arm over both copies; the larger copies lengthen both while the top's cells stay at about 209,000 um2, and the hub can't be narrower than 248.81 um with the readout SRAM and its capture column. Only the released partition height reaches 52%, at 1.88:1, so the derivative keeps about 1.7:1 (floorplan chapter, Derivative of 64 lags); a lower arm was placed once and not taken further |
+| released flat timing, shift hold | -0.013 ns from `scan_in[2]` to its chain's first flop at the fast corner (run 016, `make flat-timing`) | the top's tree, now built for 0.15 ns of skew with three delay buffers at the copies, moved the port registers' clocks against the mean arrival that the input budgets count from; the top's own sign-off passes |
+| released integration trial, register port hold | -0.038 ns at `reg_addr[5]` (run 016, `make integration-trial`, estimate) | the same change of the top's tree raised the view's hold requirement at the register port; release 1.2's trial had +0.130 ns; the derivative's trial passes |
+| routing along the arm | 2,565 tracks over the adjusted capacity at global routing in the released top (east arm 1,373, hub 1,147) and 667 in the derivative's (east arm 547), run 016, `make arm-report`; 1,878 in release 1.2 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves with the placement's spread; detailed routing closes with no violation |
+| bench time | the bench runs took 121 to 153 s in run 016's four whole runs so far, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18); the likeliest other reading, two's complement, is prepared as the metal-only variant `twos` |
+| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again with sign-off 1.6d in run 016), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place |
 
 These are known weaknesses, not failures of a check:
 
-- The top's worst slew is 0.966 ns against the 1 ns limit, at
-  `u_record_fifo.g_skid[3].entry[1]` at the arm's east end (run 012).
+- Mutants survive in the partition's runs: 90 (`factor_power` not reset),
+  which `make survivor-proofs` proves harmless from reset, 27 and 103, whose
+  proofs ended undecided, and 105 (`read_here[0]` stuck at 1), which the
+  bench catches through the dump's assertion but the mutation check does not
+  see, since it builds its mutants without assertions. At the top, survivor
+  4 (`setting_enable` of a copy not reset) has no test or proof
+  (verification chapter, Survivors of the partition's run).
+- The IR check's new current item leaves out the four copies at the top, so
+  a copy whose current the solver lost would still pass (review finding R51).
+- The derivative's skew margin and the released top's rest on the tree's
+  skew bound and the copies' delay buffers chosen on one build each (review
+  finding R46).
 - Nine to eleven readout cells in the readout column beside the record SRAM
   lie 180 to 272 um from a spare, beyond the 0.7 ns that the pitch allows,
   two record output registers about 650 um, and the register port
@@ -167,40 +215,22 @@ These are known weaknesses, not failures of a check:
   Clocking a spare flop).
 - The variant keeps the ID register's value, so software can't tell from the
   chip which sample code it reads (review finding R44).
-- The combined IR drop of runs 010 to 014 (0.215% and 0.269%, then 0.335%
-  and 0.474%) counted the timing engine's default-activity power on top of
-  the workload's, five to six times as much, and its rise with release 1.2
-  came from that estimate alone. The grids of both releases are the same.
-  The check now draws the workload's power alone and gives 0.060% and 0.063%
-  on release 1.2's layouts (checks chapter, Results), which no whole run has
-  recorded yet.
-
-- The worst nets along the arm are still extracted at up to 2.48 times their
-  global-route estimate (median 1.18, run 012), where the router jogs them
-  across crowded Metal5 tracks.
+- The worst nets along the arm are still extracted at up to 2.38
+  times their global-route estimate, and 2.89 in the derivative (median 1.19,
+  run 016), where the router jogs them across crowded Metal5 tracks.
 - Read as the latest late arrival less the earliest early one, the core skew
-  is 0.855 ns at the slow corner against 0.7 ns (review finding R27, run 012).
-  The specification's reading, late arrivals at every sink, gives 0.487 ns.
+  is 1.122 ns at the slow corner (0.940 ns in the derivative) against
+  0.7 ns (review finding R27, run 016). The specification's reading, late
+  arrivals at every sink, gives the figures above.
 - Over the rows' own area, which leaves out the strips cut round every macro
   and copy, the top was at about 67% in run 010 (review finding R26).
-- Four mutants survive in the partition's own run, the same since run 011
-  and first written up for release 1.2: `low` of one accumulator and
-  `factor_power` not reset, `!result_power` stuck at 1 in the Doppler stage's
-  product write, and `read_here[0]` stuck at 1 in the dump. Read from the RTL,
-  none of them can change an output, but no test or proof backs that
-  (verification chapter, Survivors of the partition's run).
-- One mutant survives at the top (`ddm_point.sv:91`, `setting_enable` not
-  reset). A core reset in mid-integration with the enable set was run on a copy
-  of the RTL with that reset removed and gave the same records, because the
-  old value is overwritten before it reaches any output (verification chapter,
-  Mutation). No test was added.
 - The reset trees are held against later repairs, so a slew on one of their
   nets could only be seen by the reset check or sign-off. The reset check reads the flow's own parasitics and the `func`
   mode only.
 - The shift budgets of `scan_in` count from the mean arrival of the block's
   own tree, as the specification has them. A tester that launches `scan_in`
-  on the clock port's edge needs about the core insertion delay (3.0 ns slow,
-  1.2 ns fast) of hold on that path, which the chip's scan path must provide
+  on the clock port's edge needs about the core insertion delay (3.9 ns slow, 1.8 ns fast) of
+  hold on that path, which the chip's scan path must provide
   (integration notes).
 - The combined IR drop is static, at the typical corner, and each copy at the
   top draws the partition's whole workload power as one instance (estimate).
@@ -230,21 +260,32 @@ NumPy and pytest, the four tools that `tools/` names with their versions, and
 the machine's `signoff` command, which is the project's sign-off. Only its
 `SIGNOFF PASS` counts as signed off.
 
+The released design is built by the targets below as they stand. The
+derivative's targets wrap the same ones with its level names and settings
+(`L64_MAKE` in the Makefile), so any of the released targets can be run on it
+as `make POINT_DESIGN=ddm_point_l64 TOP_DESIGN=ddm_top_l64 ...` with the
+variables that `L64_MAKE` sets.
+
+| step | released design | 64-lag derivative |
+|---|---|---|
+| sources | `rtl/`, `design.json`, `designs/ddm_point.json` | `make l64-sources` (`build/l64/src/`, written by `scripts/derivative.py`) |
+| synthesis | `make synth-point synth-top` | `make synth-l64` |
+| floorplan and placement, with pictures | `make place-point place-top` | `make place-l64` |
+| clock tree, routing, hold ECO, GDS, views and rule reports | `make route-point route-top` | `make route-l64` |
+| whole sign-off with the rule, arm and spare reports, floorplan check and the seven checks | `make signoff` (with the two's complement variant) | `make signoff-l64` |
+| hand-off views | `make handoff` (`build/handoff/`) | `make handoff-l64` (`build/l64/handoff/`) |
+| integration trial, and its run on a blocked track | `make integration-trial`, `make integration-trial-fault` | `make integration-trial-l64`, `make integration-trial-fault-l64` |
+| short bench | `make bench` (sign-off command, `--only lock,design,bench`) | `make l64-bench` (every case at 64 lags in the simulator) |
+
 | command | what it does |
 |---|---|
-| `make synth-point synth-top` | synthesis of both levels |
-| `make place-point place-top` | floorplan and placement of both levels, with pictures |
-| `make route-point route-top` | clock tree, routing, hold ECO, GDS, the hand-off views and the rule report of each level |
 | `make floorplan-check` | holds the placed levels to the floorplan and scan targets |
 | `make checks` | the project's own checks across both levels (Design checks), the reset trees included |
 | `make arm-report` | overflow by place at global routing, routed nets across the arms and the arm nets' extracted against estimated capacitance (floorplan chapter) |
 | `make congestion-map` | the top's crowded gcell edges over its floorplan, as a picture |
-| `make signoff` | both levels from the sources to GDS, a whole sign-off run of each, the two's complement variant by its ECO and its sign-off runs, the rule reports, the arm and spare reports and the checks |
 | `make signoff-twos` | the two's complement variant alone: its sources (`make twos-sources`), its resynthesis (`make synth-twos`), the ECO on the routed partition and the top merged round it (`make twos-top`), and its sign-off runs |
 | `make spare-report` | the spares of both routed levels against the units that they serve, and the delay that a spare adds at a distance (floorplan chapter, Spare cells) |
-| `make handoff` | the views of both levels in `build/handoff/` (Integration notes) |
-| `make integration-trial` | the top's views placed, powered, routed, timed and checked in a chip of their own, outside CI (Integration notes); `make integration-trial-fault` shows it failing on a blocked track |
-| `make bench` | the testbench in the sign-off command (`--only lock,design,bench`) |
+| `make survivor-proofs` | the equivalence proofs of the surviving mutants that are proved (verification chapter) |
 | `make func` | the testbench with coverage and mutants |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 
