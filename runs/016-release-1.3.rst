@@ -35,7 +35,8 @@ Results
   SIGNOFF PASS ddm_point: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS ddm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
   SIGNOFF PASS ddm_point-twos: 30 passed; not applicable: rebuilt, levels, faults, record
-  ddm_top-twos: in its whole run when this record was written
+  SIGNOFF OPEN ddm_top-twos (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record
+  twos-top-frozen: PASS, the variant's top DEF is the release's
   checks failed (ddm_top_l64): utilization
   checks failed (ddm_top): flat-timing
 
@@ -173,12 +174,11 @@ What failed or went unchecked
 
 - The derivative's top misses its utilization target: 50.5% against
   54 +/- 2% (floorplan chapter, Derivative of 64 lags).
-- The variant's top was still in its whole sign-off run when this record was
-  written, so its verdict, ``make twos-top-frozen`` and the variant's rule
-  report are not part of it. Its frozen check keeps the ``tool:`` row: that run had
-  already reported it open with the same refusal ("frozen.start is the final
-  layout itself"), as sign-off 1.6d also did on release 1.2's build earlier
-  in this session.
+- The variant's top frozen check stays open on its ``tool:`` row with the
+  same refusal ("frozen.start is the final layout itself"), as sign-off 1.6d
+  also gave on release 1.2's build earlier in this session.
+  ``make signoff-twos`` took 2,643 s, ``make twos-top-frozen`` passed and the
+  variant's rule report is zero.
 - Mutants 27, 90, 103 and 105 survive in the released partition's run, 90,
   103 and 105 in the derivative's, and 4 in both tops' (verification
   chapter).
@@ -194,3 +194,6 @@ What failed or went unchecked
 - The released top's overflow at global routing rose to 2,565 tracks from
   1,878 with the kit's via resistance and the new tree. Detailed routing
   closed with no violation.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on the release commit d106247,
+12 steps, in 37 minutes while the sign-off runs shared the machine.

@@ -68,19 +68,19 @@ ddm_top-twos,bench_cycles,1.16968e+06
 ddm_top-twos,bench_first_sample_ns,7727
 ddm_top-twos,bench_input_msps,40.922
 ddm_top-twos,bench_last_sample_ns,1.00073e+07
-ddm_top-twos,cell_area_um2,208184
+ddm_top-twos,cell_area_um2,207582
 ddm_top-twos,core_area_um2,6.16518e+06
 ddm_top-twos,die_area_um2,6.18274e+06
-ddm_top-twos,excepted_endpoints,4334
+ddm_top-twos,excepted_endpoints,4332
 ddm_top-twos,exceptions,28
-ddm_top-twos,hold_slack_ns,0.101686
+ddm_top-twos,hold_slack_ns,0.092693
 ddm_top-twos,max_delays_ns,8
 ddm_top-twos,period_ns,8.695
-ddm_top-twos,power_mw,43.6021
-ddm_top-twos,setup_slack_ns,1.1727
-ddm_top-twos,synth_cells,4914
-ddm_top-twos,timed_endpoints,13730
-ddm_top-twos,wire_length_um,1.09282e+06
+ddm_top-twos,power_mw,43.4451
+ddm_top-twos,setup_slack_ns,1.07545
+ddm_top-twos,synth_cells,4907
+ddm_top-twos,timed_endpoints,13729
+ddm_top-twos,wire_length_um,1.12105e+06
 ddm_top_l64,bench_cycles,1.17508e+06
 ddm_top_l64,bench_first_sample_ns,7727
 ddm_top_l64,bench_input_msps,40.922

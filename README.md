@@ -36,7 +36,7 @@ d106247 adds to it only the variant's bench patch, made again when
 | `ddm_point` | SIGNOFF PASS, 29 checks, goals included | `runs/signoff-ddm_point.txt` |
 | `ddm_top` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top.txt` |
 | `ddm_point-twos` | SIGNOFF PASS, 30 checks, frozen against the release's routed partition | `runs/signoff-ddm_point-twos.txt` |
-| `ddm_top-twos` | in its run when this release was landed; run 014's `SIGNOFF OPEN` (frozen, `tool:` row) stands in the excerpt until it is replaced | `runs/signoff-ddm_top-twos.txt` |
+| `ddm_top-twos` | SIGNOFF OPEN, 30 checks passed and the frozen check open on its `tool:` row; `make twos-top-frozen` stands in and passed | `runs/signoff-ddm_top-twos.txt` |
 | `ddm_point_l64` | SIGNOFF PASS, 29 checks, goals included | `runs/signoff-ddm_point_l64.txt` |
 | `ddm_top_l64` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top_l64.txt` |
 
@@ -157,7 +157,7 @@ by sign-off (estimates). Release 1.2's figures stand in run 012's record.
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.281 ns, hold +0.121 ns, 10.09 mW) | SIGNOFF PASS, 29 checks (setup +1.328 ns, hold +0.100 ns, 12.73 mW) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +1.075 ns, hold +0.093 ns, 43.39 mW) | SIGNOFF PASS, 30 checks (setup +1.114 ns, hold +0.105 ns, 54.00 mW) |
-| sign-off, two's complement variant | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks; top still in its run at landing (run 016 record) | not built for the derivative |
+| sign-off, two's complement variant | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks; top SIGNOFF OPEN on the frozen `tool:` row, `make twos-top-frozen` passed | not built for the derivative |
 | partition outline | at most 1.43 / 1.65 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 1,602.24 x 982.80 um, 1.575 mm2 |
 | top outline | at most 6.25 / 7.25 mm2, about 1.7:1 | 3,216.96 x 1,921.92 um, 6.183 mm2, 1.674:1 | 3,456.96 x 2,012.64 um, 6.958 mm2, 1.718:1 |
 | cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,907 / 9,891 (top) | 24,905 / 31,281 (partition), 4,927 / 10,074 (top) |
