@@ -25,13 +25,25 @@ set core [at_mean_arrival core_clk]
 set samp [at_mean_arrival samp_clk]
 set reg [at_mean_arrival reg_clk]
 
+# Hold margin on the input ports, for the flow only
+# The ports' early budgets count from the mean clock arrival, so an input path
+# gets no credit for the clock path it shares with its capturing register. The
+# project's flat timing also reads the kit's input capacitance ranges on the
+# clock tree, which put the capturing clock up to 0.15 ns later than the
+# top's sign-off does; run 016 left scan_in[2] at -0.013 ns there and the
+# integration trial's reg_addr[5] at -0.038 ns, with +0.09 to +0.11 ns at
+# sign-off. The flow therefore pads every input's hold path by 0.15 ns more
+# than the sign-off modes ask; the smallest setup slack from an input
+# (rec_ready, +1.26 ns in run 016) covers it.
+set input_hold_margin 0.15
+
 # sample bus
 set_input_delay {*}$samp -max 10.0 [get_ports {samp_valid samp_data*}]
-set_input_delay {*}$samp -min 0.0 [get_ports {samp_valid samp_data*}]
+set_input_delay {*}$samp -min -$input_hold_margin [get_ports {samp_valid samp_data*}]
 
 # register port
 set_input_delay {*}$reg -max 16.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$reg -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$reg -min -$input_hold_margin [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$reg -max 16.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
@@ -39,7 +51,7 @@ set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$core -max 3.9 [get_ports {rec_valid rec_last rec_data*}]
 set_output_delay {*}$core -min 0.0 [get_ports {rec_valid rec_last rec_data*}]
 set_input_delay {*}$core -max 4.3 [get_ports rec_ready]
-set_input_delay {*}$core -min 0.0 [get_ports rec_ready]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports rec_ready]
 
 # scan chains
 # Their shift budget is timed in the shift mode only. Here the ports are bounded
@@ -51,7 +63,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
 set chain_clocks {core core core samp samp reg}
 for {set chain 0} {$chain < 38} {incr chain} {
   set budget [set [expr {$chain < 6 ? [lindex $chain_clocks $chain] : "core"}]]
-  set_input_delay {*}$budget -min 0.0 [get_ports [format {scan_in[%d]} $chain]]
+  set_input_delay {*}$budget -min -$input_hold_margin [get_ports [format {scan_in[%d]} $chain]]
 }
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
 # no hold relation with any clock

@@ -84,6 +84,10 @@ export CLOCK_DELAY_TWICE = u_point*/core_clk
 export CLOCK_DELAY_MORE = 2
 # a delay buffer beside the hub's west edge found no free site within 12
 export TRUNK_ACCESS_SITES = 40
+# with the ports' hold margin, a leaf buffer in the arm that found no free site
+# was legalized back under its strap and left a 1.92 um Metal3 jog on its
+# trunk, so such cells may land on ordinary cells
+export TRUNK_ACCESS_DISPLACE = 1
 export TREE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # Sign-off reads slews at a median 1.3 to 1.4 times the placement estimates
 # after the tree, so the repairs before routing aim 30% under the limits.
