@@ -29,6 +29,9 @@ TOP_GROWTH ?= 1.2
 # partition height in stacks of 15.12 um
 POINT_STACKS ?= 62
 
+# the top's arm height in periods of 1.68 um
+TOP_ARM ?= 28
+
 # routed cell area over the placed, which the floorplan checks of a placed
 # design apply before they judge its utilization
 POINT_ROUTE_GROWTH ?= 1.05
@@ -119,7 +122,7 @@ $(ABSTRACT_DIR)/$(POINT_DESIGN).lef: $(POINT_DIR)/place/3_place.def
 $(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(POINT_DIR)/floorplan/floorplan.json $(FLOW_SCRIPTS)/floorplan.py
 	$(PYTHON) $(FLOW_SCRIPTS)/floorplan.py top --netlist $(TOP_NETLIST) --design $(TOP_DESIGN) \
 	  --partition $(POINT_DIR)/floorplan/floorplan.json \
-	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(TOP_GROWTH) --out $(TOP_DIR)/floorplan
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --growth $(TOP_GROWTH) --arm $(TOP_ARM) --out $(TOP_DIR)/floorplan
 
 place-top: $(TOP_DIR)/place/3_place.def
 

@@ -54,7 +54,8 @@ TOP = {
     "hub": 250.0,
     "hub_range": (240.0, 280.0),
     "sram_gap": 2.4,
-    "arm": 28 * RESERVED,
+    # the arm's height in reserved-track periods of 1.68 um
+    "arm_periods": 28,
     # a scan flop of 16.80 um with a site of padding on either side
     "capture_column": 17.76,
     "pin_margin": 4.0,
@@ -225,10 +226,11 @@ def partition(args, sizes):
     # the pins must stay beside the hub's centre, clear of both top SRAMs
     steer_length = sizes[STEER_SRAM][0]
     record_length = sizes[RECORD_SRAM][0]
-    top_height = 2 * height + TOP["arm"]
+    arm = TOP["arm_periods"] * RESERVED
+    top_height = 2 * height + arm
     record_y = snap(top_height - record_length, RESERVED, "down")
     south_reach = height - (steer_length + TOP["halo_side"] + TOP["pin_margin"])
-    north_reach = record_y - TOP["halo_side"] - TOP["pin_margin"] - (height + TOP["arm"])
+    north_reach = record_y - TOP["halo_side"] - TOP["pin_margin"] - (height + arm)
     pins = {
         "edge": "right",
         "clock": PARTITION["clock_pin"],
@@ -276,9 +278,17 @@ def top(args, sizes):
     width_p = point["die"][2]
     height_p = point["die"][3]
     hub = point["hub"]
-    arm = TOP["arm"]
+    arm = round(args.arm * RESERVED, 4)
     width = round(2 * width_p + hub, 4)
     height = round(2 * height_p + arm, 4)
+
+    # rows start one row up and stack to the north edge; the last one must
+    # end half a rail short of it (Metal1 rails of 0.44 um)
+    rows = math.floor((height - ROW) / ROW + 1e-9)
+    if height - (ROW + rows * ROW) < 0.22 - 1e-9:
+        sys.exit(f"floorplan: the top's last row ends {height - (ROW + rows * ROW):.2f} um from the die's "
+                 f"north edge at a height of {height:.2f} um, so its rail would reach past it; "
+                 f"choose another arm than {args.arm} periods")
 
     steer_w, steer_h = sizes[STEER_SRAM]
     record_w, record_h = sizes[RECORD_SRAM]
@@ -381,6 +391,8 @@ def main():
     parser.add_argument("--partition", help="floorplan.json of the partition, for the top")
     parser.add_argument("--stacks", type=int, default=PARTITION["stacks"],
                         help="partition height in stacks of the row and the reserved-track period")
+    parser.add_argument("--arm", type=int, default=TOP["arm_periods"],
+                        help="the top's arm height in reserved-track periods of 1.68 um")
     parser.add_argument("--growth", type=float, default=1.0,
                         help="placed cell area over the scan netlist's, from the last placement")
     parser.add_argument("--out", required=True)
