@@ -32,10 +32,12 @@ set reg [at_mean_arrival reg_clk]
 # clock tree, which put the capturing clock up to 0.15 ns later than the
 # top's sign-off does; run 016 left scan_in[2] at -0.013 ns there and the
 # integration trial's reg_addr[5] at -0.038 ns, with +0.09 to +0.11 ns at
-# sign-off. The flow therefore pads every input's hold path by 0.15 ns more
-# than the sign-off modes ask; the smallest setup slack from an input
-# (rec_ready, +1.26 ns in run 016) covers it.
-set input_hold_margin 0.15
+# sign-off. The flow therefore pads every input's hold path by 0.1 ns more
+# than the sign-off modes ask, which covers both misses by 0.06 ns or more;
+# the smallest setup slack from an input (rec_ready, +1.26 ns in run 016)
+# covers the delay. A margin of 0.15 ns took the top's cell area to 56.0%
+# of its free core, over the utilization band.
+set input_hold_margin 0.10
 
 # sample bus
 set_input_delay {*}$samp -max 10.0 [get_ports {samp_valid samp_data*}]
