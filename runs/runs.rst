@@ -50,6 +50,14 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 016   top, 64 lags                   sign-off     +1.114     0         +0.105  667 (b)   0     209,220
 016   top of 64 lags, chip trial     chip trial   +1.339     0         +0.190  --        0     --
 016   top of run 016, chip trial     chip trial   +1.291     0         -0.038  --        0     --
+017   top, input hold 0.15 ns        sign-off     +0.876     0         +0.106  --        0     209,906
+017   top, 64 lags, arm 42.00 um     global route --         --        --      4,371 (d) --    --
+017   partition, release b0d81a3     sign-off     +1.281     0         +0.121  0         0     489,159
+017   top, release b0d81a3           sign-off     +0.775     0         +0.110  2,870 (b) 0     209,423
+017   partition, 64 lags             sign-off     +1.328     0         +0.100  0         0     566,203
+017   top, 64 lags                   sign-off     +1.093     0         +0.125  663 (b)   0     209,367
+017   top of 64 lags, chip trial     chip trial   +1.129     0         +0.178  --        0     --
+017   top of run 017, chip trial     chip trial   +0.868     0         +0.088  --        0     --
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -74,6 +82,11 @@ Run 015's rows come from sign-off's electrical and timing groups alone, on
 the via resistance of the kit and the design-rule margins of the ECO.
 Run 016 is the release run of 1.3 on commit 57d9317, both the released
 design and the 64-lag derivative, whose rows say "64 lags".
+Run 017 is the release run of 1.3 on commit b0d81a3, with the input ports'
+hold margin of 0.1 ns; its first row is the stopped first release run on
+commit 5afb1f4 with a margin of 0.15 ns, whose top held 56.04% of its free
+core, and its second the derivative's top with a lower arm on that commit's
+flow. (d) global routing failed with 33 gcell edges short of tracks.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the runs of run 016, and the ``signoff-*.txt`` files the check
+``--record`` on the runs of run 017, and the ``signoff-*.txt`` files the check
 lines of each of its configurations.

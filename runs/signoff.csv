@@ -51,50 +51,50 @@ ddm_top,bench_cycles,1.16968e+06
 ddm_top,bench_first_sample_ns,7727
 ddm_top,bench_input_msps,40.922
 ddm_top,bench_last_sample_ns,1.00073e+07
-ddm_top,cell_area_um2,207582
+ddm_top,cell_area_um2,209423
 ddm_top,core_area_um2,6.16518e+06
 ddm_top,die_area_um2,6.18274e+06
-ddm_top,excepted_endpoints,4332
+ddm_top,excepted_endpoints,4334
 ddm_top,exceptions,28
-ddm_top,hold_slack_ns,0.092693
+ddm_top,hold_slack_ns,0.109938
 ddm_top,max_delays_ns,8
 ddm_top,period_ns,8.695
-ddm_top,power_mw,43.3858
-ddm_top,setup_slack_ns,1.07545
+ddm_top,power_mw,43.3915
+ddm_top,setup_slack_ns,0.774921
 ddm_top,synth_cells,4907
-ddm_top,timed_endpoints,13729
-ddm_top,wire_length_um,1.12105e+06
+ddm_top,timed_endpoints,13730
+ddm_top,wire_length_um,1.12682e+06
 ddm_top-twos,bench_cycles,1.16968e+06
 ddm_top-twos,bench_first_sample_ns,7727
 ddm_top-twos,bench_input_msps,40.922
 ddm_top-twos,bench_last_sample_ns,1.00073e+07
-ddm_top-twos,cell_area_um2,207582
+ddm_top-twos,cell_area_um2,209423
 ddm_top-twos,core_area_um2,6.16518e+06
 ddm_top-twos,die_area_um2,6.18274e+06
-ddm_top-twos,excepted_endpoints,4332
+ddm_top-twos,excepted_endpoints,4334
 ddm_top-twos,exceptions,28
-ddm_top-twos,hold_slack_ns,0.092693
+ddm_top-twos,hold_slack_ns,0.109938
 ddm_top-twos,max_delays_ns,8
 ddm_top-twos,period_ns,8.695
-ddm_top-twos,power_mw,43.4451
-ddm_top-twos,setup_slack_ns,1.07545
+ddm_top-twos,power_mw,43.4503
+ddm_top-twos,setup_slack_ns,0.774921
 ddm_top-twos,synth_cells,4907
-ddm_top-twos,timed_endpoints,13729
-ddm_top-twos,wire_length_um,1.12105e+06
+ddm_top-twos,timed_endpoints,13730
+ddm_top-twos,wire_length_um,1.12682e+06
 ddm_top_l64,bench_cycles,1.17508e+06
 ddm_top_l64,bench_first_sample_ns,7727
 ddm_top_l64,bench_input_msps,40.922
 ddm_top_l64,bench_last_sample_ns,1.00073e+07
-ddm_top_l64,cell_area_um2,209220
+ddm_top_l64,cell_area_um2,209367
 ddm_top_l64,core_area_um2,6.93874e+06
 ddm_top_l64,die_area_um2,6.95762e+06
-ddm_top_l64,excepted_endpoints,4332
+ddm_top_l64,excepted_endpoints,4334
 ddm_top_l64,exceptions,28
-ddm_top_l64,hold_slack_ns,0.105493
+ddm_top_l64,hold_slack_ns,0.124748
 ddm_top_l64,max_delays_ns,8
 ddm_top_l64,period_ns,8.695
-ddm_top_l64,power_mw,53.999
-ddm_top_l64,setup_slack_ns,1.1142
+ddm_top_l64,power_mw,54.0088
+ddm_top_l64,setup_slack_ns,1.09282
 ddm_top_l64,synth_cells,4927
-ddm_top_l64,timed_endpoints,13729
-ddm_top_l64,wire_length_um,1.13506e+06
+ddm_top_l64,timed_endpoints,13730
+ddm_top_l64,wire_length_um,1.13501e+06
