@@ -111,6 +111,25 @@ chain's clock, as the shift mode times it, and the rebuilt layouts pass
 ``shift`` and +0.067 ns in ``func`` at the fast corner). That failing run is
 also the check's failure on a bad input.
 
+Run 016 (commit 57d9317) failed again, by -0.013 ns of hold in ``shift`` at
+the fast corner from ``scan_in[2]`` to ``u_timebase.setting_tag[18]``, while
+the top's sign-off gave the same path +0.112 ns. Both count from nearly the
+same mean arrival (1.354 and 1.341 ns), but the flop's clock came at 1.617 ns
+here and at 1.465 ns in sign-off. The late clock path reads the kit's input
+capacitance ranges: the net after the tree's root, for one, carries 0.151 pF
+on the early path and 0.174 pF on the late one here (pin capacitance 0.035 to
+0.058 pF of an ``sg13g2_inv_16``), and one figure on both paths in the top's
+sign-off report. An input path shares none of its clock path with the flop,
+so no pessimism is given back. The top's flow constraints now pad every
+input's hold path by 0.1 ns more than the sign-off modes ask
+(``input_hold_margin``), since run 016's smallest setup slack from an input
+was +1.26 ns (``rec_ready``). A margin of 0.15 ns was tried first: the check
+passed (hold from inputs +0.153 ns in ``shift``), but the top's cells grew to
+56.0% of its free core, over its utilization band. In run 017 (commit
+b0d81a3) the check passes 156 of 156 items, hold from inputs +0.094 ns in
+``shift`` and +0.145 ns in ``func`` at the fast corner, with the worst hold
++0.088 ns; the setup from ``rec_ready`` fell to +0.602 ns.
+
 Core clock latency
 ------------------
 

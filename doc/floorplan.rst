@@ -1016,29 +1016,55 @@ the required shape of about 1.7:1 with 65 stacks and lists the top's
 utilization as a miss. The plan's top of 3,440 um assumed a hub of 240 um,
 which the readout SRAM and its capture column don't leave room for. In run 016
 the routed top holds 209,220 um2 of cells, 50.5% of its free core, and the
-partition 566,203 um2, 51.8%.
+partition 566,203 um2, 51.8%; in run 017 the top holds 209,367 um2, 50.6%.
 
-A lower arm would also close the gap. A placement of 64 stacks with an arm of
-27 x 1.68 = 45.36 um projects the top to 52.9% routed at 1.770:1 (a scratch
-build, not recorded as a run), but the top's last row then ends on the die's
-north edge, which the floorplan check's supply item rejects, and the arm loses
-about six of its horizontal tracks. That outline was not taken further.
+A lower arm would also close the gap, since each period of 1.68 um that the
+arm gives up takes about 5,800 um2 from the free core. The floorplan script
+takes the arm's height in periods (``--arm``; ``TOP_ARM`` in the flow and
+``L64_ARM`` for the derivative, 28 by default) and refuses a top whose last
+row would end on the die's north edge, where its rail reaches past the die.
+
+=========== ============= ================================= ==================================================
+arm         die height    top utilization, projected from   outcome
+                          run 016's 209,220 um2
+=========== ============= ================================= ==================================================
+28 periods  2,012.64 um   50.5% (run 016, routed)           global routing 667 tracks over, no gcell edge short
+(47.04 um)                                                  (commit 5afb1f4)
+27 periods  2,010.96 um   51.2%                             refused: the last row ends on the north edge
+(45.36 um)
+26 periods  2,009.28 um   52.0%                             at the band's edge, not built
+(43.68 um)
+25 periods  2,007.60 um   52.7%                             global routing failed: 4,371 tracks over, 33 gcell
+(42.00 um)                                                  edges short of tracks, 308 nets across the hub's
+                                                            edge for 244 tracks (commit 5afb1f4)
+=========== ============= ================================= ==================================================
+
+Both builds of the table ran the same flow and partition, with the arm as the
+only difference. The arm's horizontal tracks are what the 114 east pins and
+the arm's own cells need, so the derivative keeps the arm of 28 periods and
+the utilization miss. An earlier scratch placement of 64 stacks with an arm of
+27 periods projected 52.9% at 1.770:1, but its last row also ended on the
+north edge and its arm would have lost the same tracks.
 
 Arm and clock tree
 ~~~~~~~~~~~~~~~~~~
 
 The longer arm carries the same 114 east pins. At global routing the
-derivative's top leaves 667 tracks over the adjusted capacity (east arm 547,
-west arm 69, hub 49), against 1,878 in release 1.2 (run 012), and up to 147
-routed nets cross the east arm (``make arm-report``, run 016). Detailed
-routing closes with no violation.
+derivative's top leaves 663 tracks over the adjusted capacity (east arm 535,
+west arm 56, hub 72), against 1,878 in release 1.2 (run 012) and 2,870 in the
+released top of run 017, and up to 147 routed nets cross the east arm
+(``make arm-report``, run 017; 667 tracks in run 016). Detailed routing
+closes with no violation.
 
 The top's own registers at the arm's east end are the last to be clocked, and
 the copies the first. The top's tree is built with a skew bound of 0.15 ns,
 and three delay buffers stand in front of each copy's clock pin. Through both
-levels the insertion delay is 3.162 to 3.658 ns at the slow corner and 1.431
-to 1.627 ns at the fast one, so the skew is 0.497 and 0.196 ns against the
-limit of 0.7 ns (``make clock-latency``, run 016). The partition's trunk cells
-that find no free site off a Metal4 strap are placed over ordinary cells,
-which legalization then moves aside (``TRUNK_ACCESS_DISPLACE``), because one
-of them otherwise left a Metal3 jog on its trunk.
+levels the insertion delay is 3.109 to 3.567 ns at the slow corner and 1.404
+to 1.593 ns at the fast one, so the skew is 0.458 and 0.189 ns against the
+limit of 0.7 ns (``make clock-latency``, run 017; 0.497 and 0.196 ns in run
+016). The partition's trunk cells that find no free site off a Metal4 strap
+are placed over ordinary cells, which legalization then moves aside
+(``TRUNK_ACCESS_DISPLACE``), because one of them otherwise left a Metal3 jog
+on its trunk. Both tops do the same since release 1.3's second release run
+(run 017), after the input ports' hold margin left one leaf buffer in the
+released top's arm with such a jog.

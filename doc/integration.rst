@@ -277,6 +277,16 @@ times the die pins against a virtual clock for each clock, late by the view's
 shortest to longest clock tree path. The timing figures are therefore
 estimates.
 
+In run 016 the released views failed the trial by -0.038 ns of hold at
+``reg_addr[5]``: the die pin was launched at 0.614 ns, the view's shortest
+``reg_clk`` path, and the view asked for it to stay until 0.668 ns. Release
+1.2's trial had +0.130 ns there. The top's tree of release 1.3 clocks the port
+registers later against the others, and the top's own hold repair had left
+the input paths at its margin of 0.1 ns. The top's flow constraints now pad
+every input's hold path by 0.1 ns more than the sign-off modes ask (checks
+chapter, Flat timing). In run 017 (commit b0d81a3) the trial passed, port
+paths setup +0.868 ns and hold +0.088 ns at the register port (estimates).
+
 The DRC window holds every shape of the chip and every whole polygon of the
 block on the routing layers within 5 um of a chip shape on the same or a
 neighbouring layer, with the metal on both sides of every via taken.

@@ -22,14 +22,13 @@ outlines (specification, Derivative of 64 lags).
 ## Status
 
 Release 1.3 adds the 64-lag derivative and mends three findings on release
-1.2. One clean clone with an empty `build/` and an empty `HOME` ran
-`make signoff-l64` and `make signoff` (run 016): each level of both builds
-from the sources to GDS and a whole sign-off run of each, the two's
-complement variant by its metal-only ECO and its sign-off runs, the rule
-reports, the arm and spare reports and the project's seven checks on both
-builds. The layouts were built on commit 57d9317, and the release commit
-d106247 adds to it only the variant's bench patch, made again when
-`make signoff` stopped on it, and documents (run 016 record).
+1.2. One clean clone of the release commit b0d81a3 with an empty `build/` and
+an empty `HOME` ran `make signoff` and `make signoff-l64` (run 017): each
+level of both builds from the sources to GDS and a whole sign-off run of
+each, the two's complement variant by its metal-only ECO and its sign-off
+runs, the rule reports, the arm and spare reports and the project's seven
+checks on both builds, then the hand-off views and the integration trials of
+both builds. Later commits add documents only.
 
 | level | verdict | excerpt |
 |---|---|---|
@@ -41,13 +40,17 @@ d106247 adds to it only the variant's bench patch, made again when
 | `ddm_top_l64` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top_l64.txt` |
 
 The rule reports of every level passed, the tops' with their four copies.
-Of the project's seven checks, six pass on each build. The derivative's top
-misses its utilization target (50.5% against 54 +/- 2), and the released
-design misses flat timing by 0.013 ns of hold on one scan input in the shift
-mode. The derivative's views passed `make integration-trial-l64`, and the
-released views failed `make integration-trial` by 0.038 ns of hold at the
-register port (estimate). Both fault runs failed on their blocked tracks, as
-they must.
+The released design passes all seven of the project's checks and
+`make integration-trial`. The derivative passes six of them and
+`make integration-trial-l64`, and its top misses its utilization target
+(50.6% against 54 +/- 2). Both fault runs of the trial failed on their
+obstructed tracks, as they must.
+
+The first release run of 1.3 (run 016, commit d106247) left the released
+design 0.013 ns short of hold in flat timing and 0.038 ns short in its
+integration trial, both at input ports. The top's flow now pads every
+input's hold path by 0.1 ns more than the sign-off modes ask, and run 017
+repeated the release on that flow.
 
 The RTL is unchanged since commit f9e3a64. The derivative's sources are
 written from it by `scripts/derivative.py`. The outlines stand in the locked
@@ -66,7 +69,7 @@ Each release is built from a clean clone of its commit:
 
 | release | commit | run | what it is | outline (um) |
 |---|---|---|---|---|
-| 1.3 | d106247 | 016 | the 64-lag derivative `ddm_top_l64`; the IR check on the workload's power alone, the kit's via resistance in the flow with stated design-rule margins, the top's tree at a skew bound of 0.15 ns; survivor proofs | 3,216.96 x 1,921.92 (released), 3,456.96 x 2,012.64 (derivative) |
+| 1.3 | b0d81a3 | 017 (first release run 016 on d106247) | the 64-lag derivative `ddm_top_l64`; the IR check on the workload's power alone, the kit's via resistance in the flow with stated design-rule margins, the top's tree at a skew bound of 0.15 ns, the top's input ports' hold margin; survivor proofs | 3,216.96 x 1,921.92 (released), 3,456.96 x 2,012.64 (derivative) |
 | 1.2 | 1c0b7e5 | 014 (figures of 012) | spare cells at both levels, and the two's complement sample code prepared as a metal-only ECO | 3,216.96 x 1,921.92 |
 | 1.1 | 4e720e7 | 011 (figures of 010) | taller arm, narrower hub, planned reset trees | 3,216.96 x 1,921.92 |
 | 1.0 | 187fb69 | 008 (figures of 007) | first release | 3,228.00 x 1,915.20 |
@@ -98,6 +101,18 @@ What changed since 1.2:
 - The top's clock tree is built for a skew of 0.15 ns with three delay
   buffers at each copy's clock pin, because the new extraction spread the
   top's own flops (review finding R45).
+- The top's flow constraints pad every input's hold path by 0.1 ns more
+  than the sign-off modes ask (`input_hold_margin`), which mended run 016's
+  two misses: flat timing read the capturing flop's clock later than the
+  top's sign-off, from the kit's capacitance ranges, and no input path gets
+  credit for the clock path that it shares (checks chapter, Flat timing).
+  The tops' trunk cells with no free site off their strap may now land on
+  ordinary cells, as the derivative's partition's do. 0.15 ns took the
+  released top to 56.0% of its free core (run 017 record).
+- The floorplan script takes the top's arm height (`TOP_ARM`, `L64_ARM`) and
+  refuses a top whose last row would end on the die's edge. The derivative's
+  arm at 25 periods (42.00 um), the one lower arm that would reach 52%,
+  failed global routing.
 - `make survivor-proofs` proves the partition's survivor 90 harmless from
   reset. The floorplan script holds the partition height in stacks and the
   hub no narrower than the readout SRAM and its capture column needs.
@@ -147,35 +162,36 @@ need. What changed since 1.1:
 
 ## Targets and results
 
-Figures are from run 016 (release 1.3, commit d106247), at the slow corner
+Figures are from run 017 (release 1.3, commit b0d81a3), at the slow corner
 (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Figures of the top's
 power and IR drop rest on the partition's own run for each copy, and the
 slow and fast parasitics on the kit's single set of extraction rules scaled
-by sign-off (estimates). Release 1.2's figures stand in run 012's record.
+by sign-off (estimates). Release 1.2's figures stand in run 012's record and
+run 016's in its own.
 
 | target | specification | released design (`ddm_top`) | 64-lag derivative (`ddm_top_l64`) |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.281 ns, hold +0.121 ns, 10.09 mW) | SIGNOFF PASS, 29 checks (setup +1.328 ns, hold +0.100 ns, 12.73 mW) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +1.075 ns, hold +0.093 ns, 43.39 mW) | SIGNOFF PASS, 30 checks (setup +1.114 ns, hold +0.105 ns, 54.00 mW) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.775 ns, hold +0.110 ns, 43.39 mW) | SIGNOFF PASS, 30 checks (setup +1.093 ns, hold +0.125 ns, 54.01 mW) |
 | sign-off, two's complement variant | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks; top SIGNOFF OPEN on the frozen `tool:` row, `make twos-top-frozen` passed | not built for the derivative |
 | partition outline | at most 1.43 / 1.65 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 1,602.24 x 982.80 um, 1.575 mm2 |
 | top outline | at most 6.25 / 7.25 mm2, about 1.7:1 | 3,216.96 x 1,921.92 um, 6.183 mm2, 1.674:1 | 3,456.96 x 2,012.64 um, 6.958 mm2, 1.718:1 |
-| cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,907 / 9,891 (top) | 24,905 / 31,281 (partition), 4,927 / 10,074 (top) |
+| cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,907 / 10,044 (top) | 24,905 / 31,281 (partition), 4,927 / 10,092 (top) |
 | utilization, partition | 52% +/- 2 | 53.7% (489,159 um2) | 51.8% (566,203 um2) |
-| utilization, top | 54% +/- 2 | 55.4% (207,582 um2) | 50.5% (209,220 um2), missed |
+| utilization, top | 54% +/- 2 | 55.9% (209,423 um2) | 50.6% (209,367 um2), missed |
 | spare cells | | 41 clusters, 9,968 um2 (partition); 15, 3,647 um2 (top) | 42 clusters, 10,211 um2 (partition); 18, 4,376 um2 (top) |
-| flat timing, both levels, every mode | >= 0 | fail, 2 of 156 items: shift hold -0.013 ns at `scan_in[2]` (fast); func setup +0.986 ns, hold +0.053 ns | pass, 156 items; setup +0.980 ns (func), hold +0.059 ns |
-| core insertion delay, slow / fast | at most 5.1 ns | 3.897 / 1.798 ns | 3.658 / 1.627 ns |
-| core skew, slow / fast | within 0.7 ns | 0.585 / 0.316 ns | 0.497 / 0.196 ns |
-| worst slew, partition / top | at most 1 ns | 0.376 ns of its 0.595 ns limit (SRAM pin) / 0.819 ns | 0.811 / 0.817 ns |
+| flat timing, both levels, every mode | >= 0 | pass, 156 items; func setup +0.602 ns, hold +0.088 ns; hold from inputs +0.094 ns (shift) | pass, 156 items; func setup +0.898 ns, hold +0.083 ns |
+| core insertion delay, slow / fast | at most 5.1 ns | 3.926 / 1.799 ns | 3.567 / 1.593 ns |
+| core skew, slow / fast | within 0.7 ns | 0.592 / 0.313 ns | 0.458 / 0.189 ns |
+| worst slew, partition / top | at most 1 ns | 0.376 ns of its 0.595 ns limit (SRAM pin) / 0.825 ns | 0.811 / 0.819 ns |
 | reset trees | recovery and removal >= 0, fanout 8 | pass, 182 items | pass, 182 items |
-| static IR drop, combined | within 3% per rail | VDD 0.080%, VSS 0.068% | VDD 0.070%, VSS 0.066% |
+| static IR drop, combined | within 3% per rail | VDD 0.080%, VSS 0.068% | VDD 0.076%, VSS 0.072% |
 | manufacturability rules | zero at both levels | zero, the top with its four copies | zero, the top with its four copies |
 | sustained input rate | at least 40.9 Msps | 40.922 Msps | 40.922 Msps |
 | mutants | 85% of 30, 70% of 20 | pass: 96.7% and 85% (partition), 96.7% and 100% (top) | pass: 100% and 85% (partition), 96.7% and 100% (top) |
-| global routing of the top | no overflow | 2,565 tracks over the adjusted capacity, open | 667 tracks over the adjusted capacity, open |
-| integration trial | zero DRC, no rule waived | fail: hold -0.038 ns at `reg_addr[5]` (estimate), setup +1.291 ns, 0 router violations; the fault run fails on its track | pass in 157 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins; the fault run fails on track 599 |
-| bench time | under 40 s | 121 and 153 s for the bench runs of the two whole runs, open | 151 and 153 s for the bench runs of the two whole runs, open |
+| global routing of the top | no overflow | 2,870 tracks over the adjusted capacity, open | 663 tracks over the adjusted capacity, open |
+| integration trial | zero DRC, no rule waived | pass in 140 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +0.868 ns and hold +0.088 ns (estimate); the fault run fails on track 572 | pass in 136 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +1.129 ns and hold +0.178 ns (estimate); the fault run fails on track 599 |
+| bench time | under 40 s | 104 and 100 s for the bench runs of the two whole runs, open | 111 and 131 s for the bench runs of the two whole runs, open |
 
 ## Open items
 
@@ -184,16 +200,19 @@ fails a sign-off check.
 
 | item | figure | why |
 |---|---|---|
-| derivative's top utilization | 50.5% against 54 +/- 2 (run 016, `make utilization`) | the top's free core is the hub column over the whole height and the arm over both copies; the larger copies lengthen both while the top's cells stay at about 209,000 um2, and the hub can't be narrower than 248.81 um with the readout SRAM and its capture column. Only the released partition height reaches 52%, at 1.88:1, so the derivative keeps about 1.7:1 (floorplan chapter, Derivative of 64 lags); a lower arm was placed once and not taken further |
-| released flat timing, shift hold | -0.013 ns from `scan_in[2]` to its chain's first flop at the fast corner (run 016, `make flat-timing`) | the top's tree, now built for 0.15 ns of skew with three delay buffers at the copies, moved the port registers' clocks against the mean arrival that the input budgets count from; the top's own sign-off passes |
-| released integration trial, register port hold | -0.038 ns at `reg_addr[5]` (run 016, `make integration-trial`, estimate) | the same change of the top's tree raised the view's hold requirement at the register port; release 1.2's trial had +0.130 ns; the derivative's trial passes |
-| routing along the arm | 2,565 tracks over the adjusted capacity at global routing in the released top (east arm 1,373, hub 1,147) and 667 in the derivative's (east arm 547), run 016, `make arm-report`; 1,878 in release 1.2 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves with the placement's spread; detailed routing closes with no violation |
-| bench time | the bench runs took 121 to 153 s in run 016's four whole runs so far, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| derivative's top utilization | 50.6% against 54 +/- 2 (run 017, `make utilization`; 50.5% in run 016) | the top's free core is the hub column over the whole height and the arm over both copies; the larger copies lengthen both while the top's cells stay at about 209,000 um2, and the hub can't be narrower than 248.81 um with the readout SRAM and its capture column. Only the released partition height reaches 52%, at 1.88:1, so the derivative keeps about 1.7:1; the one lower arm that reaches 52%, 25 periods of 1.68 um, failed global routing with 4,371 tracks over (floorplan chapter, Derivative of 64 lags) |
+| routing along the arm | 2,870 tracks over the adjusted capacity at global routing in the released top (east arm 1,652, hub 1,190) and 663 in the derivative's (east arm 535), run 017, `make arm-report`; 2,565 in run 016 and 1,878 in release 1.2 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves with the placement's spread; detailed routing closes with no violation |
+| bench time | the bench runs took 100 to 131 s in run 017's whole runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18); the likeliest other reading, two's complement, is prepared as the metal-only variant `twos` |
-| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again with sign-off 1.6d in run 016), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place |
+| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again with sign-off 1.6d in runs 016 and 017), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place |
 
 These are known weaknesses, not failures of a check:
 
+- The released top's cells fill 55.9% of its free core, 0.1 points inside
+  the band of 54 +/- 2: about 330 um2 more cells at the top take it out, and
+  the hold margin of 0.15 ns did (run 017 record). The top's setup at
+  sign-off, +0.775 ns, is now bound by `rec_ready`, whose path carries the
+  new hold padding.
 - Mutants survive in the partition's runs: 90 (`factor_power` not reset),
   which `make survivor-proofs` proves harmless from reset, 27 and 103, whose
   proofs ended undecided, and 105 (`read_here[0]` stuck at 1), which the
