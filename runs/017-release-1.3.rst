@@ -196,4 +196,5 @@ What failed or went unchecked
   change that adds about 330 um2 of cells to the top takes it out.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on commit b0d81a3 in 1,338 s
-while the release run shared the machine.
+while the release run shared the machine, and on commit bd842a7, which adds
+this run's documents, in 1,074 s (12 steps passed, 0 failed).
