@@ -197,13 +197,26 @@ def partition(args, sizes):
     # width follows from the area.
     height = round(STACK * args.stacks, 4)
     width = snap(core_needed / (height - 2 * inset_y) + 2 * inset_x, SITE, "up")
-    core_w = width - 2 * inset_x
-    core_h = height - 2 * inset_y
-    utilization = placed / (core_w * core_h - sram_area)
     # the hub holds the turned readout SRAM and the capture column beside it
     record_height = sizes[RECORD_SRAM][1]
     narrowest = TOP["sram_gap"] + SITE + record_height + TOP["halo_pin"] + TOP["capture_column"] + TOP["row_gap"]
     hub, pitch = hub_and_pitch(width, narrowest)
+    # The top's width is the partition's plus a whole number of pitches, so a
+    # partition widened by a site narrows the hub by a site and widens the top
+    # by one. The hub runs the top's whole height and the arm only the copies'
+    # width, so where the hub comes out over its aim the partition is widened
+    # by whole sites, at most one pitch, until the hub is no wider than that.
+    widened = width
+    while hub > TOP["hub"] and widened < width + PARTITION["strap_pitch"]:
+        widened = round(widened + SITE, 4)
+        hub, pitch = hub_and_pitch(widened, narrowest)
+    if hub > TOP["hub"]:
+        hub, pitch = hub_and_pitch(width, narrowest)
+    else:
+        width = widened
+    core_w = width - 2 * inset_x
+    core_h = height - 2 * inset_y
+    utilization = placed / (core_w * core_h - sram_area)
 
     # map SRAMs along the far (west) end of both long edges, dump SRAMs beside
     # them, which leaves the south-east corner to the pins and the front end

@@ -154,6 +154,25 @@ proc free_at { inst shift } {
   return 1
 }
 
+# a moved cell is firm and takes its new sites in its row
+proc firm_at { inst shift } {
+  set name [$inst getName]
+  set y_row [[$inst getBBox] yMin]
+  set kept {}
+  foreach other [dict get $::occupied $y_row] {
+    if { [lindex $other 2] != $name } {
+      lappend kept $other
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus FIRM
+  lappend ::firm $inst
+  set box [$inst getBBox]
+  lappend kept [list [$box xMin] [$box xMax] $name]
+  dict set ::occupied $y_row $kept
+}
+
 # sites tried on either side, 12 unless TRUNK_ACCESS_SITES says more
 set reach [expr {[info exists ::env(TRUNK_ACCESS_SITES)] ? $::env(TRUNK_ACCESS_SITES) : 12}]
 set search {}
@@ -175,20 +194,7 @@ dict for {name boxes} $pins {
     if { [under_strap $boxes $shift] || ![free_at $inst $shift] } {
       continue
     }
-    set y_row [[$inst getBBox] yMin]
-    set kept {}
-    foreach other [dict get $::occupied $y_row] {
-      if { [lindex $other 2] != $name } {
-        lappend kept $other
-      }
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus FIRM
-    lappend ::firm $inst
-    set box [$inst getBBox]
-    lappend kept [list [$box xMin] [$box xMax] $name]
-    dict set ::occupied $y_row $kept
+    firm_at $inst $shift
     incr moved
     set done 1
     break
@@ -202,10 +208,7 @@ dict for {name boxes} $pins {
       if { [under_strap $boxes $shift] || ![clear_at $inst $shift] } {
         continue
       }
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $shift}] $y
-      $inst setPlacementStatus FIRM
-      lappend ::firm $inst
+      firm_at $inst $shift
       incr displaced
       set done 1
       break
