@@ -201,7 +201,7 @@ define eco
 rm -rf $(4)
 mkdir -p $(4)
 cd $(3) && cp $(ECO_INPUTS) $(4)/
-$(call ORFS,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+$(call ORFS,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DEF_READER=$(VIEWER_EXE) \
   RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco run > $(2)/eco.log 2>&1
 test -f $(4)/6_1_fill.odb || { tail -20 $(2)/eco.log; exit 1; }
 $(call ORFS,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds

@@ -92,6 +92,53 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
+# trunk jogs
+#
+# Where another net has taken a trunk pin's way up to Metal4, the router gives
+# the trunk a jog on Metal2 and Metal3, which the rule report counts. The trunk
+# and the nets in its way are routed again, first in place, then once more
+# with the cell moved to the nearest place whose column holds no other trunk.
+set trunk_list $::env(RESULTS_DIR)/trunk_nets.txt
+set stream [open $trunk_list w]
+puts $stream [join $::clock_trunks "\n"]
+close $stream
+set jog_def $::env(RESULTS_DIR)/trunk_jogs.def
+set jog_lists $::env(RESULTS_DIR)/trunk_jogs.tcl
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+foreach mode {{} --move} {
+  write_def $jog_def
+  puts [exec $::env(DEF_READER) -python -exit $::env(FLOW_SCRIPTS)/trunk_jogs.py --lef {*}$lefs \
+    --def $jog_def --trunks $trunk_list {*}$mode --out $jog_lists 2>@1]
+  source $jog_lists
+  if { [llength $::trunk_reroute] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  set nets $::trunk_reroute
+  foreach move $::trunk_moves {
+    lassign $move name dx
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] $y
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

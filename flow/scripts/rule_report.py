@@ -65,6 +65,15 @@ def physical_only(master):
     return master.getType() != "CORE" or not signal_pins(master)
 
 
+def iterm_boxes(iterm):
+    boxes = []
+    for mpin in iterm.getMTerm().getMPins():
+        for geometry in mpin.getGeometry():
+            rect = odb.Rect(geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
+            boxes.append(moved(rect, iterm.getInst().getTransform()))
+    return boxes
+
+
 def is_partition(master, partition):
     return partition is not None and master.getName() == partition
 
@@ -110,11 +119,7 @@ class Level:
     def pin_boxes(self, net):
         boxes = []
         for iterm in net.getITerms():
-            inst = iterm.getInst()
-            for mpin in iterm.getMTerm().getMPins():
-                for geometry in mpin.getGeometry():
-                    rect = odb.Rect(geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
-                    boxes.append(moved(rect, inst.getTransform()))
+            boxes.extend(iterm_boxes(iterm))
         for bterm in net.getBTerms():
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
@@ -326,4 +331,5 @@ def main():
     sys.exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
