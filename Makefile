@@ -150,11 +150,12 @@ L64_SOURCES = $(L64)/src/designs/ddm_top_l64.json
 # legalization moves aside.
 L64_STACKS ?= 65
 L64_GROWTH ?= 1.125
-# The arm stays at the released 28 periods of 1.68 um: 25 periods, the only
-# lower arm that the top's utilization could use, failed global routing with
-# 4,371 tracks over (floorplan chapter). A new L64_ARM takes effect once
+# The arm is 26 periods of 1.68 um, the only height that reaches the top's
+# utilization band and routes: 28 left the top at 51.3%, 27 would put the last
+# row's rail on the die's north edge, and 25 failed global routing with 4,371
+# tracks over (floorplan chapter). A new L64_ARM takes effect once
 # build/ddm_top_l64/floorplan is removed.
-L64_ARM ?= 28
+L64_ARM ?= 26
 L64_MAKE = $(MAKE) --no-print-directory POINT_DESIGN=ddm_point_l64 TOP_DESIGN=ddm_top_l64 \
   POINT_JSON=$(L64)/src/designs/ddm_point_l64.json TOP_JSON=$(L64_SOURCES) \
   POINT_STACKS=$(L64_STACKS) POINT_GROWTH=$(L64_GROWTH) HANDOFF=$(L64)/handoff \
