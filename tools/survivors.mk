@@ -55,6 +55,10 @@ TOP_SURVIVOR = $(BUILD)/ddm_top/survivors/$(TOP_SURVIVOR_MUTANT)
 # instances of ddm_top read as boxes in both designs, for a smaller scope
 TOP_SURVIVOR_BOXES ?=
 
+# free registers beside several clocks: refused stops a search that gets far
+# enough at a control hazard, and best_effort lets the crossings off
+TOP_SURVIVOR_CROSSINGS ?= refused
+
 # the hierarchy is kept until the boxes are cut, which gives every instance a
 # module of its own (TYPE$ddm_top.INSTANCE); the lowering is that of the stage
 top_box_modules = $(foreach box,$(TOP_SURVIVOR_BOXES),*ddm_top.$(box))
@@ -85,6 +89,7 @@ top-survivor-proof:
 	sed -e "s|@TOP@|ddm_top|g" -e "s|@LIBS@|$(quoted_libs)|" -e "s|@CLOCKS@|'core_clk', 'samp_clk', 'reg_clk'|" \
 	  -e "s|@RESET@|$(top_resets)|" -e "s|@CONSTANTS@|scan_en: 0, test_mode: 0|" -e "s|@BUDGET@|$(TOP_SURVIVOR_BUDGET)|" \
 	  tools/eqcheck_reset.yaml > $(TOP_SURVIVOR)/job.yaml
+	echo "crossings: $(TOP_SURVIVOR_CROSSINGS)" >> $(TOP_SURVIVOR)/job.yaml
 	@cd "$$(realpath $(TOP_SURVIVOR))" && /usr/bin/time -f "%e s" -o wall.txt $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; grep -h "Found difference for\|Verdict" eqcheck.log | sed 's/^.*\[eqcheck\] //' | cut -c 1-400; \
 	if [ $$status -eq 0 ]; then echo "$(TOP_SURVIVOR_MUTANT): proved in $$(tail -1 wall.txt)"; \
