@@ -500,14 +500,133 @@ cannot be proved on the partition, whose inputs are free there. Epoch markers
 without an integration marker after a reset would keep the old enable in
 ``closing_enable``, and the next complete buffer would start a pass. The top's
 timebase never sends them, because the first sample after a core reset
-carries both markers. A proof of the whole top was not tried, since proofs on
-one partition already stayed undecided (Survivors of the partition's run). The
-mutant stays a survivor.
+carries both markers. The equivalence check of the whole top and of two
+smaller scopes ended undecided (Proof on the top), so the mutant stays a
+survivor.
 
 ``closing_enable`` stuck at 1 in a partition survived until the traffic run
 had an epoch with enable 0. That epoch now ends with a Doppler pass and a
 finished map in the mutant, which is discarded under back-pressure and shows
 as OVERRUNS 5 instead of 4.
+
+Proof on the top
+~~~~~~~~~~~~~~~~
+
+``make top-survivor-proof`` applies the patch named in
+``TOP_SURVIVOR_MUTANT`` (by default ``point0_enable_unreset``) to a copy of
+``rtl/`` in ``build/ddm_top/survivors/NAME/``. It reads the released and the
+mutated ``ddm_top`` from every file of the design, with all four copies of
+``ddm_point`` and the package's ``LAGS`` of 48, into Yosys's gate cells in the
+same way as the Doppler stage (Proofs), and compares the two with the
+equivalence check from reset. In this form the released top has 270,532
+cells, among them 19,451 flip-flops, 313 clock gate cells and 18 SRAM
+macros.
+
+======================= ==========================================================
+setting                 value
+======================= ==========================================================
+start                   ``core_rst_n``, ``samp_rst_n`` and ``reg_rst_n`` at 0
+                        together, with no clock tick during the reset. The reset
+                        synchronizers then hold each domain for two ticks of its
+                        own clock. Registers that no reset sets power up with any
+                        value.
+clocks                  ``core_clk``, ``samp_clk`` and ``reg_clk``, each of which
+                        may tick or not in any step, so every ratio of the three
+                        clocks is covered
+compared                the 105 output bits of the top in every cycle after the
+                        reset, and every input pin of every box; registers need
+                        not pair
+boxes                   the SRAM macros (18 in the whole top), and the instances
+                        named in ``TOP_SURVIVOR_BOXES`` (none by default)
+held                    ``scan_en`` and ``test_mode`` at 0, ``scan_in`` free
+crossings               unpaired registers beside several clocks are refused
+                        (``TOP_SURVIVOR_CROSSINGS``, ``refused`` by default).
+                        ``best_effort`` takes them, and the crossings are then
+                        guarded on a best-effort basis only.
+x                       as for the Doppler stage
+budget                  ``TOP_SURVIVOR_BUDGET`` seconds of wall time (1,800), of
+                        which the search for a relation takes a share
+======================= ==========================================================
+
+A box has the same outputs in both designs, and its input pins are compared
+like the top's outputs. It stands for the same instance of the same module in
+both designs, so equal inputs in every cycle from the same reset give the real
+instance equal outputs, and a pass with boxes is also a pass of the whole
+top. This holds as long as the unreset state inside a box powers up alike in
+both designs, as the SRAM contents already must. A box can make a pass harder,
+since its outputs are free, but never easier. The target stops before the
+check when the two netlists are the same, which is the case when a box holds
+the mutant.
+
+The smaller scope keeps the reset synchronizers, ``u_timebase``, ``u_spine0``
+and ``u_point0`` and boxes the other twelve instances of the top:
+``u_input_fifo``, ``u_reg_port``, ``u_registers``, ``u_steering``,
+``u_spine1`` to ``u_spine3``, ``u_point1`` to ``u_point3``, ``u_readout`` and
+``u_record_fifo``. Every output of ``u_point0`` is then compared at the pins
+of ``u_readout`` and ``u_registers``, or at the top's ``scan_out``. The
+timebase still makes the markers that the reason above rests on, since they
+depend only on the count of pops. The scope of three copies boxes only
+``u_point1`` to ``u_point3``.
+
+The bad input is ``point0_ready_unreset``, which removes the reset of
+``map_ready`` in ``u_point0`` alone. A ``map_ready`` that powers up at 1 stays
+at 1 through the reset, and the readout starts a record right after it. Every
+run below had ``TOP_SURVIVOR_BUDGET`` at its default. The jobs of commits
+b4c4d09 and 2a5bb86 differ only in the crossings line, which the first leaves
+at the check's default (refused).
+
+=========== ============== ============ ======= ======== ================================
+mutant      scope          crossings    commit  time     outcome
+=========== ============== ============ ======= ======== ================================
+mutant 4    whole top      refused      b4c4d09 1,093 s  exit 2, the search's share of
+                                                         the budget used up at
+                                                         ``u_point0.closing_enable_reg``
+mutant 4    smaller        refused      b4c4d09 85 s     exit 2, a control hazard of the
+                                                         golden's several clocks
+mutant 4    smaller        best_effort  2a5bb86 738 s    exit 2, as on the whole top
+mutant 4    three copies   best_effort  2a5bb86 788 s    exit 2, as on the whole top
+bad input   whole top      refused      2a5bb86 11 s     exit 1, a difference at
+                                                         ``u_rec_ram.u_macro.A_WEN``
+bad input   smaller        best_effort  2a5bb86 2 s      exit 1, a difference at
+                                                         ``u_readout.map_ready[0]``
+=========== ============== ============ ======= ======== ================================
+
+The times are the check's own wall time, and reading both designs adds 10 s
+(smaller scope) to 30 s (whole top). The make output of the first and third
+runs and of the bad input on the whole top, with the check's note on the
+setting of its search share left out at ``[...]``::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+    used up its share at 1092 s [...]; difference-under-a-guessed-pairing
+    u_point0.closing_enable_reg@1 differs under a pairing that names do not
+    give
+    point0_enable_unreset: not proved (exit 2) after 1092.56 s
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+    used up its share at 737 s [...]; difference-under-a-guessed-pairing
+    u_point0.closing_enable_reg@1 differs under a pairing that names do not
+    give
+    point0_enable_unreset: not proved (exit 2) after 737.83 s
+
+    Found difference for PO: u_rec_ram.u_macro.A_WEN (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+    point0_ready_unreset: not proved (exit 1) after 10.83 s
+
+Every search that ran to its budget stopped at ``closing_enable``, which in
+the mutant takes the old enable at the first epoch marker after the reset and
+keeps it through epoch 0. A pass starts only when sub-interval 7 of a buffer
+is written. The first marker after the reset closes a sub-interval that is
+not written, and the next sub-interval 7 closes at the next epoch marker,
+which has already loaded ``closing_enable`` with the enable of the released
+design. That holds because the timebase's two position counts start at 0 with
+the reset and every epoch holds exactly eight sub-intervals of 5,115 samples.
+A proof therefore needs a relation between the correlator's sub-interval
+index and the timebase's position count, which is one of counts (the position
+divided by 5,115) and not an equality of registers. The search did not find
+it within the budget, so the mutant stays a survivor, listed with its reason
+from the RTL. The control hazard's other ways out, turning the control rule
+off or letting registers that no reset sets take their values after the
+reset, were not tried, and neither were hints to the search.
 
 Survivors of the partition's run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
