@@ -47,7 +47,7 @@ survivor-proofs:
 	[ $$failed -eq 0 ]
 
 # a mutant of a copy of ddm_point, proved on the whole top from the top's
-# resets (verification chapter, Mutation check)
+# resets (verification chapter, Proof on the top)
 TOP_SURVIVOR_MUTANT ?= point0_enable_unreset
 TOP_SURVIVOR_BUDGET ?= 1800
 TOP_SURVIVOR = $(BUILD)/ddm_top/survivors/$(TOP_SURVIVOR_MUTANT)
