@@ -572,22 +572,22 @@ The bad input is ``point0_ready_unreset``, which removes the reset of
 ``map_ready`` in ``u_point0`` alone. A ``map_ready`` that powers up at 1 stays
 at 1 through the reset, and the readout starts a record right after it. Every
 run below had ``TOP_SURVIVOR_BUDGET`` at its default. The jobs of commits
-b4c4d09 and 2a5bb86 differ only in the crossings line, which the first leaves
+6bae82b and ccc02fa differ only in the crossings line, which the first leaves
 at the check's default (refused).
 
 =========== ============== ============ ======= ======== ================================
 mutant      scope          crossings    commit  time     outcome
 =========== ============== ============ ======= ======== ================================
-mutant 4    whole top      refused      b4c4d09 1,093 s  exit 2, the search's share of
+mutant 4    whole top      refused      6bae82b 1,093 s  exit 2, the search's share of
                                                          the budget used up at
                                                          ``u_point0.closing_enable_reg``
-mutant 4    smaller        refused      b4c4d09 85 s     exit 2, a control hazard of the
+mutant 4    smaller        refused      6bae82b 85 s     exit 2, a control hazard of the
                                                          golden's several clocks
-mutant 4    smaller        best_effort  2a5bb86 738 s    exit 2, as on the whole top
-mutant 4    three copies   best_effort  2a5bb86 788 s    exit 2, as on the whole top
-bad input   whole top      refused      2a5bb86 11 s     exit 1, a difference at
+mutant 4    smaller        best_effort  ccc02fa 738 s    exit 2, as on the whole top
+mutant 4    three copies   best_effort  ccc02fa 788 s    exit 2, as on the whole top
+bad input   whole top      refused      ccc02fa 11 s     exit 1, a difference at
                                                          ``u_rec_ram.u_macro.A_WEN``
-bad input   smaller        best_effort  2a5bb86 2 s      exit 1, a difference at
+bad input   smaller        best_effort  ccc02fa 2 s      exit 1, a difference at
                                                          ``u_readout.map_ready[0]``
 =========== ============== ============ ======= ======== ================================
 
