@@ -44,8 +44,8 @@ def workload_power(folder, level):
     return path, power
 
 
-def session(stage, level, instance_power):
-    out = stage.work / "ir_drop" / level
+def session(stage, level, instance_power, folder=None):
+    out = stage.work / "ir_drop" / (folder or level)
     out.mkdir(parents=True, exist_ok=True)
     power_file = out / "instance_power.tsv"
     with open(power_file, "w") as text:
@@ -230,6 +230,14 @@ def main():
             top_instances[name] = point_total
         point_power, point_out, point_counts = session(stage, POINT, point_instances)
         top_power, top_out, top_counts = session(stage, TOP, top_instances)
+        # Where the top's lower grid lies in parallel with its TopMetal1, part
+        # of the copies' current runs down and up again through its vias, and
+        # the solver gives each via's current without its sign. The top's own
+        # cells are therefore fed again with the copies drawing nothing.
+        own_instances = dict(top_instances)
+        for name in checklib.PARTITIONS:
+            own_instances[name] = 0.0
+        own_power, own_out, _ = session(stage, TOP, own_instances, f"{TOP}_own")
     except CheckError as error:
         checklib.stop("ir-drop", str(error))
     layouts = "placed" if stage.name == "placed" else "routed"
@@ -246,10 +254,7 @@ def main():
                      f"{given} given; {names.strip()}")
 
     # the solver must draw the table's power and nothing else
-    # The copies draw at their TopMetal1 pins, which lie on the top's highest
-    # layer, so no via below it carries their current.
-    copies_power = len(checklib.PARTITIONS) * point_total
-    for level, power, out in ((POINT, point_power, point_out), (TOP, top_power - copies_power, top_out)):
+    for level, power, out in ((POINT, point_power, point_out), (TOP, own_power, own_out)):
         expected = 1e3 * power / SUPPLY
         for net in ("VDD", "VSS"):
             try:
