@@ -202,9 +202,15 @@ The analysis reads the LEFs and the DEF only. Once a Liberty library is
 loaded, the solver adds the timing engine's own default-activity power to
 the table's, which is five to six times the workload's. The current that
 each level's grid carries down from its highest layer must therefore match
-the table's power over 1.2 V within 2%. At the top the copies are left out
-of that sum, because they draw at their TopMetal1 pins, on the top's highest
-layer.
+the table's power over 1.2 V within 2%. At the top that sum is taken in a
+session of its own in which the copies draw nothing. They draw at their
+TopMetal1 pins, on the top's highest layer, but where the top's lower grid
+lies in parallel with TopMetal1 part of their current runs down and up again
+through its vias, and the solver gives each via's current without its sign.
+On the derivative's top of run 018 the copies alone put 0.472 mA (VSS) and
+0.036 mA (VDD) through those vias with no top cell drawing, and the sum taken
+with the copies drawing read 2.648 mA of VSS against 2.561 mA, which failed
+the item. With the copies at zero it reads 2.586 and 2.595 mA.
 
 The current of every grid segment and via of both levels is held against the
 ``DCCURRENTDENSITY AVERAGE`` limits of the kit's technology LEF, in mA/um of
@@ -371,6 +377,9 @@ IR drop        ``--limit 0.1``                               ``VDD u_point0 comb
 IR drop        the analysis script reading the typical       ``ddm_point VDD current fed 53.290 mA 8.461 mA
                standard-cell library again (release 1.2's    +/- 2% FAIL``, the same for ``VSS`` and the top,
                layouts, commit fce8104)                      ``FAIL, 4 of 32 items failed``
+IR drop        the same script reading the library, on the   ``ddm_top_l64 VSS current fed 21.449 mA 2.561 mA
+               derivative's layouts of run 018 with the top  +/- 2% FAIL``, the same for ``VDD`` and the
+               fed with the copies at zero (commit 6ba42c1)    partition, ``FAIL, 4 of 32 items failed``
 IR drop        ``--power`` naming a folder without the       ``FAIL, .../ddm_point/power/instances.tsv is
                sign-off runs' power tables (layouts of run   missing or empty``
                007)

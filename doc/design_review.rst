@@ -518,7 +518,12 @@ electrical group read worst slews of 0.814 ns (top) and 0.811 ns (partition).
        to 52.89% routed at 1.770:1 and the partition to 52.50%, but its top
        row then ends on the die's north edge and fails the floorplan check's
        supply item, so the core needs an inset first. Not taken to global
-       routing, and the miss stays listed.
+       routing, and the miss stayed listed until release 1.3's third release
+       run (run 018, commit 506307e): the floorplan script now widens the
+       partition by six sites to bring the hub to 249.60 um, and the arm is
+       26 periods (43.68 um), which gives 52.8% at 1.722:1 with 65 stacks
+       (``make utilization`` passes) and 4,485 tracks of global-route
+       overflow (floorplan chapter, Top outline).
    * - R48
      - medium
      - The verification chapter holds nothing new on the surviving mutants

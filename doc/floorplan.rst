@@ -956,8 +956,9 @@ routed cell area, estimate         568,488 um2    x 1.125, the released 1.10 wit
 free core area at 52%              1,093,247 um2
 SRAM area                          459,645 um2    as released
 die height                         982.80 um      65 x 15.12 um (585 x 1.68 um)
-die width                          1,602.24 um    core area over the core height, on the site
-die area                           1.575 mm2      at most 1.65 mm2 (goal ``die_area_um2``)
+die width                          1,605.12 um    core area over the core height, on the site
+                                                  (1,602.24 um), and 6 sites more for the hub
+die area                           1.578 mm2      at most 1.65 mm2 (goal ``die_area_um2``)
 ================================== ============== =====================================================
 
 The SRAMs keep their order along the data flow. The map SRAMs stand at the
@@ -979,28 +980,40 @@ Top outline
 quantity                  derivation                                value
 ========================= ========================================= =================
 strap pitch P             multiple of 0.48 um near 75.6 um with the 77.28 um
-                          hub nearest 250 um
-hub                       24 P - 1,602.24                           252.48 um
-width                     2 x 1,602.24 + 252.48                      3,456.96 um
-arm                       28 x 1.68 um                              47.04 um
-height                    2 x 982.80 + 47.04                        2,012.64 um
-aspect ratio                                                        1.718
-die area                  at most 7.25 mm2 (goal ``die_area_um2``)  6.958 mm2
+                          hub nearest 250 um and not over it
+hub                       24 P - 1,605.12                           249.60 um
+width                     2 x 1,605.12 + 249.60                      3,459.84 um
+arm                       26 x 1.68 um                              43.68 um
+height                    2 x 982.80 + 43.68                        2,009.28 um
+aspect ratio                                                        1.722
+die area                  at most 7.25 mm2 (goal ``die_area_um2``)  6.952 mm2
 ========================= ========================================= =================
 
 The hub can't be narrower than 248.81 um. It holds the turned readout SRAM
 (219.77 um), the 2.40 um gap and one site on its west side, the 6 um pin-side
 halo and the capture column of 17.76 um on its east side, and the 2.40 um row
-gap to the east copies. The floorplan script now rejects any narrower hub,
-which the released width never came near.
+gap to the east copies. The floorplan script rejects any narrower hub.
 
-The top misses its utilization target. Its free core is the hub column over
-the whole height and the arm over both copies, less the two SRAMs, about
-415,000 um2 here against 374,000 um2 in the released top, while the top's own
-cells stay at about 208,000 um2 routed with spares (run 012). The taller
-copies lengthen the hub column, and the wider ones the arm. The table gives
-the outline for each partition height at the same partition area, with the
-top utilization projected from the released top's routed cell area.
+The partition's area gives a width of 1,602.24 um, for which the nearest
+pitch leaves a hub of 252.48 um. The top's width is the partition's plus a
+whole number of pitches, so a site that the copies gain is a site that the hub
+loses, and the top grows by one site, not two. The hub runs the top's whole
+height and the arm only the copies' width, so the floorplan script widens a
+partition whose hub comes out over 250 um by whole sites until it no longer
+does. Six sites (2.88 um) give the released hub of 249.60 um and take about
+5,500 um2 from the top's free core. The released partition already gives a
+hub of 249.60 um and keeps its outline.
+
+The top's free core is the hub column over the whole height and the arm over
+both copies, less the two SRAMs, 397,000 um2 here against 374,000 um2
+in the released top, while the top's own cells stay at about 209,000 um2
+routed with spares. In run 018 the routed top holds 209,687 um2 of cells,
+52.8% of its free core, and the partition 568,040 um2, 51.8% of its own.
+The taller copies lengthen the hub column, and the wider
+ones the arm. The table gives the outline for each partition height at the
+same partition area, with the hub that the pitch gives before any widening
+and the arm of 47.04 um, and the top's utilization projected from the
+released top's routed cell area.
 
 =========== ==================== ======= ============== ================
 stacks      copy (um)            hub     top            top utilization
@@ -1011,60 +1024,78 @@ stacks      copy (um)            hub     top            top utilization
 65          1,602.24 x 982.80    252.48  1.718:1        50.2%
 =========== ==================== ======= ============== ================
 
-Only the released height reaches 52%, and only at 1.88:1. The derivative keeps
-the required shape of about 1.7:1 with 65 stacks and lists the top's
-utilization as a miss. The plan's top of 3,440 um assumed a hub of 240 um,
-which the readout SRAM and its capture column don't leave room for. In run 016
-the routed top holds 209,220 um2 of cells, 50.5% of its free core, and the
-partition 566,203 um2, 51.8%; in run 017 the top holds 209,367 um2, 50.6%.
+Only the released height reaches 52% there, and only at 1.88:1. The
+derivative keeps the required shape of about 1.7:1 with 65 stacks, and
+reaches the band by the narrower hub and a lower arm. The plan's top of
+3,440 um assumed a hub of 240 um, which the readout SRAM and its capture
+column don't leave room for.
 
-A lower arm would also close the gap, since each period of 1.68 um that the
-arm gives up takes about 5,800 um2 from the free core. The floorplan script
-takes the arm's height in periods (``--arm``; ``TOP_ARM`` in the flow and
-``L64_ARM`` for the derivative, 28 by default) and refuses a top whose last
-row would end on the die's north edge, where its rail reaches past the die.
+Each period of 1.68 um that the arm gives up takes about 5,800 um2 from the
+free core. The floorplan script takes the arm's height in periods
+(``--arm``; ``TOP_ARM`` in the flow, 28 by default, and ``L64_ARM`` for the
+derivative, 26) and refuses a top whose last row would end on the die's north
+edge, where its rail reaches past the die. The copies' height is a whole
+number of rows, so that happens at every ninth period.
 
-=========== ============= ================================= ==================================================
-arm         die height    top utilization, projected from   outcome
-                          run 016's 209,220 um2
-=========== ============= ================================= ==================================================
-28 periods  2,012.64 um   50.5% (run 016, routed)           global routing 667 tracks over, no gcell edge short
-(47.04 um)                                                  (commit 5afb1f4)
-27 periods  2,010.96 um   51.2%                             refused: the last row ends on the north edge
+=========== ======= ============= ================= =================================================
+arm         hub     die height    top utilization   outcome
+=========== ======= ============= ================= =================================================
+28 periods  252.48  2,012.64 um   50.6%             global routing 663 tracks over, no gcell edge
+(47.04 um)                                          short (run 017, commit b0d81a3)
+28 periods  249.60  2,012.64 um   51.3%             global routing 1,738 tracks over (east arm 1,478),
+(47.04 um)                                          no gcell edge short (commit 2f56639, built with
+                                                    ``L64_ARM=28``)
+27 periods  249.60  2,010.96 um   51.9%, projected  refused: the last row ends on the north edge
 (45.36 um)
-26 periods  2,009.28 um   52.0%                             at the band's edge, not built
-(43.68 um)
-25 periods  2,007.60 um   52.7%                             global routing failed: 4,371 tracks over, 33 gcell
-(42.00 um)                                                  edges short of tracks, 308 nets across the hub's
-                                                            edge for 244 tracks (commit 5afb1f4)
-=========== ============= ================================= ==================================================
+26 periods  249.60  2,009.28 um   52.8%             global routing 4,485 tracks over (east arm
+(43.68 um)                                          4,259), no gcell edge short; detailed routing
+                                                    clean (run 018, commit 506307e)
+25 periods  252.48  2,007.60 um   52.7%, projected  global routing failed: 4,371 tracks over, 33 gcell
+(42.00 um)                                          edges short of tracks, 308 nets across the hub's
+                                                    edge for 244 tracks (commit 5afb1f4)
+=========== ======= ============= ================= =================================================
 
-Both builds of the table ran the same flow and partition, with the arm as the
-only difference. The arm's horizontal tracks are what the 114 east pins and
-the arm's own cells need, so the derivative keeps the arm of 28 periods and
-the utilization miss. An earlier scratch placement of 64 stacks with an arm of
-27 periods projected 52.9% at 1.770:1, but its last row also ended on the
-north edge and its arm would have lost the same tracks.
+The utilization is ``make utilization`` on the routed top, and the projected
+figures take run 017's 209,367 um2 of top cells over the outline's free core.
+The derivative takes the arm of 26 periods, the one height that reaches the
+band and routes. Its overflow is over twice release 1.2's 1,878 tracks, all
+of it in the east arm, where the 114 east pins and the arm's own cells ask
+for more horizontal tracks than 43.68 um give. The router closes it by
+detours, as it did the released top's arm of 40.32 um (4,356 tracks, run 007).
 
 Arm and clock tree
 ~~~~~~~~~~~~~~~~~~
 
-The longer arm carries the same 114 east pins. At global routing the
-derivative's top leaves 663 tracks over the adjusted capacity (east arm 535,
-west arm 56, hub 72), against 1,878 in release 1.2 (run 012) and 2,870 in the
-released top of run 017, and up to 147 routed nets cross the east arm
-(``make arm-report``, run 017; 667 tracks in run 016). Detailed routing
-closes with no violation.
+The lower arm carries the same 114 east pins. At global routing the
+derivative's top leaves 4,485 tracks over the adjusted capacity (east arm
+4,259, west arm 11, hub 215), against 1,878 in release 1.2 (run 012) and
+2,870 in the released top, and up to 161 routed nets cross the east arm
+(``make arm-report``, run 018). Detailed routing closes with no violation.
 
 The top's own registers at the arm's east end are the last to be clocked, and
 the copies the first. The top's tree is built with a skew bound of 0.15 ns,
 and three delay buffers stand in front of each copy's clock pin. Through both
-levels the insertion delay is 3.109 to 3.567 ns at the slow corner and 1.404
-to 1.593 ns at the fast one, so the skew is 0.458 and 0.189 ns against the
-limit of 0.7 ns (``make clock-latency``, run 017; 0.497 and 0.196 ns in run
-016). The partition's trunk cells that find no free site off a Metal4 strap
+levels the insertion delay is 3.339 to 3.863 ns at the slow corner and 1.494
+to 1.767 ns at the fast one, so the skew is 0.525 and 0.273 ns against the
+limit of 0.7 ns (``make clock-latency``, run 018; 0.458 and 0.189 ns in run
+017 with the arm of 47.04 um). The partition's trunk cells that find no free site off a Metal4 strap
 are placed over ordinary cells, which legalization then moves aside
 (``TRUNK_ACCESS_DISPLACE``), because one of them otherwise left a Metal3 jog
 on its trunk. Both tops do the same since release 1.3's second release run
 (run 017), after the input ports' hold margin left one leaf buffer in the
-released top's arm with such a jog.
+released top's arm with such a jog. A cell moved so now keeps its new sites,
+so that no later trunk cell lands on it: on the lower arm two leaf buffers had
+been placed over each other, and legalization stopped (DPL-0033).
+
+Where another net takes the Metal4 track above a trunk pin, the router gives
+the trunk a jog on Metal2 and Metal3 even off the straps. The hold ECO looks
+for such jogs on the routed database (``flow/scripts/trunk_jogs.py``, with the
+rule report's pin-access distance of 1.5 um) and routes each jogged trunk
+again together with the nets on its pin's way up, and, if a jog stays, once
+more with the cell moved to the nearest free place whose column holds no
+other trunk. On the derivative's top one delay buffer in front of a copy's
+clock pin (``clock_delay4132``, at the hub's east edge on the arm's south
+row) had such a jog, which the first step cleared together with ten other
+nets, and the top's rule report went from 4 shapes to 0. The second step has
+not been needed on a build. Neither level of the released design has a jog,
+and its routed layouts are the same as run 017's.
