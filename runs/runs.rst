@@ -58,6 +58,13 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 017   top, 64 lags                   sign-off     +1.093     0         +0.125  663 (b)   0     209,367
 017   top of 64 lags, chip trial     chip trial   +1.129     0         +0.178  --        0     --
 017   top of run 017, chip trial     chip trial   +0.868     0         +0.088  --        0     --
+018   top, 64 lags, arm 47.04 um     global route --         --        --      1,738 (b) --    --
+018   partition, release 506307e     sign-off     +1.281     0         +0.121  0         0     489,159
+018   top, release 506307e           sign-off     +0.775     0         +0.110  2,870 (b) 0     209,423
+018   partition, 64 lags             sign-off     +1.281     0         +0.115  0         0     568,040
+018   top, 64 lags, arm 43.68 um     sign-off     +0.986     0         +0.090  4,485 (b) 0     209,687
+018   top of 64 lags, chip trial     chip trial   +0.777     0         +0.400  --        0     --
+018   top of run 018, chip trial     chip trial   +0.868     0         +0.088  --        0     --
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -87,6 +94,9 @@ hold margin of 0.1 ns; its first row is the stopped first release run on
 commit 5afb1f4 with a margin of 0.15 ns, whose top held 56.04% of its free
 core, and its second the derivative's top with a lower arm on that commit's
 flow. (d) global routing failed with 33 gcell edges short of tracks.
+Run 018 is the release run of 1.3 on commit 506307e, with the derivative's
+narrower hub and lower arm; its first row is a build of commit 2f56639's
+flow with the derivative's narrower hub and its arm at 47.04 um. Its released design is run 017's, byte for byte.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the runs of run 017, and the ``signoff-*.txt`` files the check
+``--record`` on the runs of run 018, and the ``signoff-*.txt`` files the check
 lines of each of its configurations.

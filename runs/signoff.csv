@@ -35,18 +35,18 @@ ddm_point_l64,bench_cycles,1.17508e+06
 ddm_point_l64,bench_first_sample_ns,7727
 ddm_point_l64,bench_input_msps,40.922
 ddm_point_l64,bench_last_sample_ns,1.00073e+07
-ddm_point_l64,cell_area_um2,566203
-ddm_point_l64,core_area_um2,1.55321e+06
-ddm_point_l64,die_area_um2,1.57468e+06
+ddm_point_l64,cell_area_um2,568040
+ddm_point_l64,core_area_um2,1.55601e+06
+ddm_point_l64,die_area_um2,1.57751e+06
 ddm_point_l64,excepted_endpoints,0
 ddm_point_l64,exceptions,4
-ddm_point_l64,hold_slack_ns,0.099591
+ddm_point_l64,hold_slack_ns,0.115225
 ddm_point_l64,period_ns,8.695
-ddm_point_l64,power_mw,12.7302
-ddm_point_l64,setup_slack_ns,1.32792
+ddm_point_l64,power_mw,12.929
+ddm_point_l64,setup_slack_ns,1.28076
 ddm_point_l64,synth_cells,24905
 ddm_point_l64,timed_endpoints,30760
-ddm_point_l64,wire_length_um,1.54059e+06
+ddm_point_l64,wire_length_um,1.54734e+06
 ddm_top,bench_cycles,1.16968e+06
 ddm_top,bench_first_sample_ns,7727
 ddm_top,bench_input_msps,40.922
@@ -85,16 +85,16 @@ ddm_top_l64,bench_cycles,1.17508e+06
 ddm_top_l64,bench_first_sample_ns,7727
 ddm_top_l64,bench_input_msps,40.922
 ddm_top_l64,bench_last_sample_ns,1.00073e+07
-ddm_top_l64,cell_area_um2,209367
-ddm_top_l64,core_area_um2,6.93874e+06
-ddm_top_l64,die_area_um2,6.95762e+06
+ddm_top_l64,cell_area_um2,209687
+ddm_top_l64,core_area_um2,6.93144e+06
+ddm_top_l64,die_area_um2,6.95179e+06
 ddm_top_l64,excepted_endpoints,4334
 ddm_top_l64,exceptions,28
-ddm_top_l64,hold_slack_ns,0.124748
+ddm_top_l64,hold_slack_ns,0.090366
 ddm_top_l64,max_delays_ns,8
 ddm_top_l64,period_ns,8.695
-ddm_top_l64,power_mw,54.0088
-ddm_top_l64,setup_slack_ns,1.09282
-ddm_top_l64,synth_cells,4927
+ddm_top_l64,power_mw,54.7889
+ddm_top_l64,setup_slack_ns,0.986006
+ddm_top_l64,synth_cells,4917
 ddm_top_l64,timed_endpoints,13730
-ddm_top_l64,wire_length_um,1.13501e+06
+ddm_top_l64,wire_length_um,1.15626e+06
