@@ -378,8 +378,8 @@ IR drop        the analysis script reading the typical       ``ddm_point VDD cur
                standard-cell library again (release 1.2's    +/- 2% FAIL``, the same for ``VSS`` and the top,
                layouts, commit fce8104)                      ``FAIL, 4 of 32 items failed``
 IR drop        the same script reading the library, on the   ``ddm_top_l64 VSS current fed 21.449 mA 2.561 mA
-               derivative's layouts of run 018 with the top  +/- 2% FAIL``, the same for ``VDD`` and the
-               fed with the copies at zero (commit 6ba42c1)    partition, ``FAIL, 4 of 32 items failed``
+               derivative's layouts of run 018, the top fed  +/- 2% FAIL``, the same for ``VDD`` and the
+               with the copies at zero (commit 6ba42c1)      partition, ``FAIL, 4 of 32 items failed``
 IR drop        ``--power`` naming a folder without the       ``FAIL, .../ddm_point/power/instances.tsv is
                sign-off runs' power tables (layouts of run   missing or empty``
                007)
