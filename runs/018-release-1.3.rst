@@ -197,3 +197,7 @@ What failed or went unchecked
   caught by the bench's assertion only (verification chapter).
 - The bench runs took 84 to 113 s, against the 40 s aim.
 - The released top's utilization is 55.9%, 0.1 points inside its band.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on commit b7f16b1 in 1,032 s
+while the release run shared the machine, and on commit 697c3f2, which adds
+this run's documents, in 1,010 s (12 steps passed, 0 failed).
