@@ -17,7 +17,7 @@ CHECK_PYTHON = BUILD_DIR=$(BUILD) $(if $(CHECK_WORK),CHECK_WORK=$(CHECK_WORK)) C
   POINT_DESIGN=$(POINT_DESIGN) TOP_DESIGN=$(TOP_DESIGN) \
   CHECK_OPENROAD=$(CHECK_OPENROAD_EXE) CHECK_YOSYS=$(CHECK_YOSYS_EXE) $(or $(PYTHON),python3)
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) reset-settle
 
 checks:
 	@failed=""; \
@@ -52,3 +52,10 @@ XCHECK_FILES = $(BUILD)/checks/reset_xcheck$(if $(filter-out ddm_top,$(TOP_DESIG
 reset-xcheck:
 	$(CHECK_PYTHON) scripts/reset_xcheck.py --files $(XCHECK_FILES) --design $(TOP_JSON) \
 	  --command '$(call check_simulate,$(XCHECK_FILES),reset_xcheck_tb,$(CHECK_SEED))' $(CHECK_ARGS)
+
+# the RTL with settle delays on the nets that a reset clears; a test, not one of CHECKS
+SETTLE_FILES = $(BUILD)/checks/reset_settle$(if $(filter-out ddm_top,$(TOP_DESIGN)),-$(TOP_DESIGN))/files.f
+
+reset-settle:
+	$(CHECK_PYTHON) scripts/reset_settle.py --files $(SETTLE_FILES) --design $(TOP_JSON) \
+	  --command '$(call check_simulate,$(SETTLE_FILES),reset_settle_tb,$(CHECK_SEED))' $(CHECK_ARGS)
