@@ -210,7 +210,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 # continuous integration
-CI_STEPS = test-model func bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top \
+CI_STEPS = test-model reset-settle func bench-point synth-point place-point floorplan-check-point equiv-point synth-top early-point early-top \
   synth-l64 l64-bench
 
 ci:

@@ -100,12 +100,12 @@ reason = "acknowledge level of the four-phase handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_data"]
-reason = "request fields, held still from their capture until the acknowledge falls"
+reason = "request fields, without a reset, held still from their capture until the acknowledge falls, through a register reset too"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_data"]
-reason = "read data, held still by the core from the access until the next request"
+reason = "read data, without a reset, held still by the core from the access until the next request, through a core reset too"
 
 # the partitions' chains run straight from the top's scan ports; the
 # partitions are timed by their views, so the crossing check can't see that

@@ -82,15 +82,17 @@ set_max_delay 8.0 -ignore_clock_latency -from $core_to_samp -to [get_clocks samp
 # no hold relation between unrelated clocks
 set_false_path -hold -from $core_to_samp -to [get_clocks samp_clk]
 
-# reg_clk to core_clk: the request level, the access it holds still and the
+# reg_clk to core_clk: the request level, the access fields, which have no
+# reset and hold still from the request until the acknowledge falls, and the
 # register reset
 set reg_to_core [get_cells {u_reg_port.request* u_reg_port.access_* u_reg_reset_sync.stage*}]
 set_max_delay 8.0 -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
 # no hold relation between unrelated clocks
 set_false_path -hold -from $reg_to_core -to [get_clocks core_clk]
 
-# core_clk to reg_clk: the acknowledge level, the read data it holds still and
-# the core reset
+# core_clk to reg_clk: the acknowledge level, the read data, which has no
+# reset and holds still from the access until the next request, and the core
+# reset
 set core_to_reg [get_cells {u_reg_port.acknowledge* u_registers.read_data* u_core_reset_sync.stage*}]
 set_max_delay 8.0 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
 # no hold relation between unrelated clocks

@@ -20,45 +20,52 @@ module ddm_top_reg_port (
   input  logic        scan_en
 );
 
+  logic launch;
   logic request;
   logic answered;
   logic request_core;
   logic acknowledge;
   logic acknowledge_reg;
-  logic acknowledge_next;
+  logic acknowledged;
+  logic reg_ack_next;
   logic capture_clk;
   logic read_data_clk;
 
-  // request capture
+  // a new request goes out once the last one's acknowledge has fallen
+  assign launch = reg_req & ~answered & ~reg_ack & ~request & ~acknowledge_reg & reg_core_rst_n;
+  assign acknowledged = request & acknowledge_reg;
+
+  // request capture. The fields have no reset, because the core may still
+  // take an access from them in the first cycles of a register reset.
   ddm_clock_gate u_capture_gate (
     .clk       (reg_clk),
-    .enable    (reg_req & ~request),
+    .enable    (launch),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_data <= '0;
-    end else begin
-      access_write <= reg_we;
-      access_address <= reg_addr;
-      access_data <= reg_wdata;
-    end
+  always_ff @(posedge capture_clk) begin
+    access_write <= reg_we;
+    access_address <= reg_addr;
+    access_data <= reg_wdata;
   end
 
-  // a request waits while the core is in reset. One that was answered before
-  // a core reset is not sent again, so it still gets a single access and ack.
+  // the request is held until the core's acknowledge is seen, so every
+  // acknowledge that comes back belongs to the request that is still up
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
-      answered <= 1'b0;
     end else begin
-      request <= reg_req & reg_core_rst_n & (request | ~answered);
-      answered <= reg_req & (answered | reg_ack);
+      request <= reg_core_rst_n & (launch | (request & ~acknowledge_reg));
     end
+  end
+
+  // Answered is set at the edge at which the host sees reg_ack, and has no
+  // reset, so that a request acknowledged before a register reset and still
+  // held after it is not performed again. It clears in any cycle without a
+  // request.
+  always_ff @(posedge reg_clk) begin
+    answered <= reg_req & (answered | reg_ack);
   end
 
   // request level into the core, two stages longer than the reset view
@@ -94,20 +101,20 @@ module ddm_top_reg_port (
     .q     (acknowledge_reg)
   );
 
-  assign acknowledge_next = acknowledge_reg & reg_core_rst_n;
+  assign reg_ack_next = reg_core_rst_n & reg_req & (reg_ack | acknowledged);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= acknowledge_next;
+      reg_ack <= reg_ack_next;
     end
   end
 
   // read_data is held by the core from the access until the next request
   ddm_clock_gate u_read_data_gate (
     .clk       (reg_clk),
-    .enable    (acknowledge_next ^ reg_ack),
+    .enable    (reg_ack_next ^ reg_ack),
     .scan_en   (scan_en),
     .gated_clk (read_data_clk)
   );
@@ -116,7 +123,7 @@ module ddm_top_reg_port (
     if (!reg_rst_n) begin
       reg_rdata <= '0;
     end else begin
-      reg_rdata <= acknowledge_next ? read_data : '0;
+      reg_rdata <= reg_ack_next ? read_data : '0;
     end
   end
 
@@ -134,6 +141,16 @@ module ddm_top_reg_port (
   one_ack_per_request : assert property (
     @(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
     $rose(reg_ack) |-> $past(reg_req) && !$past(answered)
+  );
+
+  no_ack_after_request_fell : assert property (
+    @(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+    !$past(reg_req) |-> !reg_ack
+  );
+
+  fields_held_while_requested : assert property (
+    @(posedge reg_clk) disable iff (reg_rst_n !== 1'b1)
+    request |-> $stable({access_write, access_address, access_data}) || $past(launch)
   );
 
 endmodule

@@ -66,6 +66,7 @@ module ddm_top_registers (
   logic        steer_high_clk;
   logic        count_high_clk;
   logic        read_data_clk;
+  logic        staging_rst_n;
 
   // write decode
   assign write_control = access && access_write && access_address == ADDRESS_CONTROL;
@@ -150,34 +151,35 @@ module ddm_top_registers (
     end
   end
 
+  // The staging words drive the steering SRAM's data pins, so a core reset
+  // clears them at a clock edge and never while the SRAM takes a write.
+  ddm_sync u_staging_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (staging_rst_n)
+  );
+
   ddm_clock_gate u_steer_low_gate (
     .clk       (core_clk),
-    .enable    (write_steer_low),
+    .enable    (write_steer_low | ~staging_rst_n),
     .scan_en   (scan_en),
     .gated_clk (steer_low_clk)
   );
 
-  always_ff @(posedge steer_low_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      steer_low <= '0;
-    end else begin
-      steer_low <= access_data;
-    end
+  always_ff @(posedge steer_low_clk) begin
+    steer_low <= staging_rst_n ? access_data : '0;
   end
 
   ddm_clock_gate u_steer_high_gate (
     .clk       (core_clk),
-    .enable    (write_steer_high),
+    .enable    (write_steer_high | ~staging_rst_n),
     .scan_en   (scan_en),
     .gated_clk (steer_high_clk)
   );
 
-  always_ff @(posedge steer_high_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      steer_high <= '0;
-    end else begin
-      steer_high <= access_data;
-    end
+  always_ff @(posedge steer_high_clk) begin
+    steer_high <= staging_rst_n ? access_data : '0;
   end
 
   // count snapshot
@@ -260,12 +262,10 @@ module ddm_top_registers (
     .gated_clk (read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= access_write ? '0 : read_value;
-    end
+  // no reset, since the register port may still take the data of an access
+  // in the first cycles of a core reset
+  always_ff @(posedge read_data_clk) begin
+    read_data <= access_write ? '0 : read_value;
   end
 
 endmodule

@@ -59,18 +59,19 @@ module ddm_top_steering (
     if (!core_rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
-      ram_addr <= '0;
-    end else if (commit) begin
-      ram_enable <= 1'b1;
-      ram_write <= 1'b1;
+    end else begin
+      ram_enable <= commit | fetching;
+      ram_write <= commit;
+    end
+  end
+
+  // The address has no reset, so that a core reset during a write can only
+  // stop the write and never move it to another slot.
+  always_ff @(posedge core_clk) begin
+    if (commit) begin
       ram_addr <= commit_slot;
     end else if (fetching) begin
-      ram_enable <= 1'b1;
-      ram_write <= 1'b0;
       ram_addr <= {fetch_epoch, fetch_point};
-    end else begin
-      ram_enable <= 1'b0;
-      ram_write <= 1'b0;
     end
   end
 
