@@ -481,6 +481,7 @@ module ddm_tb;
   real request_time = 0.0;
   real ack_time = 0.0;
   logic ack_before = 1'b0;
+  logic req_before = 1'b0;
   int core_reset_reg_cycles = 0;
 
   always @(posedge reg_clk) begin
@@ -489,6 +490,8 @@ module ddm_tb;
       if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
         if (!request_open)
           fail("reg_ack rose with no request");
+        if (req_before !== 1'b1)
+          fail("reg_ack rose while reg_req was 0");
         if (acks_this_request != 0)
           fail("a second reg_ack for one request");
         acks_this_request++;
@@ -504,6 +507,7 @@ module ddm_tb;
         fail("reg_ack during a core reset");
     end
     ack_before = reg_ack;
+    req_before = reg_req;
   end
 
   // a host in reset drops its request
@@ -1111,12 +1115,108 @@ module ddm_tb;
     expect_register(REG_STATUS, 32'b100, "STATUS after a core reset");
   endtask
 
+  // The host keeps reg_req at 1 after its acknowledge and through a register
+  // reset, lowers it some cycles after the release and raises its next
+  // request at the first edge that shows reg_ack at 0. The held request must
+  // not be performed or acknowledged again.
+  task automatic request_held_through_reset(input logic write, input real offset, input int lower_after);
+    logic [31:0] data;
+    logic [31:0] value;
+    real rise_time;
+    string where;
+
+    where = write ? "LENGTH write" : "ID read";
+    where = $sformatf("%s held through a register reset at %.1f ns, lowered after %0d cycles", where, offset,
+                      lower_after);
+    value = 32'd300 + lower_after;
+    write_register(REG_SCALE, 32'h5);
+
+    // acknowledged request, still held
+    @(negedge reg_clk);
+    raise_request(write, write ? REG_LENGTH : REG_ID, value);
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1)
+        break;
+      if ($realtime - request_time > ACCESS_TIMEOUT_NS)
+        fail($sformatf("%s: no reg_ack", where));
+    end
+    expect_value({where, ": reg_rdata"}, reg_rdata, write ? 32'h0 : BLOCK_ID);
+    if (write)
+      shadow_length = value;
+    rise_time = $realtime - reg_period;
+
+    host_drops_on_reset = 1'b0;
+    wait_until(rise_time + offset);
+    reg_rst_n = 1'b0;
+    #400;
+    reg_rst_n = 1'b1;
+    host_drops_on_reset = 1'b1;
+
+    repeat (lower_after) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    request_open = 1'b0;
+
+    // next request as soon as reg_ack is 0
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b0)
+        break;
+      if ($realtime - request_time > 2.0 * ACCESS_TIMEOUT_NS)
+        fail($sformatf("%s: reg_ack stuck", where));
+    end
+    @(negedge reg_clk);
+    raise_request(1'b1, REG_SCALE, 32'hA);
+    finish_request(data);
+    expect_value({where, ": reg_rdata with the next write's reg_ack"}, data, 32'h0);
+    shadow_scale = 32'hA;
+    expect_register(REG_SCALE, 32'hA, {where, ": SCALE written by the next request"});
+    if (write)
+      expect_register(REG_LENGTH, value, {where, ": LENGTH"});
+  endtask
+
+  // Offsets are taken from the rise of the first reg_ack and place the
+  // release at four phases of reg_clk.
+  task automatic sweep_held_request();
+    real offsets [4] = '{71.0, 48.5, 80.3, 96.2};
+    for (int write = 0; write < 2; write++)
+      foreach (offsets[index])
+        for (int lower_after = 0; lower_after < 10; lower_after++)
+          request_held_through_reset(write == 1, offsets[index], lower_after);
+  endtask
+
+  // Core reset from the rise of a read request to its acknowledge. An
+  // acknowledge that still comes in the first reg_clk cycles of the reset
+  // must carry the value read.
+  task automatic read_across_core_reset();
+    logic [31:0] data;
+    real offset;
+
+    for (int step = 0; step < 100; step++) begin
+      offset = 0.3 + 2.5 * step;
+      fork
+        read_register(REG_ID, data);
+        begin
+          wait (request_open);
+          #(offset);
+          pulse_resets(RESET_CORE, 400.0);
+        end
+      join
+      expect_value($sformatf("ID read with a core reset %.1f ns after the request", offset), data, BLOCK_ID);
+      after_core_reset();
+      #200;
+    end
+  endtask
+
   task automatic run_reset_sweep();
     check_register_map();
     first_cycle_accesses();
     overflow_flag();
     sweep_register_handshake();
     sweep_sample_transfer();
+    sweep_held_request();
+    read_across_core_reset();
 
     pulse_resets(RESET_SAMP | RESET_CORE | RESET_REG, 400.0);
     #300;
