@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import subprocess
@@ -26,6 +27,9 @@ SRAMS = {
     POINT: ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
     TOP: ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
 }
+SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
+               "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
+               "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 STD_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 
@@ -82,6 +86,21 @@ def lefs(level, views):
     if level == TOP:
         paths.append(Path(views) / f"{POINT}.lef")
     return paths
+
+
+def rtl_sources(design_file, replaced=None):
+    """The kit's SRAM models, the clock gate's cell model and a top's design files, for a four-state run."""
+    design = json.loads((ROOT / design_file).read_text())
+    if design.get("top") != TOP:
+        raise CheckError(f"{design_file} describes {design.get('top')}, not {TOP}")
+    replaced = replaced or {}
+    unknown = set(replaced) - set(design["files"])
+    if unknown:
+        raise CheckError(f"{', '.join(sorted(unknown))} is not a design file")
+    sources = [KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in SRAM_MODELS]
+    sources.append(ROOT / "scripts" / "cells" / "sg13g2_slgcp_1.v")
+    sources += [Path(replaced[path]).resolve() if path in replaced else ROOT / path for path in design["files"]]
+    return sources
 
 
 def newer(target, sources):

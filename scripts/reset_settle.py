@@ -7,9 +7,6 @@ import shlex
 import checklib
 from checklib import CheckError, Results
 
-SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
-               "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
-               "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 
 # settle time in ns of the nets that a reset clears, at the inputs of the
 # instance that samples them: (instance, port, ns)
@@ -57,12 +54,7 @@ def main():
     files = checklib.Path(args.files)
     log = files.parent / "run.log"
     try:
-        design = json.loads((checklib.ROOT / args.design).read_text())
-        if design.get("top") != checklib.TOP:
-            raise CheckError(f"{args.design} describes {design.get('top')}, not {checklib.TOP}")
-        sources = [checklib.KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in SRAM_MODELS]
-        sources.append(checklib.ROOT / "scripts" / "cells" / "sg13g2_slgcp_1.v")
-        sources += [checklib.ROOT / path for path in design["files"]]
+        sources = checklib.rtl_sources(args.design)
         sources.append(checklib.ROOT / "scripts" / "reset_settle_tb.sv")
         checklib.need(*sources)
 

@@ -7,9 +7,6 @@ import shlex
 import checklib
 from checklib import CheckError, Results
 
-SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
-               "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
-               "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 SIGNALS = ["rec_valid", "rec_last", "reg_ack", "rec_data while rec_valid", "reg_rdata while reg_ack"] + \
     [f"{point}.{name}" for point in checklib.PARTITIONS for name in ("map_ready", "map_rvalid", "map_overrun")]
 
@@ -27,17 +24,7 @@ def main():
     files = checklib.Path(args.files)
     log = files.parent / "run.log"
     try:
-        design = json.loads((checklib.ROOT / args.design).read_text())
-        if design.get("top") != checklib.TOP:
-            raise CheckError(f"{args.design} describes {design.get('top')}, not {checklib.TOP}")
-        sources = [checklib.KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in SRAM_MODELS]
-        sources.append(checklib.ROOT / "scripts" / "cells" / "sg13g2_slgcp_1.v")
-        replaced = dict(item.split("=", 1) for item in args.replace)
-        unknown = set(replaced) - set(design["files"])
-        if unknown:
-            raise CheckError(f"{', '.join(sorted(unknown))} is not a design file")
-        sources += [checklib.Path(replaced[path]).resolve() if path in replaced else checklib.ROOT / path
-                    for path in design["files"]]
+        sources = checklib.rtl_sources(args.design, dict(item.split("=", 1) for item in args.replace))
         sources.append(checklib.ROOT / "scripts" / "reset_xcheck_tb.sv")
         checklib.need(*sources)
         files.parent.mkdir(parents=True, exist_ok=True)
