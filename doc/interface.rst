@@ -102,6 +102,10 @@ port                    dir   clock      function
 ``scan_out[37:0]``      out   all        scan chain outputs
 ======================= ===== ========== ===========================================================
 
+Each clock may run at any frequency up to its rated one, in any phase to the
+others. A reset then lasts at least 400 ns and ten cycles of the slowest
+clock, and cycle counts in this chapter are given at the rated clocks.
+
 In functional operation ``scan_en`` and ``test_mode`` are 0. Scan bits 0 to 5
 belong to the top's own chains and bits 6+8p to 13+8p to the chains of
 ``u_point``\ p. Every chain holds flip-flops of one clock only.
@@ -116,8 +120,7 @@ reset, is dropped. A drop while both domains are out of reset sets the sticky
 flag ``STATUS.overflow``. The FIFO holds 16 words and the core side pops one
 word in every core cycle in which it is not empty, so at the nominal rate of
 one word in 2.8 core cycles the FIFO never holds more than a few words. A
-source that runs faster than the core can send at most 15 words more than the
-core has popped.
+burst of up to 16 words into an empty FIFO is kept.
 
 Record stream
 ~~~~~~~~~~~~~
@@ -157,7 +160,8 @@ section IV.
 
 Finished maps are read out in point order. The readout serves the first point
 after the one it served last that holds a finished map, starting with point 0
-after a core reset. A core reset in mid-record ends the record without a CRC
+after a core reset. The four partitions finish each integration in the same
+core cycle. A core reset in mid-record ends the record without a CRC
 word. The receiver finds the next record by its word 0.
 
 Register port
@@ -175,25 +179,27 @@ The port is a four-phase level handshake on ``reg_clk``, idle with
    host may raise ``reg_req`` again only after ``reg_ack`` is 0.
 
 Every request performs exactly one access and receives exactly one
-acknowledge. A request takes 3 to 4 ``reg_clk`` cycles from ``reg_req``
-rising to ``reg_ack`` rising. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and
-0 for a write.
+acknowledge. A request takes 4 to 5 ``reg_clk`` cycles from ``reg_req``
+rising to ``reg_ack`` rising at the rated clocks. A request raised within
+400 ns after a core or register reset ends may take up to 8 ``reg_clk``
+cycles. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and 0 for a write.
 
 Registers
 ~~~~~~~~~
 
 Addresses are word addresses on ``reg_addr``. A read of an unlisted address
 returns 0 and a write to it has no effect. Writes to read-only fields have no
+effect. Bits outside a register's fields read 0, and writes to them have no
 effect.
 
-======= =============== ==== ============ ==================================================================
+======= =============== ==== ============ ================================================================================================================
 address name            type reset        content
-======= =============== ==== ============ ==================================================================
+======= =============== ==== ============ ================================================================================================================
 0x00    ``ID``          RO   0xDD300001   block identification
 0x01    ``CONTROL``     RW   0            [0] enable
 0x02    ``LENGTH``      RW   10           [9:0] integration length in epochs; the whole written word is clamped to 10 to 1,000
 0x03    ``SCALE``       RW   0            [3:0] power scaling, a right shift of 0 to 15
-0x04    ``STATUS``      RO   0            [0] overflow (sticky), [1] a record is being sent, [2] the record FIFO is empty
+0x04    ``STATUS``      RO   0            [0] overflow (sticky), [1] a record is being built or the record FIFO holds a word, [2] the record FIFO is empty
 0x05    ``STEER_ADDR``  RW   0            [7:0] steering slot
 0x06    ``STEER_LOW``   RW   0            steering word bits 31:0
 0x07    ``STEER_HIGH``  RW   0            steering word bits 63:32; a write commits {``STEER_HIGH``, ``STEER_LOW``} to the slot
@@ -202,7 +208,7 @@ address name            type reset        content
 0x0A    ``COUNT_HIGH``  RO   0            sample count bits 63:32 as copied by the last read of ``COUNT_LOW``
 0x0B    ``OVERRUNS``    RO   0            integrations discarded by all points since the core reset, saturating
 0x0C    ``RECORDS``     RO   0            records whose CRC word has been sent since the core reset
-======= =============== ==== ============ ==================================================================
+======= =============== ==== ============ ================================================================================================================
 
 The sample count is the number of samples popped since the core reset. The
 overflow flag is set as described under the sample bus and is cleared only by
@@ -217,7 +223,14 @@ integration marker and form the settings set of the new integration, together
 with its time tag. The set is carried to the partitions through the same
 register stages as the marker, so the top and all four partitions use one set
 for each integration. A write between two markers takes effect at the next
-marker, and the top never samples a register between markers.
+marker, and the top never samples a register between markers. At the ports
+this gives:
+
+* a write whose ``reg_ack`` rises before the marker's sample is written on the
+  sample bus is in force at that marker,
+* a write whose ``reg_req`` rises more than 0.5 us after that sample is
+  written is not, and
+* a write in between takes effect at either.
 
 The first sample after a core reset is an epoch marker and an integration
 marker. An integration with enable 1 lasts ``LENGTH`` epochs in force at its
@@ -444,29 +457,37 @@ own two-stage synchronizer, and uses them as synchronous clears of the logic
 that it shares with them. A crossing signal is delayed by two more stages than
 the reset that clears it, so that the clear always acts first.
 
-============== ========== ====================================================================================
+============== ========== ==========================================================================================
 reset          minimum    effect when asserted alone
-============== ========== ====================================================================================
+============== ========== ==========================================================================================
 ``core_rst_n`` 400 ns     Every core register and every partition's pipeline are cleared: settings, counts,
                           maps, the record FIFO and the steering pending registers. The steering SRAM keeps its
                           contents. The input FIFO is held empty and refuses writes. ``rec_valid`` is 0 and a
-                          record in progress ends without its CRC word. From the fourth ``reg_clk`` cycle of
-                          the reset ``reg_ack`` is 0 and requests wait. An access acknowledged in the first
-                          three may be lost with the reset.
+                          record in progress ends without its CRC word. From the fourth ``reg_clk`` edge after
+                          the reset is asserted, ``reg_ack`` is 0 and requests wait. An access acknowledged
+                          before that edge may be lost with the reset.
 ``samp_rst_n`` 400 ns     The input FIFO is held empty and refuses writes. Words written before the reset and
-                          not yet popped (at most the last three) are dropped, and so are words offered in the
-                          first two ``samp_clk`` cycles after the reset ends. The core keeps running, and the
-                          sample count continues from where it was with the next sample taken.
+                          not yet popped (at most the last three while ``samp_clk`` is slower than ``core_clk``)
+                          are dropped, and so are words offered in the first four ``samp_clk`` cycles after the
+                          reset ends. The core keeps running, and the sample count continues from where it was
+                          with the next sample taken.
 ``reg_rst_n``  400 ns     ``reg_ack`` and ``reg_rdata`` are 0 and requests are not taken. A request in flight
                           may or may not take effect, and is not acknowledged. Core registers keep their values.
-============== ========== ====================================================================================
+============== ========== ==========================================================================================
 
 400 ns is ten ``reg_clk`` cycles, which covers the two-stage synchronizers and
-the extra crossing stages of every other domain at the nominal clocks. No port
-accepts a transfer while the logic behind it is in reset. A request that the
-host holds through a reset is taken once the reset has ended, and the first
-sample written after the core and sample domains are both out of reset is
-sample n = 0 after a core reset, or continues the count after a sample reset.
+the extra crossing stages of every other domain at the rated clocks. No port
+accepts a transfer while the logic behind it is in reset.
+
+A request that the host holds through a reset is taken once the reset has
+ended, even if its access was made before the reset. A request acknowledged
+before a core or register reset is not performed again, even if ``reg_req``
+is still 1 when the reset ends. The host may lower ``reg_req`` during a
+register reset, and that request may or may not take effect and is not
+acknowledged.
+
+Words offered in the first three ``samp_clk`` cycles after a core reset ends
+may be dropped, at the rated clocks, and the first word taken is sample 0.
 
 In the scan modes ``test_mode`` = 1 makes every reset synchronizer pass its
 reset port straight through, so the reset ports hold every flip-flop out of

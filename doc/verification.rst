@@ -73,7 +73,8 @@ surplus                 ``rec_valid`` stays 0 once every expected word has been 
                         is watched for 20 us after the last one
 register handshake      one ``reg_ack`` rise per request and none without one;
                         ``reg_rdata`` is 0 while ``reg_ack`` is 0; ``reg_ack`` is 0 in a
-                        register reset and from the fourth ``reg_clk`` cycle of a core reset
+                        register reset and from the fourth ``reg_clk`` edge after a core
+                        reset is asserted
 register values         ID, CONTROL, LENGTH, SCALE, STATUS, EPOCH, COUNT_LOW, COUNT_HIGH,
                         OVERRUNS, RECORDS and the steering registers, at the points listed
                         in the runs below
@@ -237,10 +238,10 @@ core reset in mid-record                     the record ends without CRC, no wor
                                              after the release
 ============================================ ================================================
 
-The sample word sent in the first ``samp_clk`` cycle after a sample reset
-may be taken or dropped, since the logic behind the port is still in reset
-for its synchronizer's two cycles. The testbench reads the count to find out,
-prints which happened, and checks that nothing else was lost or repeated.
+Words offered in the first four ``samp_clk`` cycles after a sample reset are
+dropped (interface chapter, Resets). The testbench sends a word in the first
+of them, reads the count to find out whether it was taken, prints which
+happened, and checks that nothing else was lost or repeated.
 
 The reset sweep run covers the following.
 
