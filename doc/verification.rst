@@ -72,6 +72,7 @@ record outputs          ``rec_valid``, ``rec_data`` and ``rec_last`` change only
 surplus                 ``rec_valid`` stays 0 once every expected word has been taken, and
                         is watched for 20 us after the last one
 register handshake      one ``reg_ack`` rise per request and none without one;
+                        ``reg_ack`` rises only if ``reg_req`` was 1 at the edge before;
                         ``reg_rdata`` is 0 while ``reg_ack`` is 0; ``reg_ack`` is 0 in a
                         register reset and from the fourth ``reg_clk`` edge after a core
                         reset is asserted
@@ -272,6 +273,19 @@ sample transfer sweep                           sample reset, core reset, both, 
                                                 4.1 ns steps with traffic running: no phantom
                                                 word in the count, at most three lost, and
                                                 the count restarts at 0 after a core reset
+request held through a register reset           a read of ID or a write of LENGTH held after
+                                                its ``reg_ack``, a register reset 48.5 to
+                                                96.2 ns after that ``reg_ack`` (four phases of
+                                                the release), the request lowered 0 to 9
+                                                cycles after the release and a write of 0xA to
+                                                SCALE raised at the first edge with ``reg_ack``
+                                                at 0 (80 cases): no second ``reg_ack`` for the
+                                                held request, the write's ``reg_ack`` with
+                                                ``reg_rdata`` 0, and SCALE and LENGTH read back
+                                                as written
+read cut by a core reset                        a read of ID with a core reset asserted 0.3 to
+                                                247.8 ns after ``reg_req`` in 2.5 ns steps: any
+                                                ``reg_ack`` for it comes with 0xDD300001
 =============================================== ==============================================
 
 For a write cut by a core reset with ``reg_req`` held, the register keeps the
@@ -791,6 +805,49 @@ and the mutant's ports match the released design's. A proof is not possible
 either, because the equivalence check compares the SRAM macros at their pins
 and the mutant enables the first dump macro in every cycle. The mutant stays
 listed by the mutation check and is caught by the bench check.
+
+Settle delays at a reset
+------------------------
+
+The sign-off bench sees the design in two states at zero delay, where every
+register that a reset clears changes in the same instant. ``make
+reset-settle`` simulates the RTL of ``ddm_top`` in four states
+(``scripts/reset_settle_tb.sv``) with a copy of the top in which the nets
+that a reset may clear reach their loads late: ``access_write`` and
+``access_address`` by 3 ns and ``access_data`` by 0.5 ns at ``u_registers``,
+and the ``enable`` and ``write`` pins of ``u_steer_ram`` 1 ns after its
+address and data pins. The delays are transport delays written into the
+copy, since a force on a port can reach the net on its other side.
+
+============================== ========================== ===========================================
+case                           reset                      passes when
+============================== ========================== ===========================================
+second write of 1 to CONTROL   ``reg_rst_n``, 21 offsets  CONTROL reads 1
+                               from 4 ns before to 1 ns
+                               after the core edge that
+                               takes the access
+write of STEER_HIGH            ``reg_rst_n``, the same 21 the other settings keep their values, and
+                               offsets                    STEER_HIGH and its SRAM slot hold the old
+                                                          or the written word
+commit to slot 0x37            ``core_rst_n``, 17 offsets every other slot keeps its word, and 0x37
+                               from 3 ns before to 1 ns   holds the old word or the committed one
+                               after the SRAM's write
+                               edge
+============================== ========================== ===========================================
+
+An attempt with the reset after the edge must also find the access made, so
+that a misplaced edge cannot pass. The host gives up a request caught by the
+reset, so that no repeat after the reset can hide a corrupted write. The
+test takes about 2 s and is a step of CI. It fails on a missing tool or
+file, a simulation that stops early, or a line that it cannot parse.
+
+On the RTL of release 1.3 it failed 3 of its 7 items: CONTROL read 0 with
+the register reset 3.00 to 0.75 ns before the access edge, STEER_HIGH and
+slot 0x5A took a cleared high word over the same offsets, and a commit to
+0x37 wrote 0 into slot 0x00 with the core reset 1.00 to 0.25 ns before the
+SRAM's write edge. With commit 99d7110 it passes all 59 attempts. All
+address bits settle together, so the test cannot show a write that lands
+on another register, which needs address bits that settle apart.
 
 Two's complement variant
 ------------------------
