@@ -20,7 +20,7 @@
      return word;
    endfunction
  
-@@ -1155,6 +1161,14 @@
+@@ -1255,6 +1261,14 @@
      if (!$value$plusargs("cases=%s", cases))
        cases = "tests/cases";
  
