@@ -509,8 +509,9 @@ design's was 0, both designs started their first Doppler pass at sample
 every mutant from a start of all ones, which already holds the register at 1
 through the first reset.
 
-This survivor is mutant 4 of the top's runs 013 and 014, in ``u_point0``
-alone, and is kept as ``tests/cases/mutants/point0_enable_unreset.patch``. It
+This survivor is mutant 4 of the top's runs 013 and 014 and mutant 5 of
+run 019 (the draw on the top's changed RTL), in ``u_point0`` alone, and is
+kept as ``tests/cases/mutants/point0_enable_unreset.patch``. It
 cannot be proved on the partition, whose inputs are free there. Epoch markers
 without an integration marker after a reset would keep the old enable in
 ``closing_enable``, and the next complete buffer would start a pass. The top's

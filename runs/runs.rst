@@ -65,6 +65,12 @@ run   level and change               stage        WNS (ns)   TNS (ns)  hold    o
 018   top, 64 lags, arm 43.68 um     sign-off     +0.986     0         +0.090  4,485 (b) 0     209,687
 018   top of 64 lags, chip trial     chip trial   +0.777     0         +0.400  --        0     --
 018   top of run 018, chip trial     chip trial   +0.868     0         +0.088  --        0     --
+019   partition, release dd40fe9     sign-off     +1.281     0         +0.121  0         0     489,159
+019   top, release dd40fe9           sign-off     +1.026     0         +0.112  2,199 (b) 0     207,702
+019   partition, 64 lags             sign-off     +1.281     0         +0.115  0         0     568,040
+019   top, 64 lags                   sign-off     +1.090     0         +0.107  2,952 (b) 0     208,710
+019   top of 64 lags, chip trial     chip trial   +1.173     0         +0.407  --        0     --
+019   top of run 019, chip trial     chip trial   +1.052     0         +0.133  --        0     --
 ===== ============================== ============ ========== ========= ======= ========= ===== ================
 
 Setup and hold of run 003 are from the flow's final report on its own
@@ -97,6 +103,9 @@ flow. (d) global routing failed with 33 gcell edges short of tracks.
 Run 018 is the release run of 1.3 on commit 506307e, with the derivative's
 narrower hub and lower arm; its first row is a build of commit 2f56639's
 flow with the derivative's narrower hub and its arm at 47.04 um. Its released design is run 017's, byte for byte.
+Run 019 is the release run of 1.4 on commit dd40fe9, with the register port
+and the reset crossings of the top mended; its partitions' figures are run
+018's.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the runs of run 018, and the ``signoff-*.txt`` files the check
+``--record`` on the runs of run 019, and the ``signoff-*.txt`` files the check
 lines of each of its configurations.

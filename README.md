@@ -21,15 +21,15 @@ outlines (specification, Derivative of 64 lags).
 
 ## Status
 
-Release 1.3 adds the 64-lag derivative and mends three findings on release
-1.2. One clean clone of the release commit 506307e with an empty `build/` and
-an empty `HOME` ran `make signoff` and `make signoff-l64` (run 018): each
-level of both builds from the sources to GDS and a whole sign-off run of
-each, the two's complement variant by its metal-only ECO and its sign-off
-runs, the rule reports, the arm and spare reports and the project's seven
-checks on both builds, then the hand-off views and the integration trials of
-both builds. Later commits add the corrected IR drop item (6ba42c1), the
-top survivor proof target and documents.
+Release 1.4 mends the register port and the reset crossings of the top on
+the partitions of release 1.3. One clean clone of the release commit dd40fe9
+with an empty `build/` and an empty `HOME` ran `make signoff` and
+`make signoff-l64` (run 019): each level of both builds from the sources to
+GDS and a whole sign-off run of each, the two's complement variant by its
+metal-only ECO and its sign-off runs, the rule reports, the arm and spare
+reports and the project's seven checks on both builds, then the hand-off
+views, the integration trials of both builds, the floorplan check and
+`make reset-settle`.
 
 | level | verdict | excerpt |
 |---|---|---|
@@ -41,32 +41,22 @@ top survivor proof target and documents.
 | `ddm_top_l64` | SIGNOFF PASS, 30 checks, goals included | `runs/signoff-ddm_top_l64.txt` |
 
 The rule reports of every level passed, the tops' with their four copies.
-The released design passes all seven of the project's checks and
-`make integration-trial`, and the derivative passes
-`make integration-trial-l64` and six of the seven checks in the release run,
-its top now within its utilization band (52.8%). The seventh, the IR drop
-check, failed one item on the derivative's top, the current that its grid
-carries down to its own cells (VSS 2.648 mA against 2.561 mA +/- 2%), because
-part of the copies' current runs down and up again through the top's vias
-and the solver reports it unsigned. Commit 6ba42c1 takes that item from a
-session in which the copies draw nothing, and `make ir-drop` of that commit
-passes on the release run's layouts of both builds (run 018 record). Both
-fault runs of the trial failed on their obstructed tracks, as they must.
+Both builds pass all seven of the project's checks, their integration trials
+and their floorplan checks, and both fault runs of the trial failed on their
+obstructed tracks, as they must. The partitions' figures repeat run 018's.
 
-The first release run of 1.3 (run 016, commit d106247) left the released
-design 0.013 ns short of hold at its inputs, which the top's input hold
-margin mended in run 017 (commit b0d81a3). Run 017 left the derivative's top
-at 50.6% of its free core. Run 018 narrows the derivative's hub to 249.60 um
-by widening its partition by six sites and lowers its arm to 43.68 um; the
-released design's layouts are those of run 017, byte for byte.
+The first attempt of run 019, on commit b6c4e63, stopped at the two's
+complement variant's sources, whose testbench patch no longer applied without
+offset. Commit dd40fe9 moved that patch's hunk and changed nothing else.
 
-The RTL is unchanged since commit f9e3a64. The derivative's sources are
-written from it by `scripts/derivative.py`. The outlines stand in the locked
-limits as goals on the die area.
+The top's RTL changed in commit 99d7110; the partition's RTL is unchanged
+since commit f9e3a64. The derivative's sources are written from it by
+`scripts/derivative.py`. The outlines stand in the locked limits as goals on
+the die area.
 
 ## Releases
 
-A release is named by its commit. The tags `v1.0` to `v1.3` are set in the
+A release is named by its commit. The tags `v1.0` to `v1.4` are set in the
 repository where the releases were made, as a convenience only: a clone
 carries no tags, so the commit is what to check out.
 Each release is built from a clean clone of its commit:
@@ -77,6 +67,7 @@ Each release is built from a clean clone of its commit:
 
 | release | commit | run | what it is | outline (um) |
 |---|---|---|---|---|
+| 1.4 | dd40fe9 | 019 | the top's register port answers only a raised and unanswered request, and no field that one domain's reset clears is sampled by another domain or an SRAM in that cycle; the interface chapter's figures corrected | 3,216.96 x 1,921.92 (released), 3,459.84 x 2,009.28 (derivative) |
 | 1.3 | 506307e | 018 (earlier release runs 016 on d106247 and 017 on b0d81a3) | the 64-lag derivative `ddm_top_l64`; the IR check on the workload's power alone, the kit's via resistance in the flow with stated design-rule margins, the top's tree at a skew bound of 0.15 ns, the top's input ports' hold margin; the derivative's narrower hub and lower arm; survivor proofs | 3,216.96 x 1,921.92 (released), 3,459.84 x 2,009.28 (derivative) |
 | 1.2 | 1c0b7e5 | 014 (figures of 012) | spare cells at both levels, and the two's complement sample code prepared as a metal-only ECO | 3,216.96 x 1,921.92 |
 | 1.1 | 4e720e7 | 011 (figures of 010) | taller arm, narrower hub, planned reset trees | 3,216.96 x 1,921.92 |
@@ -84,6 +75,46 @@ Each release is built from a clean clone of its commit:
 
 What each release changed and how its run went stand in its run record in
 `runs/`.
+
+## Release 1.4
+
+Release 1.4 mends three faults of the top's register port and reset
+crossings, found against the interface chapter, on the partitions of release
+1.3. Only the top's RTL changes, so both tops were laid out again and every
+level signed off again. What changed since 1.3:
+
+- The register port holds its request to the core until the core's
+  acknowledge is seen, and sends the next one only once that acknowledge has
+  fallen, so every acknowledge belongs to the request that is still up.
+  `reg_ack` rises only while `reg_req` is 1. A request counts as answered from
+  the edge at which the host sees `reg_ack`, through a register reset too, so
+  a request acknowledged before a reset and still held after it is not
+  performed again. In release 1.3 a register reset in the acknowledge phase
+  sent the held request again, and the acknowledge of the repeated read
+  answered the host's next request with the old read data.
+- No register that one domain's reset clears asynchronously is sampled by
+  another domain or an SRAM in that cycle. The request fields and the core's
+  read data have no reset, the steering SRAM's address register has none, and
+  the staging words `STEER_LOW` and `STEER_HIGH`, which drive the SRAM's data
+  pins, are cleared at a clock edge by the core reset through a two-stage
+  synchronizer; their reset values stay 0. In release 1.3 a register reset
+  could write 0 over `CONTROL`, and a core reset could move a steering commit
+  to another slot.
+- The crossing reasons of the top's sign-off settings and the constraint
+  comments say that those fields have no reset.
+- The interface chapter states what a reset does to a held request and
+  corrects or adds fourteen statements, among them the register latency of 4
+  to 5 `reg_clk` cycles and the four `samp_clk` cycles of words dropped
+  after a sample reset.
+- The reset sweep holds a request through a register reset after its
+  `reg_ack` and cuts a read with a core reset, and `make reset-settle`
+  (a step of CI) simulates the RTL in four states with settle delays on the
+  nets that a reset clears. Both failed on the RTL of release 1.3
+  (verification chapter, Settle delays at a reset).
+- Both tops were laid out again by the flow. The hold ECO's trunk-jog step
+  stays in the flow and found no jog on any level of run 019; it last
+  routed a trunk again on the derivative's top of release 1.3 (commit
+  506307e, run 018).
 
 ## Release 1.3
 
@@ -131,7 +162,8 @@ What changed since 1.2:
 - The IR drop check takes the top's current item from a session in which the
   copies draw nothing (commit 6ba42c1, after the release run).
 - `make survivor-proofs` proves the partition's survivor 90 harmless from
-  reset. `make top-survivor-proof` runs the top's survivor 4 through the
+  reset. `make top-survivor-proof` runs the top's survivor 4 (mutant 5 from
+  release 1.4 on) through the
   equivalence check on the whole top, which ends undecided. The floorplan script holds the partition height in stacks and the
   hub no narrower than the readout SRAM and its capture column needs.
 - The design review adds R45 to R53 on the derivative and the three fixes.
@@ -180,37 +212,35 @@ need. What changed since 1.1:
 
 ## Targets and results
 
-Figures are from run 018 (release 1.3, commit 506307e), at the slow corner
+Figures are from run 019 (release 1.4, commit dd40fe9), at the slow corner
 (1.08 V, 125 C) with 5% OCV, hold at the fast corner. Figures of the top's
 power and IR drop rest on the partition's own run for each copy, and the
 slow and fast parasitics on the kit's single set of extraction rules scaled
-by sign-off (estimates). Release 1.2's figures stand in run 012's record and
-runs 016 and 017's in their own. The released design's layouts and figures in
-run 018 are those of run 017.
+by sign-off (estimates). Release 1.3's figures stand in run 018's record.
 
 | target | specification | released design (`ddm_top`) | 64-lag derivative (`ddm_top_l64`) |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +1.281 ns, hold +0.121 ns, 10.09 mW) | SIGNOFF PASS, 29 checks (setup +1.281 ns, hold +0.115 ns, 12.93 mW) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.775 ns, hold +0.110 ns, 43.39 mW) | SIGNOFF PASS, 30 checks (setup +0.986 ns, hold +0.090 ns, 54.79 mW) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +1.026 ns, hold +0.112 ns, 43.38 mW) | SIGNOFF PASS, 30 checks (setup +1.090 ns, hold +0.107 ns, 54.71 mW) |
 | sign-off, two's complement variant | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks; top SIGNOFF OPEN on the frozen `tool:` row, `make twos-top-frozen` passed | not built for the derivative |
 | partition outline | at most 1.43 / 1.65 mm2 | 1,483.68 x 937.44 um, 1.391 mm2 | 1,605.12 x 982.80 um, 1.578 mm2 |
 | top outline | at most 6.25 / 7.25 mm2, about 1.7:1 | 3,216.96 x 1,921.92 um, 6.183 mm2, 1.674:1 | 3,459.84 x 2,009.28 um, 6.952 mm2, 1.722:1 |
-| cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,907 / 10,044 (top) | 24,905 / 31,382 (partition), 4,917 / 10,176 (top) |
+| cells, synthesized / routed | | 20,742 / 26,854 (partition), 4,970 / 9,988 (top) | 24,905 / 31,382 (partition), 4,960 / 10,065 (top) |
 | utilization, partition | 52% +/- 2 | 53.7% (489,159 um2) | 51.8% (568,040 um2) |
-| utilization, top | 54% +/- 2 | 55.9% (209,423 um2) | 52.8% (209,687 um2) |
+| utilization, top | 54% +/- 2 | 55.5% (207,702 um2) | 52.6% (208,710 um2) |
 | spare cells | | 41 clusters, 9,968 um2 (partition); 15, 3,647 um2 (top) | 42 clusters, 10,211 um2 (partition); 18, 4,376 um2 (top) |
-| flat timing, both levels, every mode | >= 0 | pass, 156 items; func setup +0.602 ns, hold +0.088 ns; hold from inputs +0.094 ns (shift) | pass, 156 items; func setup +0.853 ns, hold +0.082 ns |
-| core insertion delay, slow / fast | at most 5.1 ns | 3.926 / 1.799 ns | 3.863 / 1.767 ns |
-| core skew, slow / fast | within 0.7 ns | 0.592 / 0.313 ns | 0.525 / 0.273 ns |
-| worst slew, partition / top | at most 1 ns | 0.376 ns of its 0.595 ns limit (SRAM pin) / 0.825 ns | 0.414 ns of its 0.595 ns limit / 0.840 ns |
+| flat timing, both levels, every mode | >= 0 | pass, 156 items; func setup +0.877 ns, hold +0.093 ns; hold from inputs +0.149 ns (shift) | pass, 156 items; func setup +0.973 ns, hold +0.094 ns |
+| core insertion delay, slow / fast | at most 5.1 ns | 3.901 / 1.705 ns | 3.644 / 1.651 ns |
+| core skew, slow / fast | within 0.7 ns | 0.623 / 0.245 ns | 0.518 / 0.261 ns |
+| worst slew, partition / top | at most 1 ns | 0.376 ns of its 0.595 ns limit (SRAM pin) / 0.810 ns | 0.414 ns of its 0.595 ns limit / 0.836 ns |
 | reset trees | recovery and removal >= 0, fanout 8 | pass, 182 items | pass, 182 items |
-| static IR drop, combined | within 3% per rail | VDD 0.080%, VSS 0.068% | VDD 0.071%, VSS 0.070%; the check's current item failed at the release commit and passes with commit 6ba42c1 |
+| static IR drop, combined | within 3% per rail | VDD 0.080%, VSS 0.068% | VDD 0.071%, VSS 0.070% |
 | manufacturability rules | zero at both levels | zero, the top with its four copies | zero, the top with its four copies |
 | sustained input rate | at least 40.9 Msps | 40.922 Msps | 40.922 Msps |
 | mutants | 85% of 30, 70% of 20 | pass: 96.7% and 85% (partition), 96.7% and 100% (top) | pass: 100% and 85% (partition), 96.7% and 100% (top) |
-| global routing of the top | no overflow | 2,870 tracks over the adjusted capacity, open | 4,485 tracks over the adjusted capacity, open |
-| integration trial | zero DRC, no rule waived | pass in 113 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +0.868 ns and hold +0.088 ns (estimate); the fault run fails on track 572 | pass in 116 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +0.777 ns and hold +0.400 ns (estimate); the fault run fails on track 598 |
-| bench time | under 40 s | 101 and 98 s for the bench runs of the two whole runs, open | 113 and 101 s for the bench runs of the two whole runs, open |
+| global routing of the top | no overflow | 2,199 tracks over the adjusted capacity, open | 2,952 tracks over the adjusted capacity, open |
+| integration trial | zero DRC, no rule waived | pass in 152 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +1.052 ns and hold +0.133 ns (estimate); the fault run fails on track 572 | pass in 127 s: 0 router violations, 0 DRC markers over 38 tables, 96 of 96 chip nets, 227 of 227 pins, port setup +1.173 ns and hold +0.407 ns (estimate); the fault run fails on track 598 |
+| bench time | under 40 s | 96 to 118 s for the bench runs of the four sign-off runs of the released design and variant, open | 104 and 137 s for the bench runs of the two sign-off runs, open |
 
 ## Open items
 
@@ -219,24 +249,23 @@ fails a sign-off check.
 
 | item | figure | why |
 |---|---|---|
-| routing along the arm | 2,870 tracks over the adjusted capacity at global routing in the released top (east arm 1,652, hub 1,190) and 4,485 in the derivative's with its arm of 43.68 um (east arm 4,259), run 018, `make arm-report`; 1,878 in release 1.2 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves with the placement's spread; detailed routing closes with no violation |
-| bench time | the bench runs took 84 to 113 s in run 018's whole runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
+| routing along the arm | 2,199 tracks over the adjusted capacity at global routing in the released top (east arm 1,508, hub 689) and 2,952 in the derivative's with its arm of 43.68 um (east arm 2,774), run 019, `make arm-report`; 1,878 in release 1.2 | the 114 east pins and the arm's own cells ask for more horizontal tracks than the arm gives after the layer adjustments; the figure moves with the placement's spread; detailed routing closes with no violation |
+| bench time | the bench runs took 96 to 137 s in run 019's whole runs, against 40 s | the simulator's scheduling of the gated clocks costs about 45,000 instructions at every clock edge, and the workload's 10 ms integration alone takes 50 to 60 s |
 | sample code table | settled in the specification | not yet confirmed against the beamformer's interface (review finding R18); the likeliest other reading, two's complement, is prepared as the metal-only variant `twos` |
-| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again with sign-off 1.6d in runs 016, 017 and 018), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place |
+| variant's top, frozen check | `tool:` row `ddm_top-twos:frozen` | the variant's top DEF is the release's byte for byte, and the sign-off command refuses to compare a layout with itself (tried again with sign-off 1.6d in runs 016 to 019), and with the release's routed `.odb` as the start its reader stops on the database's newer schema; `make twos-top-frozen` compares the two DEFs in its place |
 
 These are known weaknesses, not failures of a check:
 
-- The released top's cells fill 55.9% of its free core, 0.1 points inside
-  the band of 54 +/- 2: about 330 um2 more cells at the top take it out, and
-  the hold margin of 0.15 ns did (run 017 record). The top's setup at
-  sign-off, +0.775 ns, is now bound by `rec_ready`, whose path carries the
-  new hold padding.
+- The released top's cells fill 55.5% of its free core, 0.5 points inside
+  the band of 54 +/- 2: about 2,000 um2 more cells at the top take it out,
+  and the hold margin of 0.15 ns did (run 017 record).
 - Mutants survive in the partition's runs: 90 (`factor_power` not reset),
   which `make survivor-proofs` proves harmless from reset, 27 and 103, whose
   proofs ended undecided, and 105 (`read_here[0]` stuck at 1), which the
   bench catches through the dump's assertion but the mutation check does not
   see, since it builds its mutants without assertions. At the top, survivor
-  4 (`setting_enable` of a copy not reset) has no killing test, and its
+  5 (`setting_enable` of a copy not reset, drawn as mutant 4 before release
+  1.4) has no killing test, and its
   proof on the whole top and on two smaller scopes ended undecided
   (`make top-survivor-proof`, verification chapter, Proof on the top).
 - The IR check's new current item leaves out the four copies at the top, so
@@ -325,6 +354,7 @@ variables that `L64_MAKE` sets.
 | `make spare-report` | the spares of both routed levels against the units that they serve, and the delay that a spare adds at a distance (floorplan chapter, Spare cells) |
 | `make survivor-proofs` | the equivalence proofs of the surviving mutants that are proved (verification chapter) |
 | `make func` | the testbench with coverage and mutants |
+| `make reset-settle` | the RTL with settle delays on the nets that a reset clears: writes caught by a register or core reset must land as written or not at all (verification chapter) |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 
 `build/` holds every result and is never committed.
