@@ -137,6 +137,9 @@ integration trial, port setup / hold       +0.777 / +0.400 ns    +1.173 / +0.407
                                            (estimate)            (estimate)
 ========================================== ===================== =====================
 
+CI (``.ci/run`` with an empty ``HOME``) passed all 13 steps on a clean clone
+of dd40fe9 in 1,122 s, ``make reset-settle`` among them.
+
 Open
 ----
 
